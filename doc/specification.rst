@@ -1,0 +1,453 @@
+=====================================================
+SRS channel reconstructor srs_recon: specification
+=====================================================
+
+1. Design
+=========
+
+The srs_recon block smooths least-squares channel estimates of sounding
+reference signals (SRS) and keeps a wideband estimate of up to 16 users over
+256 resource blocks (RB) and 32 antennas. On request it returns a user's
+estimate, weighted by the age of each hop, for reciprocity beamforming. One
+block serves one carrier and runs on a 900 MHz core clock (clk). A 400 MHz
+AHB-Lite fabric clock (hclk) serves the register file.
+
+A user is sounded in four hops of 64 RB. A hop arrives on the estimate stream
+as 256 beats of 256 bits. Beat 4r+l of a hop carries RB r for antennas 8l to
+8l+7 and is handled by lane l. For each user-hop the block performs these
+steps:
+
+1. The top steers each beat to its lane, which writes it into the free half of
+   its ping-pong hop buffer.
+2. The lane reads the hop back once. In that pass it accumulates the frequency
+   autocorrelation at lags 0 to 7 over its eight antennas, and applies the
+   user's current filters to produce 16 grid points per antenna.
+3. The lane writes the points into its estimate store and sets the hop's age
+   to zero.
+4. The top adds the four lanes' lag sums and passes them to the solver.
+5. The solver turns the lags into a 32-bin delay-power profile, averages it
+   with the user's stored profile, thresholds it at the noise floor, rebuilds
+   the loaded correlation matrix, factors it by Cholesky and solves the
+   interior and edge filters. The top stages the taps and commits them to the
+   filter table at the end of the next pass.
+
+The design has three levels: the top srs_recon, four hardened lane partitions
+srs_lane (u_lane0 to u_lane3) and one hardened solver partition srs_solver
+(u_solver). Every output of the block follows from the input sequence, the
+register writes and the order in which requests meet, as section 9 states.
+The reference model in model/ implements sections 3 to 9 bit for bit.
+
+2. Parameters
+=============
+
+The lane has one sizing parameter, which the following table gives with the
+block's fixed sizes.
+
+=====================  =======  =====================================================
+Name                   Value    Meaning
+=====================  =======  =====================================================
+CMAC_COUNT             2        complex MAC units per lane (range 1 to 3)
+USERS                  16       users held in the estimate store
+HOPS                   4        hops per user, 64 RB each
+ANTENNAS               32       antennas, eight per lane
+LAGS                   8        autocorrelation lags 0 to 7
+TAPS                   8        taps per filter
+FILTERS                3        filters per user: interior, lower edge, upper edge
+POINTS                 16       grid points per hop and antenna, one per 4 RB
+BINS                   32       bins of the delay-power profile
+=====================  =======  =====================================================
+
+CMAC_COUNT is a localparam of srs_lane. Its value is set from the first
+synthesis, as section 12 records.
+
+The statement of work names one interior and three edge filters. With eight
+taps stepped by four RB across a 64-RB hop, exactly two grid points (the first
+and the last) have a window that the hop edge clips, so only two edge filters
+exist. The block solves and stores three filters per user, and the fourth word
+of each user's row in the filter table is not used. This deviation is listed
+in the design review table.
+
+3. Number formats
+=================
+
+All arithmetic is two's complement integer arithmetic. The operator ``>>>`` is
+an arithmetic right shift, which rounds toward minus infinity. ``sat_n(x)``
+clamps x to the signed n-bit range, and ``clamp(x, lo, hi)`` to [lo, hi]. A
+complex value packed in 32 bits holds I in bits 15:0 and Q in bits 31:16. The
+following table lists the formats that cross a unit boundary.
+
+======================  ==========  =============================================
+Quantity                Width       Format
+======================  ==========  =============================================
+Input sample h          16 + 16     signed integer I and Q
+Lag sum, one lane       44 + 44     signed integer, exact
+Lag sum, four lanes     44 + 44     signed integer, exact
+Profile bin P(n)        16          unsigned integer
+Filter tap g            16 + 16     signed, 14 fraction bits (1.0 = 16384)
+Grid point              16 + 16     signed integer, same scale as the input
+Age                     8           unsigned count of passes
+CSI point               16 + 16     signed integer
+======================  ==========  =============================================
+
+4. Input framing and steering
+=============================
+
+The estimate stream carries one hop per packet. The top counts accepted beats
+from zero and restarts the count after every beat with tlast. A hop is valid
+when tlast falls exactly on beat 255. On beat 0 the top samples the user
+(tuser bits 3:0) and the hop index (tuser bits 5:4). tuser bits 15:6 and the
+tuser of beats 1 to 255 are ignored.
+
+Beat b = 4r + l of a hop is written to lane l at RB address r of the hop
+buffer half that the scheduler has assigned to the packet. A packet whose
+tlast falls on any other beat, or which reaches beat 255 without tlast, is
+discarded through its tlast. A discarded packet starts no pass, changes no age
+and counts in the dropped-hop counter. Because the count restarts at every
+tlast, the block falls back into step with the source at the first tlast after
+a core reset.
+
+The stream is accepted at one beat per cycle while a hop buffer half is free.
+Each lane has two halves, and the scheduler assigns the halves in turn. A half
+is free again when the pass that reads it has read its last word.
+
+5. Lane pass
+============
+
+5.1 Hop buffer
+--------------
+
+Each lane holds two 64x256 hop buffer macros, one per half. Word r holds RB r
+of the lane's eight antennas, with antenna a (0 to 7) in bits 32a+31:32a.
+
+5.2 Lag accumulation
+--------------------
+
+For lane l the pass computes, for k = 0 to 7,
+
+.. code-block:: text
+
+   L(k) = sum over a = 0..7, r = k..63 of  h_a(r) * conj(h_a(r - k))
+
+   re(x * conj(y)) = xr*yr + xi*yi
+   im(x * conj(y)) = xi*yr - xr*yi
+
+where h_a(r) is the sample of antenna a at RB r. The sums are exact in 44 bits.
+
+5.3 Filtering
+-------------
+
+Grid point p (0 to 15) of a hop lies at RB position T(p) = 4p + 1.5, the centre
+of RBs 4p to 4p+3. Its window is the eight RBs starting at
+s(p) = clamp(4p - 2, 0, 56), and its filter index is f(p) = 1 for p = 0,
+f(p) = 2 for p = 15 and f(p) = 0 otherwise. The target offsets within the
+window are o(0) = 3.5, o(1) = 1.5 and o(2) = 5.5 taps. With the user's taps
+g_f[i] (i = 0 to 7):
+
+.. code-block:: text
+
+   acc_a(p) = sum over i = 0..7 of  g_f(p)[i] * h_a(s(p) + i)      (plain complex product)
+   x_a(p)   = sat16((acc_a(p) + 8192) >>> 14)                      (I and Q alike)
+
+The taps of a pass are those in the filter table for the pass's user when the
+pass starts (section 7).
+
+5.4 Estimate store and ages
+---------------------------
+
+Each lane holds eight 256x128 estimate store macros, one per antenna. Word
+16u + 4h + j holds points 4j to 4j+3 of user u and hop h, with point 4j+m in
+bits 32m+31:32m. A pass writes four words into each macro.
+
+Each lane keeps, in flip-flops, a valid bit and an 8-bit age for each of the
+64 (user, hop) pairs. Reset clears the valid bits only. When a pass of user u
+and hop h has written its last word, age(u, h) becomes 0 and valid(u, h)
+becomes 1, and every other age increments, saturating at 255. The age is
+therefore the number of passes that have completed since the hop was written.
+
+6. Solver
+=========
+
+The top adds the four lanes' lag sums component by component into 44-bit
+sums L(k), which cannot overflow. The solver processes one user-hop in at most
+1,500 cycles from its first lag word to its last tap, at any CMAC_COUNT. The
+steps below are written as integer pseudo-code. Settings come from the
+registers of section 10 as sampled at the solve's first lag word.
+
+6.1 Profile
+-----------
+
+.. code-block:: text
+
+   X(k)  = sat18(L(k) >>> lag_shift)                          k = 0..7, I and Q alike
+   C(m)  = floor(16384 * cos(2*pi*m/64) + 0.5)                 m = 0..63
+   S(m)  = floor(16384 * sin(2*pi*m/64) + 0.5)
+   w(0)  = 1, w(k) = 2 for k = 1..7
+   acc(n) = sum over k = 0..7 of  w(k) * (Xr(k)*C(2kn mod 64) - Xi(k)*S(2kn mod 64))
+   Pnew(n) = clamp(acc(n) >>> 14, 0, 65535)                   n = 0..31
+
+6.2 Averaging and threshold
+---------------------------
+
+.. code-block:: text
+
+   if pvalid(u):  P(n) = Pold(n) + ((Pnew(n) - Pold(n)) >>> avg_shift)
+   else:          P(n) = Pnew(n);  pvalid(u) = 1
+   nf    = min over n of P(n)
+   thr   = min(65535, (nf * threshold) >> 4)
+   Q(n)  = P(n) if P(n) > thr else 0
+
+P is written back to the profile memory, a 256x32 macro whose word 16u + j
+holds bin 2j in bits 15:0 and bin 2j+1 in bits 31:16. Reset clears the 16
+pvalid bits, so a user's first hop never reads unwritten words.
+
+6.3 Correlation rebuild and loading
+-----------------------------------
+
+Lags are needed at the integers 0 to 7 for the matrix and at the half
+integers -5.5 to 5.5 for the right-hand sides. For d >= 0 in steps of 0.5,
+with d2 = 2d (an integer):
+
+.. code-block:: text
+
+   Rr(d) = (sum over n of Q(n) * C(d2*n mod 64)) >>> 14
+   Ri(d) = -((sum over n of Q(n) * S(d2*n mod 64)) >>> 14)
+   R(-d) = conj(R(d))
+   load  = max(nf << 5, Rr(0) >> 12, 1)
+   A[i][j] = R(i - j) + load * (i == j)                        i, j = 0..7
+   b_f[i]  = R(i - o(f))                                       f = 0..2
+
+Only the lower triangle of A (i >= j, lags 0 to 7) is used.
+
+6.4 Normalisation
+-----------------
+
+.. code-block:: text
+
+   a0 = A[0][0]                       (Rr(0) + load, at least 1)
+   e  = 15 - floor(log2(a0))          (so that a0 * 2^e lies in [2^15, 2^16))
+   N(x) = x << e  if e >= 0  else  x >>> (-e)        (each component)
+   An = N(A),  bn_f = N(b_f),  floor = max(N(load), 1)
+
+All working values below are signed 20-bit integers with 16 fraction bits
+(Q3.16). ``rnd16(x) = (x + 32768) >>> 16``.
+
+6.5 Cholesky factor with reciprocal square root
+-----------------------------------------------
+
+.. code-block:: text
+
+   for j = 0..7:
+       d    = An[j][j]r - rnd16(sum over k < j of (Lr[j][k]^2 + Li[j][k]^2))
+       d    = clamp(d, floor, 65535)
+       r[j] = rsqrt(d)
+       for i = j+1..7:
+           t = An[i][j] - rnd16(sum over k < j of L[i][k] * conj(L[j][k]))   (complex)
+           L[i][j] = sat20(rnd16(t * r[j]))                                 (I and Q alike)
+
+The sums are formed exactly and rounded once. t is saturated to 20 bits
+before the product. The diagonal of L is not stored: r[j] stands for
+1 / L[j][j].
+
+The reciprocal square root takes d in 1 to 65535 (a value d / 65536) and
+returns r, an unsigned 25-bit value with 16 fraction bits:
+
+.. code-block:: text
+
+   s   = largest integer in 0..7 with (d << 2s) < 65536
+   M   = d << 2s                                 (16384 <= M < 65536)
+   i   = M >> 9                                  (32 .. 127)
+   T0[i] = floor(65536 / sqrt(i / 128) + 0.5)
+   T1[i] = T0[i] - floor(65536 / sqrt((i + 1) / 128) + 0.5)
+   y   = T0[i] - ((T1[i] * (M & 511)) >> 9)
+   r   = y << s
+
+The pivot's reciprocal square root must be available for its first use at
+most 8 cycles after the pivot's final accumulation, for every d in the clamped
+range. An assertion or a proof in the solver's verification shows this.
+
+6.6 Substitution and taps
+-------------------------
+
+For each filter f, with all products complex and rounded as in 6.5:
+
+.. code-block:: text
+
+   forward:   y[i] = sat20(rnd16(sat20(bn_f[i] - rnd16(sum over k < i of L[i][k]*y[k])) * r[i]))
+   backward:  w[i] = sat20(rnd16(sat20(y[i] - rnd16(sum over k > i of conj(L[k][i])*w[k])) * r[i]))
+   tap:       gr_f[i] = sat16((wr[i] + 2) >>> 2)
+              gi_f[i] = sat16((2 - wi[i]) >>> 2)                   (the tap is conj(w))
+
+i runs upwards in the forward and downwards in the backward substitution.
+The solver sends the 24 taps serially, filter by filter and tap 0 first.
+
+7. Filter table
+===============
+
+The filter table is one 64x256 macro in the top. Word 4u + f holds filter f
+of user u, with tap i in bits 32i+31:32i. Word 4u + 3 is not used.
+
+After rst_n the top writes the default interpolator into every used word
+before the first pass starts. The default taps are 0.5 (8192) at taps 3 and 4
+of filter 0, taps 1 and 2 of filter 1 and taps 5 and 6 of filter 2, and zero
+elsewhere.
+
+The taps solved from pass k are held in a staging register and written into
+the table in three consecutive cycles once pass k+1 has started and the solve
+has finished. The fetch for pass k+2 follows that commit. Each lane loads the
+fetched taps into a shadow register, which becomes its working set when the
+pass starts, so the commit and the fetch overlap pass k+1. If the solve of
+pass k finishes late, the commit, the fetch and the start of pass k+2 wait for
+it. A pass therefore never sees a mixed set of old and new filters, and the
+filters that pass j uses are known from the sequence of passes alone:
+
+.. code-block:: text
+
+   filters(pass j) = table after commits of solves 0 .. j-2
+
+8. CSI readout
+==============
+
+A request names a user. The response is 256 beats, point-major: beat 4q + l
+carries point q (0 to 63, q = 16h + p) of lane l's eight antennas, with
+tlast on beat 255. When the readout starts, each lane samples the valid bits
+and ages of the user's four hops, and the age slope setting. Each point is
+weighted as follows, for I and Q alike:
+
+.. code-block:: text
+
+   wgt(h) = max(0, 256 - age(u, h) * age_slope)
+   out    = valid(u, h) ? ((x * wgt(h)) >>> 8) : 0
+
+The select, not the multiply, zeroes a hop that was never written.
+
+9. Scheduler and ordering
+=========================
+
+The hop scheduler in the top runs the passes in the order in which valid hops
+complete. All four lanes run each pass together. A pass starts when its hop is
+complete, the lanes are idle, the previous pass's lag sums have been handed to
+the solver, the filter fetch for its user is done, and no readout of the same
+user is running.
+
+These rules decide every case in which requests meet.
+
+=============================================  ==============================================
+Case                                           Outcome
+=============================================  ==============================================
+Readout requested for user u while a pass      The readout starts after the pass has written
+of user u runs                                 its last word and updated the ages.
+Pass of user u ready while a readout of u      The pass waits until the readout has read its
+runs                                           last word.
+Readout and pass of user u both waiting        The readout starts first.
+Readout of user u while a pass of user v runs  Both proceed. A pass write wins the estimate
+                                               store macro, and the readout's read takes the
+                                               next free cycle.
+Request for a user never sounded               All 256 beats are zero, with the valid bit of
+                                               tuser clear.
+Settings written during a pass                 Lane and solver settings take effect from the
+                                               next pass that starts after the new image has
+                                               reached the core clock domain.
+=============================================  ==============================================
+
+A readout therefore returns, for each hop, either wholly the estimate before
+a pass or wholly the one after it, with the matching age.
+
+10. Settings and status
+=======================
+
+The register map and the AHB-Lite behaviour are given in the interface
+specification. The settings that reach the datapath are these.
+
+===============  =====  =======  ====================================================
+Setting          Bits   Default  Use
+===============  =====  =======  ====================================================
+lag_shift        5      20       right shift of the lag sums before the profile
+avg_shift        2      2        averaging weight 2^-avg_shift of the new profile
+threshold        8      32       threshold over the noise floor, 4 fraction bits
+age_slope        8      4        weight lost per pass of age, in 1/256
+===============  =====  =======  ====================================================
+
+11. Partition ports
+===================
+
+11.1 srs_lane
+-------------
+
+Every input and output except clk, rst_n and scan ports is registered inside
+the lane.
+
+==================  ====  ==========  ======================================================
+Port                Dir   Width       Meaning
+==================  ====  ==========  ======================================================
+clk                 in    1           core clock
+rst_n               in    1           synchronised core reset, active low
+est_valid           in    1           beat write into the hop buffer
+est_half            in    1           hop buffer half
+est_rb              in    6           RB address
+est_data            in    256         eight antennas of the beat
+flt_valid           in    1           one filter tap, into the shadow register
+flt_index           in    5           tap number, 8f + i
+flt_tap             in    32          tap value
+ctl_start           in    1           pass start, one cycle
+ctl_half            in    1           hop buffer half that the pass reads
+ctl_user            in    4           user of the pass
+ctl_hop             in    2           hop of the pass
+ctl_busy            out   1           pass in progress
+ctl_done            out   1           pass complete, one cycle, after its lag words
+ctl_half_free       out   1           one cycle when the pass has read its last hop word
+ctl_cmacs           out   2           CMAC_COUNT, a constant
+lag_valid           out   1           one lag word
+lag_index           out   3           lag k, sent 0 to 7 on consecutive cycles
+lag_re, lag_im      out   44 each     L(k) of the lane
+csi_start           in    1           readout start, one cycle
+csi_user            in    4           user of the readout
+csi_next            in    1           request for the next point, at least 4 cycles apart
+csi_valid           out   1           one weighted point of eight antennas
+csi_hop_valid       out   1           valid bit of the point's hop
+csi_data            out   256         weighted points, antenna a in bits 32a+31:32a
+csi_done            out   1           one cycle when the readout has read its last word
+cfg_age_slope       in    8           age slope setting
+scan_en, scan_mode  in    1 each      scan control
+scan_in, scan_out   in/out 16 each    scan chains
+==================  ====  ==========  ======================================================
+
+csi_valid answers each csi_next in order, within 16 cycles. A point for
+q = 4j + m uses word 16u + 4h + j of every estimate store macro.
+
+11.2 srs_solver
+---------------
+
+==================  ====  ==========  ======================================================
+Port                Dir   Width       Meaning
+==================  ====  ==========  ======================================================
+clk                 in    1           core clock
+rst_n               in    1           synchronised core reset, active low
+lag_valid           in    1           one summed lag word
+lag_index           in    3           lag k, 0 to 7 on consecutive cycles
+lag_re, lag_im      in    44 each     L(k) of four lanes
+ctl_start           in    1           solve start, with lag word 0
+ctl_user            in    4           user of the solve
+ctl_busy            out   1           solve in progress
+ctl_done            out   1           one cycle after the last tap
+flt_valid           out   1           one tap
+flt_index           out   5           tap number, 8f + i
+flt_tap             out   32          tap value
+cfg_lag_shift       in    5           setting
+cfg_avg_shift       in    2           setting
+cfg_threshold       in    8           setting
+scan_en, scan_mode  in    1 each      scan control
+scan_in, scan_out   in/out 8 each     scan chains
+==================  ====  ==========  ======================================================
+
+12. Throughput
+==============
+
+A lane performs 3,872 complex MACs for the lags (lag k has 64 - k products for
+each of eight antennas) and 1,024 for the filters in each pass. The pass
+reads each hop buffer word once and issues the products of an RB in
+ceil(8 n_r / CMAC_COUNT) cycles, where n_r is the number of products that RB
+r completes. This gives 4,896, 2,448 and 1,667 cycles at one, two and three
+units. The filter commit and fetch overlap the running pass, so the overhead
+between passes is the pipeline drain, the last estimate write and the lag
+hand-off. It is held to 66 cycles, so that the user-hop period times
+CMAC_COUNT stays within 5,200 cycles at every allowed value.

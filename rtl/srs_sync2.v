@@ -1,0 +1,20 @@
+// ============================================================================
+// srs_sync2.v : two-stage bit synchroniser
+// ============================================================================
+module srs_sync2 (
+    input  wire clk,
+    input  wire d,
+    output wire q
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk) begin
+        stage1 <= d;
+        stage2 <= stage1;
+    end
+
+    assign q = stage2;
+
+endmodule
