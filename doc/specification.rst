@@ -451,3 +451,47 @@ units. The filter commit and fetch overlap the running pass, so the overhead
 between passes is the pipeline drain, the last estimate write and the lag
 hand-off. It is held to 66 cycles, so that the user-hop period times
 CMAC_COUNT stays within 5,200 cycles at every allowed value.
+
+13. Clocks, resets and modes
+============================
+
+The block has two clocks, which are asynchronous to each other. The
+partitions see only the core clock.
+
+=======  ======  ==================  ==============  ==============================
+Clock    Port    Functional period   Shift period    Domain
+=======  ======  ==================  ==============  ==============================
+clk      clk     1.111 ns            10 ns           datapath, scheduler, partitions
+hclk     hclk    2.5 ns              10 ns           AHB-Lite slave, register file
+=======  ======  ==================  ==============  ==============================
+
+Setup uncertainty is 35 ps and hold uncertainty 5 ps on every clock in every
+mode. Timing uses 5% derates on cells and nets and 10% on the SRAMs, which
+have a typical view only. Setup is signed off at SS (0.63 V, 100 C) and hold
+at SS and FF.
+
+rst_n and hresetn each pass through a synchroniser that asserts and releases
+on its own clock, because the kit's scan flip-flops have no asynchronous
+reset. The synchronised reset has two stages. The registers of the block's
+ports enter reset one cycle before the logic behind them and leave it in the
+same cycle, so no port accepts a transfer while the logic behind it is in
+reset. The partitions receive the logic stage of the core reset on rst_n.
+Datapath registers and the memories are not reset. The valid bits of section
+5.4 and 6.2 keep every unwritten word from reaching an output.
+
+The two modes are func and shift. In shift mode scan_en and scan_mode are 1
+and both clocks run at 100 MHz. scan_mode bypasses the reset synchronisers
+and enables every clock gate through its test input. Each scan chain holds
+flip-flops of one clock domain, so no lock-up latches are needed.
+
+14. Partition port budgets
+==========================
+
+Every partition port except the clock, the reset and scan is registered
+inside the partition, and every top flip-flop that faces a partition sits in
+the top strip directly above it. Each side of a partition port may use 40% of
+the core period (444 ps). The remaining 222 ps covers 35 ps of uncertainty,
+about 30 ps of setup, about 45 ps of OCV on two clock branches and at most
+30 ps of clock offset. The top's clock tree feeds each partition's clock pin
+early by that partition's insertion delay, so that the partition's registers
+are clocked within 30 ps of the top flip-flops that face them.

@@ -1,0 +1,144 @@
+=====================================
+srs_recon: design review table
+=====================================
+
+1. Findings
+===========
+
+The architecture plan was reviewed before design work by reviewers who saw
+only the statement of work and the plan. A second review of the plan added
+cases C1 to C6, and the project's own work on the specification added D1.
+Each row gives the failing case, its severity, the fix taken and the test or
+run that covers it. Runs are named as the sign-off command names them
+(test=NAME), and partition benches as tb/unit files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Back-to-back hops of one user: pass (u,1) fetches its filters before
+       the solve of (u,0) is written, and a fetch during the serial writes
+       loads a mixed set.
+     - Serious
+     - Taps are staged and committed in three consecutive cycles after the
+       next pass has started; the fetch of pass k+2 follows the commit
+       (specification, section 7).
+     - Bench run test=commit_order against the model
+   * - O2 / L2
+     - A user's first hop averages its profile with unwritten profile words,
+       and a CSI request after one hop reads 192 unwritten beats.
+     - Serious
+     - 16 profile-valid bits in the solver and 64 hop-valid bits per lane,
+       cleared by reset; an unsounded hop reads as zero through a select.
+     - Bench run test=csi_absorb (one hop sounded, a user never sounded);
+       gatesim from random and all-ones starts
+   * - O3
+     - CSI weighting needs 1,024 real products per request per lane and
+       would steal a complex MAC.
+     - Minor
+     - Four weighting multipliers per lane.
+     - Bench run test=workload
+   * - O4
+     - 5,120 / CMAC_COUNT overstated the work per user-hop.
+     - Minor
+     - 4,896 MACs per user-hop (specification, section 12).
+     - FIGURE user_hop_cycles of test=workload, goal user_hop_mac_cycles
+   * - O5
+     - The lane's SRAM input count was overstated.
+     - Minor
+     - 1,632 SRAM inputs per lane.
+     - Hold-buffer count of the lane's route run
+   * - L1
+     - A reset of one domain leaves the settings crossing undefined.
+     - Serious
+     - Request and acknowledge handshake, held data not cleared by hresetn,
+       image resent after either reset, settings applied between passes.
+     - Bench runs test=reset_core, test=reset_fabric, test=reset_both,
+       test=settings
+   * - L3
+     - The rebuilt matrix can be indefinite in fixed point, and an all-zero
+       input gives a zero first pivot.
+     - Serious
+     - Loading of at least max(R(0)/4096, 1 LSB) and every pivot clamped to
+       that floor before the reciprocal square root.
+     - Bench run test=numeric; SBY proof formal/srs_rsqrt_latency.sby
+   * - L4
+     - A port accepts a transfer as reset asserts.
+     - Serious
+     - Resets assert and release synchronously; port registers enter reset
+       one cycle before the logic behind them.
+     - Bench runs test=reset_core and test=reset_fabric
+   * - L5
+     - Registered AHB-Lite inputs break the first data phase, and a
+       registered CSI tready halves the stream.
+     - Serious
+     - Address-phase inputs reach hreadyout and read data through logic;
+       both streams use two-entry skid buffers.
+     - Bench runs test=ahb and test=backpressure
+   * - B1
+     - Partition budgets ignore the partitions' insertion delay.
+     - Serious
+     - The top's tree feeds each partition's clock pin early by its
+       insertion delay (specification, section 14).
+     - Flat timing script and hold-buffer count (not run yet)
+   * - B2
+     - Base slew repair at 120 ps leaves nets between 110 and 120 ps to the
+       change order.
+     - Serious
+     - Base repair aims at 100 ps; strip buses registered every 100 um.
+     - Report of nets over 110 ps after the base route (not run yet)
+   * - B3
+     - Lane and solver outlines gave 53.2% and 58% utilisation.
+     - Minor
+     - Outlines derived from synthesis at 52% and 55%.
+     - Floorplan check script in CI
+   * - C1
+     - A CSI readout of user u during u's pass returns some words from the
+       new sounding and some from the old, under one age.
+     - Serious
+     - A readout and a pass of the same user never overlap; ages and valid
+       bits are sampled when the readout starts (specification, section 9).
+     - Bench run test=csi_absorb
+   * - C2
+     - A core reset in mid-hop leaves the input stream misframed for ever.
+     - Serious
+     - A hop is processed only when tlast falls on beat 255; the beat count
+       restarts after every tlast (specification, section 4).
+     - Bench runs test=misframe and test=reset_core
+   * - C3
+     - An AHB-Lite read in the data phase of a write returns the old value.
+     - Serious
+     - The read gets one wait state and returns the new value.
+     - Bench run test=ahb
+   * - C4
+     - The first AHB-Lite access after hresetn is lost but answered OKAY.
+     - Serious
+     - The address phase is captured during the synchronised reset and its
+       data phase waits until the register file is out of reset.
+     - Bench run test=reset_fabric
+   * - C5
+     - The top's IR analysis has no load for the partitions.
+     - Serious
+     - The top's analysis loads the M7-to-M6 landing points with each
+       partition's workload power (not built yet).
+     - IR run of the top (not run yet)
+   * - C6
+     - A 150-cycle overhead misses the user-hop limit at three MACs.
+     - Serious
+     - The filter fetch overlaps the running pass through the lanes' shadow
+       tap registers; the overhead is held to 66 cycles.
+     - FIGURE user_hop_cycles of test=workload at the chosen CMAC_COUNT
+   * - D1
+     - With eight taps stepped by four RB, only the first and last point of a
+       hop have a clipped window, so a third edge filter has no grid point.
+     - Minor
+     - One interior and two edge filters are solved and stored; the fourth
+       table word of each user is not used. This departs from the statement
+       of work, section 2, which names three edge filters.
+     - Bench run test=workload (all three filters are used in every pass)
