@@ -204,13 +204,15 @@ pvalid bits, so a user's first hop never reads unwritten words.
 -----------------------------------
 
 Lags are needed at the integers 0 to 7 for the matrix and at the half
-integers -5.5 to 5.5 for the right-hand sides. For d >= 0 in steps of 0.5,
-with d2 = 2d (an integer):
+integers -5.5 to 5.5 for the right-hand sides. Bins 16 to 31 stand for the
+negative delays n - 32, which matters at half-integer lags. For d >= 0 in
+steps of 0.5, with d2 = 2d (an integer):
 
 .. code-block:: text
 
-   Rr(d) = (sum over n of Q(n) * C(d2*n mod 64)) >>> 14
-   Ri(d) = -((sum over n of Q(n) * S(d2*n mod 64)) >>> 14)
+   n'    = n if n < 16 else n - 32
+   Rr(d) = (sum over n of Q(n) * C(d2*n' mod 64)) >>> 14
+   Ri(d) = -((sum over n of Q(n) * S(d2*n' mod 64)) >>> 14)
    R(-d) = conj(R(d))
    load  = max(nf << 5, Rr(0) >> 12, 1)
    A[i][j] = R(i - j) + load * (i == j)                        i, j = 0..7

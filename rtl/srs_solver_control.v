@@ -178,6 +178,9 @@ module srs_solver_control (
     wire [4:0] lag_word      = half_lag * {1'b0, word};
     wire [5:0] lag_word_odd  = half_lag * {1'b0, word, 1'b1};
 
+    // Bins 16 to 31 are negative delays, which turns odd half lags by pi
+    wire       negative_turn = half_lag[0] & word[3];
+
     always @(*) begin
         slot_exists          = 1'b0;
         slot_op              = 1'b0;
@@ -243,8 +246,8 @@ module srs_solver_control (
                 slot_kind         = KIND_REBUILD;
                 slot_tag          = {4'b0, half_lag};
                 slot_profile_read = 1'b1;
-                slot_angle_0      = {lag_word, 1'b0};
-                slot_angle_1      = lag_word_odd;
+                slot_angle_0      = {lag_word[4] ^ negative_turn, lag_word[3:0], 1'b0};
+                slot_angle_1      = {lag_word_odd[5] ^ negative_turn, lag_word_odd[4:0]};
             end
 
             // column outer: pivot sum over row outer, then rows below it

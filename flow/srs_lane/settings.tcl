@@ -1,0 +1,49 @@
+# ============================================================================
+# settings.tcl : lane partition floorplan, scan and routing settings
+# ============================================================================
+
+set design srs_lane
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set macro_lefs [list $kit_dir/lef/fakeram7_64x256.lef $kit_dir/lef/fakeram_256x128.lef]
+set macro_libs [list $kit_dir/lib/NLDM/fakeram7_64x256.lib $kit_dir/lib/NLDM/fakeram_256x128.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The lanes stand in the top's partition row, so their height is fixed and
+# their width follows from the area.
+set target_utilisation 0.52
+set fixed_side         height
+set fixed_length       300.0
+set repair_allowance   0.10
+set die_margin         1.08
+
+# Keep-out around every macro, and the channel kept free on its pin edge
+set macro_halo         2.0
+set macro_pin_channel  10.0
+set port_band          12.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_layer  M2
+set top_layer  M6
+set pin_layer  M5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_max_flops 600
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set m5_pitch 5.4
+set m6_pitch 5.4
+set scan_band         10.0
+set scan_domain_order {clk}
+set place_density 0.55
+set slew_margin   38

@@ -1,0 +1,734 @@
+# ============================================================================
+# gen_vectors.py : generates tests/cases from the reference model
+# ============================================================================
+
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import srs_model as model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# ============================================================================
+# Register map
+# ============================================================================
+
+RO, RW, W1C, UNMAPPED = 0, 1, 2, 3
+
+REGISTERS = [
+    # name          offset  access  reset       writable
+    ("ID",          0x000,  RO,     0x53525201, 0x00000000),
+    ("CONTROL",     0x004,  RW,     0x00000000, 0x00000007),
+    ("IRQ_STATUS",  0x008,  W1C,    0x00000000, 0x00000007),
+    ("LAG_SHIFT",   0x010,  RW,     0x00000014, 0x0000001F),
+    ("AVG_SHIFT",   0x014,  RW,     0x00000002, 0x00000003),
+    ("THRESHOLD",   0x018,  RW,     0x00000020, 0x000000FF),
+    ("AGE_SLOPE",   0x01C,  RW,     0x00000004, 0x000000FF),
+    ("PASS_COUNT",  0x020,  RO,     0x00000000, 0x00000000),
+    ("DROP_COUNT",  0x024,  RO,     0x00000000, 0x00000000),
+    ("CSI_COUNT",   0x028,  RO,     0x00000000, 0x00000000),
+    ("CONFIG",      0x02C,  RO,     model.CMAC_COUNT, 0x00000000),
+]
+UNMAPPED_OFFSETS = [0x00C, 0x030, 0x03C, 0x040, 0x100, 0x420, 0x7FC, 0x800, 0x804, 0x810, 0x81C, 0x82C, 0xFFC]
+
+ADDRESS = {name: offset for name, offset, _, _, _ in REGISTERS}
+SETTING_REGISTERS = {"LAG_SHIFT": "lag_shift", "AVG_SHIFT": "avg_shift", "THRESHOLD": "threshold", "AGE_SLOPE": "age_slope"}
+
+# ============================================================================
+# Bench commands
+# ============================================================================
+
+END, SEND, WAIT_SENT, WAIT_BEAT, REQUEST, WAIT_ACCEPT, WAIT_FIRST, WAIT_RESP = 0, 1, 2, 3, 4, 5, 6, 7
+WRITE, READ, POLL, DELAY, TREADY, GAPS, RESET, AHB_SUITE = 8, 9, 10, 11, 12, 13, 14, 15
+IRQ_CHECK, FIGURE_HOP, FIGURE_CMAC, CHECK_RATE = 16, 17, 18, 19
+
+RESET_CORE, RESET_FABRIC = 1, 2
+RESET_WRITE_BEFORE, RESET_WRITE_AFTER, RESET_ARM_PACKET, RESET_ARM_REQUEST = 1 << 2, 1 << 3, 1 << 8, 1 << 9
+POLL_STABLE = 1 << 12
+
+CONTENTS = {
+    "header.hex": "counts of the run",
+    "script.hex": "bench commands",
+    "packets.hex": "packet lengths and first tuser",
+    "beats.hex": "estimate stream beats",
+    "requests.hex": "CSI requests and their candidates",
+    "masks.hex": "settings branches of each candidate",
+    "expect.hex": "expected CSI beats with tuser",
+    "registers.hex": "register map rows",
+}
+
+SETTLE_CYCLES = 200
+CYCLES_PER_PASS = 6000
+
+# ============================================================================
+# Channels
+# ============================================================================
+
+
+def pack_beats(antenna_samples, hop):
+    # antenna_samples[antenna][rb] over 256 RB; beat 4r + l holds RB r of lane l
+    beats = []
+    for r in range(model.RBS):
+        for lane in range(model.LANES):
+            word = 0
+            for a in range(model.LANE_ANTENNAS):
+                word |= model.pack_iq(antenna_samples[8 * lane + a][64 * hop + r]) << (32 * a)
+            beats.append(word)
+    return beats
+
+
+def quantise(value):
+    return (model.sat(int(round(value.real)), 16), model.sat(int(round(value.imag)), 16))
+
+
+class Channel:
+    """One user's multipath channel, sounded with fresh noise each time."""
+
+    def __init__(self, rng, kind="normal", amplitude=1200.0, noise=40.0):
+        self.rng = rng
+        self.kind = kind
+        self.amplitude = amplitude
+        self.noise = noise
+        if kind == "single":
+            self.paths = [(2.0, 1.0)]
+        else:
+            count = rng.randint(1, 4)
+            self.paths = [(rng.uniform(0.5, 9.0), rng.uniform(0.3, 1.0) * cmath.exp(1j * rng.uniform(0, 2 * math.pi)))
+                          for _ in range(count)]
+        self.steering = [[cmath.exp(1j * rng.uniform(0, 2 * math.pi)) * rng.uniform(0.7, 1.0) for _ in self.paths]
+                         for _ in range(model.ANTENNAS)]
+
+    def sound(self, hop):
+        rng = self.rng
+        samples = []
+        for antenna in range(model.ANTENNAS):
+            row = []
+            for rb in range(256):
+                if self.kind == "zero":
+                    row.append((0, 0))
+                    continue
+                if self.kind == "fullscale":
+                    row.append((rng.choice((-32768, 32767, -32767)), rng.choice((-32768, 32767, -32767))))
+                    continue
+                value = 0j
+                for (delay, gain), steer in zip(self.paths, self.steering[antenna]):
+                    value += gain * steer * cmath.exp(-2j * math.pi * delay * rb / 32)
+                value *= self.amplitude
+                value += complex(rng.gauss(0, self.noise), rng.gauss(0, self.noise))
+                row.append(quantise(value))
+            samples.append(row)
+        # slow drift between soundings
+        self.steering = [[s * cmath.exp(1j * rng.gauss(0, 0.05)) for s in row] for row in self.steering]
+        return pack_beats(samples, hop)
+
+
+# ============================================================================
+# Run builder
+# ============================================================================
+
+
+class Run:
+    def __init__(self, name, seed, branches=1):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.models = [model.Block() for _ in range(branches)]
+        self.all_branches = (1 << branches) - 1
+        self.commands = []
+        self.packets = []
+        self.requests = []
+        self.candidates = []
+        self.channels = {}
+        self.registers = {name: reset for name, _, _, reset, _ in REGISTERS}
+        self.new_epoch()
+        self.budget = 20000
+
+    def new_epoch(self):
+        self.snapshots = [[m.snapshot() for m in self.models]]
+        self.known = 0
+        self.released = 0
+
+    def command(self, op, a=0, b=0):
+        assert 0 <= a < (1 << 24) and 0 <= b < (1 << 32)
+        self.commands.append((op << 56) | (a << 32) | b)
+
+    # stream
+    def channel(self, user, **kwargs):
+        if user not in self.channels:
+            self.channels[user] = Channel(random.Random(self.rng.getrandbits(32)), **kwargs)
+        return self.channels[user]
+
+    def packet(self, user, hop, beats=None, length=model.BEATS, solve_settings=None):
+        if beats is None:
+            beats = self.channel(user).sound(hop)
+        if length != len(beats):
+            beats = (beats * 3)[:length]
+        tuser = user | (hop << 4) | (self.rng.getrandbits(10) << 6)
+        index = len(self.packets)
+        self.packets.append((tuser, beats))
+        results = []
+        for b, block in enumerate(self.models):
+            settings = solve_settings[b] if solve_settings else None
+            results.append(block.packet(beats, tuser, settings))
+        if results[0]:
+            self.snapshots.append([m.snapshot() for m in self.models])
+            self.released += 1
+            self.budget += CYCLES_PER_PASS
+        else:
+            self.budget += length + 100
+        return index
+
+    def send(self, user, hop, **kwargs):
+        index = self.packet(user, hop, **kwargs)
+        self.command(SEND, index)
+        return index
+
+    def wait_sent(self, index):
+        self.command(WAIT_SENT, index)
+
+    def wait_passes(self, count=None):
+        count = self.released if count is None else count
+        assert count <= self.released
+        self.command(POLL, ADDRESS["PASS_COUNT"] | POLL_STABLE, count)
+        self.known = count
+
+    # readout
+    def request(self, user, window=None, slopes=None, abandoned=False):
+        low, high = window if window else (self.known, self.released)
+        assert high - low <= 2, "readout window of %d passes is too wide to check" % (high - low + 1)
+        first = len(self.candidates)
+        found = {}
+        for b, block in enumerate(self.models):
+            for count in range(low, high + 1):
+                for slope in slopes or [block.settings["age_slope"]]:
+                    words = tuple(block.readout(user, self.snapshots[count][b], slope))
+                    found[words] = found.get(words, 0) | (1 << b)
+        for words, mask in found.items():
+            self.candidates.append((mask, words))
+        assert len(found) <= 8
+        index = len(self.requests)
+        self.requests.append((user, first, len(found)))
+        if not abandoned:
+            for block in self.models:
+                block.csi_count = (block.csi_count + 1) & 0xFFFF
+        self.budget += 2000
+        return index
+
+    def readout(self, user, **kwargs):
+        index = self.request(user, **kwargs)
+        self.command(REQUEST, index)
+        self.command(WAIT_RESP, index)
+        return index
+
+    # registers
+    def write(self, name_or_address, value, settle=True, during_pass=False):
+        address = ADDRESS.get(name_or_address, name_or_address)
+        self.command(WRITE, address, value)
+        self.register_write(address, value, check=not during_pass)
+        if settle and any(ADDRESS[n] == address for n in SETTING_REGISTERS):
+            self.command(DELAY, SETTLE_CYCLES)
+
+    def register_write(self, address, value, check=True):
+        for name, offset, access, reset, writable in REGISTERS:
+            if offset != address:
+                continue
+            if access == RW:
+                self.registers[name] = value & writable
+            if name in SETTING_REGISTERS:
+                assert not check or self.known == self.released, "settings change while a pass may run"
+                for block in self.models:
+                    block.settings[SETTING_REGISTERS[name]] = value & writable
+
+    def read(self, name, value=None):
+        self.command(READ, ADDRESS[name], self.registers[name] if value is None else value)
+
+    def poll(self, name, value, stable=True):
+        self.command(POLL, ADDRESS[name] | (POLL_STABLE if stable else 0), value)
+
+    def counters(self):
+        block = self.models[0]
+        for other in self.models[1:]:
+            assert (other.pass_count, other.drop_count, other.csi_count) == (block.pass_count, block.drop_count, block.csi_count)
+        self.poll("PASS_COUNT", block.pass_count)
+        self.poll("DROP_COUNT", block.drop_count)
+        self.poll("CSI_COUNT", block.csi_count)
+
+    def fabric_defaults(self):
+        for name, _, _, reset, _ in REGISTERS:
+            self.registers[name] = reset
+        for block in self.models:
+            for name, key in SETTING_REGISTERS.items():
+                block.settings[key] = self.registers[name]
+
+    def reset(self, kind, flags=0, address=0, data=0, delay=0):
+        self.command(RESET, kind | flags | (delay << 4) | (address << 12), data)
+        if flags & RESET_WRITE_BEFORE:
+            self.register_write_raw(address, data)
+        if kind & RESET_CORE:
+            for block in self.models:
+                block.reset_core()
+            self.new_epoch()
+        if kind & RESET_FABRIC:
+            self.fabric_defaults()
+        if flags & RESET_WRITE_AFTER:
+            self.register_write_raw(address, data)
+        self.budget += 3000
+
+    def register_write_raw(self, address, value):
+        self.register_write(address, value, check=False)
+
+    def models_drop(self):
+        # the tail of a packet cut by a core reset arrives as a short packet
+        for block in self.models:
+            block.packet([0], 0)
+
+    def delay(self, cycles):
+        self.command(DELAY, cycles)
+        self.budget += cycles
+
+    def end(self):
+        self.command(END)
+
+    # files
+    def write_files(self):
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        for entry in os.listdir(folder):
+            if entry.endswith(".hex"):
+                os.remove(os.path.join(folder, entry))
+        beats = [word for _, packet in self.packets for word in packet]
+        header = [len(self.commands), len(self.packets), len(beats), len(self.requests), len(self.candidates),
+                  self.budget, len(REGISTERS) + len(UNMAPPED_OFFSETS), len(self.models)]
+
+        def dump(name, words, digits):
+            with open(os.path.join(folder, name), "w") as handle:
+                rule = "// " + "=" * 76 + "\n"
+                handle.write(rule)
+                handle.write("// %s : %s, generated by model/gen_vectors.py\n" % (name, CONTENTS[name]))
+                handle.write(rule)
+                for word in words:
+                    handle.write("%0*x\n" % (digits, word))
+
+        dump("header.hex", header, 8)
+        dump("script.hex", self.commands, 16)
+        dump("packets.hex", [(len(p) << 16) | tuser for tuser, p in self.packets], 8)
+        dump("beats.hex", beats, 64)
+        dump("requests.hex", [user | (first << 8) | (count << 24) for user, first, count in self.requests], 8)
+        dump("masks.hex", [mask for mask, _ in self.candidates], 2)
+        dump("expect.hex", [(tuser << 256) | data for _, words in self.candidates for tuser, data in words], 68)
+        rows = [(offset | (access << 16), reset, writable) for _, offset, access, reset, writable in REGISTERS]
+        rows += [(offset | (UNMAPPED << 16), 0, 0) for offset in UNMAPPED_OFFSETS]
+        dump("registers.hex", [value for row in rows for value in row], 8)
+        size = sum(os.path.getsize(os.path.join(folder, entry)) for entry in os.listdir(folder))
+        return size
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+
+def run_workload():
+    run = Run("workload", 101)
+    for user in range(4):
+        run.channel(user, amplitude=900.0 + 200 * user, noise=30.0 + 10 * user)
+    order = [(0, 0), (0, 1), (0, 2), (0, 3), (1, 0), (1, 1), (1, 2), (1, 3), (2, 0), (2, 1), (0, 0), (0, 1),
+             (3, 0), (3, 1)]
+    first = None
+    for user, hop in order:
+        index = run.send(user, hop)
+        first = index if first is None else first
+    run.wait_sent(first + len(order) - 1)
+    run.command(CHECK_RATE, first)
+    run.command(CHECK_RATE, first + 1)
+    run.command(FIGURE_HOP, first, first + len(order) - 1)
+    run.wait_passes()
+    for user in (0, 1, 2, 3):
+        run.readout(user)
+    run.counters()
+    run.command(FIGURE_CMAC)
+    return run
+
+
+def run_backpressure():
+    run = Run("backpressure", 202)
+    run.command(GAPS, 1, 96)
+    run.command(TREADY, 2, 128)
+    for user in (8, 9):
+        run.channel(user, amplitude=1500.0, noise=60.0)
+    for user, hop in [(8, 0), (8, 1), (9, 0), (8, 2), (9, 1)]:
+        run.send(user, hop)
+    run.wait_sent(len(run.packets) - 1)
+    run.wait_passes()
+    # next request presented as soon as the previous one is accepted
+    requests = [run.request(user) for user in (8, 9, 8, 5)]
+    for index in requests:
+        run.command(REQUEST, index)
+        run.command(WAIT_ACCEPT, index)
+    run.command(WAIT_RESP, requests[-1])
+    run.command(TREADY, 2, 32)
+    run.command(GAPS, 1, 200)
+    for user, hop in [(9, 2), (8, 3)]:
+        run.send(user, hop)
+    run.wait_sent(len(run.packets) - 1)
+    run.wait_passes()
+    run.readout(9)
+    run.readout(8)
+    run.counters()
+    return run
+
+
+def run_csi_order():
+    run = Run("csi_order", 303)
+    for user in (1, 2, 3):
+        run.channel(user, amplitude=1100.0, noise=50.0)
+    for user, hop in [(1, 0), (1, 1), (2, 0), (3, 0), (3, 1)]:
+        run.send(user, hop)
+    run.wait_sent(len(run.packets) - 1)
+    run.wait_passes()
+
+    # never sounded and one hop sounded
+    run.readout(9)
+    run.readout(2)
+
+    # request of u right after its hop ends, then while its pass runs
+    run.wait_sent(run.send(1, 2))
+    run.readout(1)
+    run.wait_passes()
+    run.wait_sent(run.send(1, 3))
+    run.delay(800)
+    run.readout(1)
+    run.wait_passes()
+
+    # request of another user while a pass runs
+    run.wait_sent(run.send(3, 2))
+    run.delay(300)
+    run.readout(1)
+    run.readout(3)
+    run.wait_passes()
+
+    # pass of u waits for the running readout of u
+    run.command(TREADY, 0)
+    request = run.request(2)
+    run.command(REQUEST, request)
+    run.command(WAIT_FIRST, request)
+    index = run.send(2, 1)
+    run.wait_sent(index)
+    run.delay(1200)
+    run.command(TREADY, 1)
+    run.command(WAIT_RESP, request)
+    run.wait_passes()
+    run.readout(2)
+
+    # readout of u first while the hop of u waits behind a pass of another user
+    run.send(3, 3)
+    run.wait_sent(run.send(2, 2))
+    run.command(TREADY, 0)
+    request = run.request(2, window=(run.known, run.known + 1))
+    run.command(REQUEST, request)
+    run.command(WAIT_FIRST, request)
+    run.delay(1500)
+    run.command(TREADY, 1)
+    run.command(WAIT_RESP, request)
+    run.wait_passes()
+    run.readout(2)
+    run.counters()
+    return run
+
+
+def run_ahb():
+    run = Run("ahb", 404)
+    run.command(AHB_SUITE)
+    run.budget += 20000
+    run.channel(6, amplitude=1000.0, noise=40.0)
+
+    # pass done, enabled
+    run.write("CONTROL", 1)
+    run.command(IRQ_CHECK, 0)
+    run.wait_sent(run.send(6, 0))
+    run.wait_passes()
+    run.poll("IRQ_STATUS", 1)
+    run.command(IRQ_CHECK, 1)
+    run.write("IRQ_STATUS", 6)
+    run.read("IRQ_STATUS", 1)
+    run.command(IRQ_CHECK, 1)
+    run.write("IRQ_STATUS", 1)
+    run.read("IRQ_STATUS", 0)
+    run.command(IRQ_CHECK, 0)
+
+    # packet dropped, masked then enabled
+    run.wait_sent(run.send(6, 1, length=40))
+    run.poll("DROP_COUNT", 1)
+    run.poll("IRQ_STATUS", 2)
+    run.command(IRQ_CHECK, 0)
+    run.write("CONTROL", 3)
+    run.command(IRQ_CHECK, 1)
+    run.write("CONTROL", 1)
+    run.command(IRQ_CHECK, 0)
+    run.write("IRQ_STATUS", 7)
+    run.read("IRQ_STATUS", 0)
+
+    # readout done
+    run.write("CONTROL", 4)
+    run.readout(6)
+    run.poll("CSI_COUNT", 1)
+    run.poll("IRQ_STATUS", 4)
+    run.command(IRQ_CHECK, 1)
+
+    # further passes set the pass bit again while the readout bit stays
+    run.wait_sent(run.send(6, 1))
+    run.wait_passes()
+    run.poll("IRQ_STATUS", 5)
+    run.command(IRQ_CHECK, 1)
+    run.write("IRQ_STATUS", 4)
+    run.read("IRQ_STATUS", 1)
+    run.command(IRQ_CHECK, 0)
+    run.write("CONTROL", 7)
+    run.command(IRQ_CHECK, 1)
+    run.write("IRQ_STATUS", 1)
+    run.command(IRQ_CHECK, 0)
+    run.write("CONTROL", 0)
+    run.readout(6)
+    run.counters()
+    run.poll("IRQ_STATUS", 4)
+    run.command(IRQ_CHECK, 0)
+    for name in ("ID", "CONTROL", "LAG_SHIFT", "AVG_SHIFT", "THRESHOLD", "AGE_SLOPE", "CONFIG"):
+        run.read(name)
+    return run
+
+
+def run_reset_core():
+    run = Run("reset_core", 505)
+    for user in (1, 2, 3):
+        run.channel(user, amplitude=1300.0, noise=45.0)
+    run.write("AGE_SLOPE", 7)
+    run.write("LAG_SHIFT", 19)
+
+    # solved filters of user 1 committed before the reset
+    run.send(1, 0)
+    run.send(1, 1)
+    run.wait_sent(run.send(1, 2))
+    run.wait_passes()
+
+    # core reset in mid-hop: the tail is dropped and the next hop is exact
+    index = run.send(2, 1)
+    run.command(WAIT_BEAT, index, 100)
+    run.reset(RESET_CORE)
+    run.models_drop()
+    run.wait_sent(index)
+    run.poll("DROP_COUNT", 1)
+    run.read("AGE_SLOPE")
+    run.read("LAG_SHIFT")
+    run.send(2, 1)
+    run.send(3, 0)
+    run.wait_sent(len(run.packets) - 1)
+    run.wait_passes()
+    run.readout(1)
+    run.readout(2)
+
+    # core reset during a readout and a pass, with a hop and a request waiting on the ports
+    run.command(TREADY, 2, 64)
+    request = run.request(2, abandoned=True)
+    run.command(REQUEST, request)
+    run.command(WAIT_FIRST, request)
+    run.delay(60)
+    index = run.send(3, 1)
+    run.wait_sent(index)
+    run.delay(700)
+    run.reset(RESET_CORE, RESET_ARM_PACKET | RESET_ARM_REQUEST)
+    run.packet(1, 2)
+    pending = run.request(2, window=(0, 0))
+    run.command(TREADY, 1)
+    run.command(WAIT_RESP, pending)
+    run.wait_sent(len(run.packets) - 1)
+    run.wait_passes()
+    run.counters()
+
+    # default filters after the reset, then the solved ones from the kept settings
+    run.send(1, 3)
+    run.send(1, 0)
+    run.wait_sent(len(run.packets) - 1)
+    run.wait_passes()
+    run.readout(1)
+    run.counters()
+    return run
+
+
+def run_reset_fabric():
+    run = Run("reset_fabric", 606)
+    for user in (4, 5):
+        run.channel(user, amplitude=1000.0, noise=35.0)
+    run.send(4, 0)
+    run.wait_sent(run.send(4, 1))
+    run.wait_passes()
+    run.write("AGE_SLOPE", 12)
+    run.write("CONTROL", 5)
+
+    # fabric reset during a hop, a pass and a readout; a write in the first cycle after it
+    run.command(TREADY, 2, 100)
+    request = run.request(4)
+    run.command(REQUEST, request)
+    run.command(WAIT_FIRST, request)
+    index = run.send(5, 0)
+    run.command(WAIT_BEAT, index, 120)
+    run.reset(RESET_FABRIC, RESET_WRITE_AFTER, ADDRESS["AGE_SLOPE"], 9)
+    run.command(WAIT_RESP, request)
+    run.command(TREADY, 1)
+    run.wait_sent(index)
+    run.wait_passes()
+    run.read("AGE_SLOPE", 9)
+    run.read("CONTROL", 0)
+    run.read("LAG_SHIFT")
+    run.command(IRQ_CHECK, 0)
+    run.delay(SETTLE_CYCLES)
+    run.readout(4)
+    run.readout(5)
+    run.counters()
+
+    # fabric reset in each cycle of a settings transfer
+    for step in range(10):
+        after = step % 2 == 1
+        run.reset(RESET_FABRIC, RESET_WRITE_AFTER if after else RESET_WRITE_BEFORE, ADDRESS["AGE_SLOPE"],
+                  20 + step if after else 40 + step, delay=step)
+        run.read("AGE_SLOPE")
+        run.delay(SETTLE_CYCLES)
+        run.readout(4)
+
+    # passes continue with the image of the last write
+    run.send(4, 2)
+    run.wait_sent(run.send(5, 1))
+    run.wait_passes()
+    run.readout(4)
+    run.readout(5)
+    run.counters()
+    return run
+
+
+def run_reset_sweep():
+    run = Run("reset_sweep", 707)
+    for user in (10, 11):
+        run.channel(user, amplitude=1200.0, noise=40.0)
+
+    # core reset in each cycle of a settings transfer; the kept value must reach the core
+    for step in range(7):
+        run.reset(RESET_CORE, RESET_WRITE_BEFORE, ADDRESS["AGE_SLOPE"], 30 + 17 * step, delay=step)
+        run.read("AGE_SLOPE")
+        run.send(10, step % 4)
+        run.wait_sent(run.send(11, step % 4))
+        run.wait_passes()
+        run.readout(10)
+
+    # both resets together at random phases, in mid-traffic
+    run.write("AGE_SLOPE", 50)
+    for step in range(2):
+        index = run.send(10, 3)
+        run.command(WAIT_BEAT, index, 60 + 90 * step)
+        run.reset(RESET_CORE | RESET_FABRIC, RESET_WRITE_BEFORE, ADDRESS["THRESHOLD"], 99, delay=step)
+        run.models_drop()
+        run.wait_sent(index)
+        run.read("THRESHOLD")
+        run.read("AGE_SLOPE")
+        run.delay(SETTLE_CYCLES)
+        run.send(11, 0)
+        run.wait_sent(run.send(10, 1))
+        run.wait_passes()
+        run.readout(11)
+        run.counters()
+    return run
+
+
+def run_numeric():
+    run = Run("numeric", 808)
+    run.channel(5, kind="single", amplitude=7000.0, noise=0.6)
+    run.channel(6, kind="zero")
+    run.channel(7, kind="fullscale")
+    for user, hop in [(5, 0), (6, 0), (5, 1), (6, 1), (5, 2), (6, 2), (7, 0), (7, 1)]:
+        run.send(user, hop)
+    run.wait_sent(len(run.packets) - 1)
+    run.wait_passes()
+    for user in (5, 6, 7):
+        run.readout(user)
+    run.counters()
+    return run
+
+
+def run_misframe():
+    run = Run("misframe", 909)
+    for user in (0, 1):
+        run.channel(user, amplitude=1400.0, noise=50.0)
+    run.send(0, 0)
+    run.send(0, 1, length=100)
+    run.send(0, 1, length=300)
+    run.send(0, 1)
+    run.send(1, 0, length=1)
+    run.send(1, 0, length=255)
+    run.send(1, 0, length=257)
+    run.send(1, 0)
+    run.send(0, 2, length=511)
+    run.send(0, 3)
+    run.wait_sent(len(run.packets) - 1)
+    run.wait_passes()
+    run.poll("DROP_COUNT", 6)
+    run.readout(0)
+    run.readout(1)
+    run.counters()
+    return run
+
+
+def run_settings():
+    images = []
+    image = dict(model.DEFAULT_SETTINGS)
+    images.append(dict(image))
+    changes = [("LAG_SHIFT", 18), ("THRESHOLD", 64), ("AVG_SHIFT", 1), ("AGE_SLOPE", 10)]
+    for name, value in changes[:3]:
+        image[SETTING_REGISTERS[name]] = value
+        images.append(dict(image))
+    run = Run("settings", 1010, branches=len(images))
+    # a weak user keeps the noise floor above the profile's sidelobes, so the threshold acts
+    run.channel(4, amplitude=500.0, noise=1200.0)
+    run.send(4, 0)
+    run.wait_sent(run.send(4, 1))
+    run.wait_passes()
+
+    # the solve of this pass may take any image that was whole at its first lag word
+    index = run.send(4, 2, solve_settings=images)
+    run.wait_sent(index)
+    run.delay(300)
+    for name, value in changes:
+        run.write(name, value, settle=False, during_pass=True)
+    run.delay(SETTLE_CYCLES)
+    for user, hop in [(4, 3), (4, 0), (4, 1)]:
+        run.send(user, hop)
+    run.wait_sent(len(run.packets) - 1)
+    run.wait_passes()
+    run.readout(4)
+    run.wait_sent(run.send(4, 2))
+    run.wait_passes()
+    run.readout(4)
+    run.counters()
+    return run
+
+
+RUNS = [run_workload, run_backpressure, run_csi_order, run_ahb, run_reset_core, run_reset_fabric,
+        run_reset_sweep, run_numeric, run_misframe, run_settings]
+
+
+def main():
+    total = 0
+    for build in RUNS:
+        run = build()
+        run.end()
+        size = run.write_files()
+        total += size
+        margin = min((entry["pivot_margin"] for entry in run.models[0].pass_log), default=0)
+        print("%-14s %3d commands %3d packets %3d requests %3d candidates %8d bytes, pivot margin %d" % (
+            run.name, len(run.commands), len(run.packets), len(run.requests), len(run.candidates), size, margin))
+    print("total %d bytes" % total)
+
+
+if __name__ == "__main__":
+    main()

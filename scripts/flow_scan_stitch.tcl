@@ -1,0 +1,234 @@
+# ============================================================================
+# flow_scan_stitch.tcl : scan chains by location, one clock domain each
+# ============================================================================
+# Runs on a globally placed database. Every SDFH flip-flop joins a chain on
+# one of the level's free scan_in and scan_out pairs: a scan_in that drives
+# nothing yet and a scan_out that the netlist drives with a constant.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Clock domain of each flip-flop
+# ----------------------------------------------------------------------------
+# A clock pin is traced back through buffers, inverters and clock gates to
+# the port that drives it. Gated clocks belong to their master.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return [$inst getName]
+        }
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# srs_sync2 names its first register stage1, and a chain must not end there.
+proc is_first_stage {name} {
+    return [regexp {(^|\.)stage1($|\$|\[)} $name]
+}
+
+set domains {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+        error "scan stitch: [$inst getName] has no clock"
+    }
+    set root [clock_root $clock_net]
+    if {$root eq ""} {
+        error "scan stitch: no clock port found for [$inst getName]"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend domains $root [list [$inst getName] $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Free scan ports
+# ----------------------------------------------------------------------------
+proc port_bit {name} {
+    regexp {\[([0-9]+)\]$} $name -> bit
+    return $bit
+}
+
+set free_bits {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match {scan_in\[*\]} $name]} continue
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 0} continue
+    set bit [port_bit $name]
+    set out [$block findBTerm "scan_out\[$bit\]"]
+    if {$out eq "NULL"} continue
+    set out_net [$out getNet]
+    if {$out_net ne "NULL"} {
+        set driver [net_driver $out_net]
+        if {$driver ne "NULL" && ![regexp {^(TIELO|TIEHI|BUF)} [[[$driver getInst] getMaster] getName]]} continue
+    }
+    lappend free_bits $bit
+}
+set free_bits [lsort -integer $free_bits]
+
+# ----------------------------------------------------------------------------
+# Chains per domain
+# ----------------------------------------------------------------------------
+# Each domain gets enough chains for the length limit, and the remaining
+# pairs go where they shorten the longest chains. Domains take the free
+# pairs in the order given by scan_domain_order, lowest bits first.
+set chain_count {}
+set used 0
+dict for {root flops} $domains {
+    set count [expr {int(ceil(double([llength $flops]) / $scan_max_flops))}]
+    dict set chain_count $root $count
+    incr used $count
+}
+if {$used > [llength $free_bits]} {
+    error "scan stitch: $used chains needed, [llength $free_bits] free scan port pairs"
+}
+while {$used < [llength $free_bits]} {
+    set longest ""
+    set longest_length 0
+    dict for {root flops} $domains {
+        set length [expr {double([llength $flops]) / [dict get $chain_count $root]}]
+        if {$length > $longest_length} {
+            set longest $root
+            set longest_length $length
+        }
+    }
+    if {$longest_length <= 1} break
+    dict incr chain_count $longest
+    incr used
+}
+
+set order {}
+foreach root $scan_domain_order {
+    if {[dict exists $domains $root]} { lappend order $root }
+}
+foreach root [lsort [dict keys $domains]] {
+    if {$root ni $order} { lappend order $root }
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+# Flip-flops are ordered in a serpentine over horizontal bands, and each
+# chain takes one run of that order, so that its neighbours sit close.
+set band [expr {round($scan_band * $dbu)}]
+
+proc serpentine {flops band} {
+    set keyed {}
+    foreach flop $flops {
+        lassign $flop name x y
+        set row [expr {$y / $band}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $name]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc qn_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set block [ord::get_db_block]
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+file mkdir $build_dir/reports
+set report [open $build_dir/reports/scan_chains.txt w]
+puts $report [format "%-6s %-10s %7s  %s" chain domain flops "first .. last"]
+
+set next_bit 0
+foreach root $order {
+    set flops [serpentine [dict get $domains $root] $band]
+    set count [dict get $chain_count $root]
+    set total [llength $flops]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last [expr {($chain + 1) * $total / $count - 1}]
+        set members [lrange $flops $first $last]
+
+        # Move a synchroniser's first stage off the end of the chain
+        set end [expr {[llength $members] - 1}]
+        while {$end > 0 && [is_first_stage [lindex $members end]]} {
+            set members [lreplace $members $end-1 $end [lindex $members end] [lindex $members end-1]]
+            incr end -1
+        }
+        if {[is_first_stage [lindex $members end]]} {
+            error "scan stitch: chain of $root would end on a synchroniser's first stage"
+        }
+
+        set bit [lindex $free_bits $next_bit]
+        incr next_bit
+        set scan_in [$block findBTerm "scan_in\[$bit\]"]
+        set scan_out [$block findBTerm "scan_out\[$bit\]"]
+
+        set net [$scan_in getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_in\[$bit\]"]
+            $scan_in connect $net
+        }
+        foreach name $members {
+            set inst [$block findInst $name]
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne "NULL"} { $si disconnect }
+            $si connect $net
+            set net [qn_net $inst]
+        }
+
+        # The constant that drove scan_out goes, with its cell if it has no
+        # other load.
+        set old [$scan_out getNet]
+        if {$old ne "NULL"} {
+            $scan_out disconnect
+            if {[llength [$old getBTerms]] == 0} {
+                set driver [net_driver $old]
+                if {$driver ne "NULL" && [llength [$old getITerms]] == 1} {
+                    odb::dbInst_destroy [$driver getInst]
+                }
+                if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+            }
+        }
+        $scan_out connect $net
+
+        puts $report [format "%-6s %-10s %7d  %s .. %s" $bit $root [llength $members] \
+            [lindex $members 0] [lindex $members end]]
+    }
+}
+close $report
+
+# Tie cells whose every load went with the constants
+foreach inst [$block getInsts] {
+    if {![regexp {^TIE(LO|HI)} [[$inst getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$loads == 0} { odb::dbInst_destroy $inst }
+}
+
+# Pairs left over stay tied off: scan_out keeps its constant.
+puts "scan stitch: $next_bit chains over [dict size $domains] clock domains, [expr {[llength $free_bits] - $next_bit}] pairs spare"

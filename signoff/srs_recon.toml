@@ -1,0 +1,22 @@
+# ============================================================================
+# srs_recon.toml : sign-off configuration of the top level
+# ============================================================================
+include = "signoff/srs_recon.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/srs_recon/results/1_synth.v"
+odb   = "build/srs_recon/final.odb"
+gds   = "build/srs_recon/final.gds"
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
