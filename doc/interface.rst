@@ -113,7 +113,7 @@ Offset    Name         Access  Reset       Fields
 0x020     PASS_COUNT   RO      0x00000000  bits 15:0 passes completed since core reset
 0x024     DROP_COUNT   RO      0x00000000  bits 15:0 packets dropped since core reset
 0x028     CSI_COUNT    RO      0x00000000  bits 15:0 readouts completed since core reset
-0x02C     CONFIG       RO      0x00000002  bits 1:0 complex MAC units per lane (CMAC_COUNT)
+0x02C     CONFIG       RO      0x00000001  bits 1:0 complex MAC units per lane (CMAC_COUNT)
 ========  ===========  ======  ==========  ===========================================
 
 Unused bits read as zero. The counters wrap at 65,536. They are kept in the

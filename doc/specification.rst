@@ -46,7 +46,7 @@ block's fixed sizes.
 =====================  =======  =====================================================
 Name                   Value    Meaning
 =====================  =======  =====================================================
-CMAC_COUNT             2        complex MAC units per lane (range 1 to 3)
+CMAC_COUNT             1        complex MAC units per lane (range 1 to 3)
 USERS                  16       users held in the estimate store
 HOPS                   4        hops per user, 64 RB each
 ANTENNAS               32       antennas, eight per lane
@@ -57,8 +57,9 @@ POINTS                 16       grid points per hop and antenna, one per 4 RB
 BINS                   32       bins of the delay-power profile
 =====================  =======  =====================================================
 
-CMAC_COUNT is a localparam of srs_lane. Its value is set from the first
-synthesis, as section 12 records.
+CMAC_COUNT is a localparam of srs_lane. Its value was set from the first
+synthesis of the lane at each allowed value, as the value whose cell count
+lies nearest the statement of work's estimate of 21,000 cells (section 12).
 
 The statement of work names one interior and three edge filters. With eight
 taps stepped by four RB across a 64-RB hop, exactly two grid points (the first

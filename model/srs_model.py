@@ -24,7 +24,7 @@ FILTERS = 3
 POINTS = 16
 BINS = 32
 BEATS = 256
-CMAC_COUNT = 2
+CMAC_COUNT = 1
 
 DEFAULT_SETTINGS = {"lag_shift": 20, "avg_shift": 2, "threshold": 32, "age_slope": 4}
 

@@ -45,7 +45,7 @@ module srs_lane (
 );
 
     // Complex MAC units, set from synthesis (1 to 3)
-    localparam CMAC_COUNT = 2;
+    localparam CMAC_COUNT = 1;
 
     assign ctl_cmacs = CMAC_COUNT[1:0];
 
@@ -55,28 +55,28 @@ module srs_lane (
     // ========================================================================
     // Pass sequencer
     // ========================================================================
-    wire [3:0]              pass_user;
-    wire [1:0]              pass_hop;
-    wire                    tap_load;
-    wire                    read_enable;
-    wire                    read_half;
-    wire [5:0]              read_address;
-    wire                    window_shift;
-    wire [CMAC_COUNT-1:0]   product_valid;
-    wire [CMAC_COUNT-1:0]   product_second;
-    wire [CMAC_COUNT-1:0]   product_conj;
+    wire [3:0]               pass_user;
+    wire [1:0]               pass_hop;
+    wire                     tap_load;
+    wire                     read_enable;
+    wire                     read_half;
+    wire [5:0]               read_address;
+    wire                     window_shift;
+    wire [CMAC_COUNT-1:0]    product_valid;
+    wire [CMAC_COUNT-1:0]    product_second;
+    wire [CMAC_COUNT-1:0]    product_conj;
     wire [32*CMAC_COUNT-1:0] a_select;
     wire [64*CMAC_COUNT-1:0] b_select;
-    wire                    group_end;
-    wire                    group_restart;
-    wire                    group_lag;
-    wire                    group_next_lag;
-    wire [2:0]              group_index;
-    wire [3:0]              group_point;
-    wire                    group_first;
-    wire                    group_last;
-    wire                    pass_written;
-    wire                    lags_sent;
+    wire                     group_end;
+    wire                     group_restart;
+    wire                     group_lag;
+    wire                     group_next_lag;
+    wire [2:0]               group_index;
+    wire [3:0]               group_point;
+    wire                     group_first;
+    wire                     group_last;
+    wire                     pass_written;
+    wire                     lags_sent;
 
     srs_lane_pass #(
         .CMAC_COUNT (CMAC_COUNT)
@@ -157,8 +157,8 @@ module srs_lane (
     // ========================================================================
     // Complex MAC units
     // ========================================================================
-    wire [33*CMAC_COUNT-1:0] product_re;
-    wire [33*CMAC_COUNT-1:0] product_im;
+    wire [72*CMAC_COUNT-1:0] product_re;
+    wire [72*CMAC_COUNT-1:0] product_im;
 
     genvar unit;
     generate
@@ -180,8 +180,8 @@ module srs_lane (
                 .a          (operand_a),
                 .b          (operand_b),
                 .conj       (product_conj[unit]),
-                .product_re (product_re[33*unit +: 33]),
-                .product_im (product_im[33*unit +: 33])
+                .product_re (product_re[72*unit +: 72]),
+                .product_im (product_im[72*unit +: 72])
             );
         end
     endgenerate
@@ -195,8 +195,8 @@ module srs_lane (
     wire        total_lag;
     wire [2:0]  total_index;
     wire [3:0]  total_point;
-    wire        total_first;
     wire        total_last;
+    wire [7:0]  total_select;
 
     srs_lane_reduce #(
         .CMAC_COUNT (CMAC_COUNT)
@@ -221,25 +221,25 @@ module srs_lane (
         .total_lag      (total_lag),
         .total_index    (total_index),
         .total_point    (total_point),
-        .total_first    (total_first),
-        .total_last     (total_last)
+        .total_last     (total_last),
+        .total_select   (total_select)
     );
 
     srs_lane_lags u_lags (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_mode (scan_mode),
-        .add_valid (total_valid & total_lag),
-        .add_lag   (total_index),
-        .add_first (total_first),
-        .add_last  (total_last),
-        .add_re    (total_re),
-        .add_im    (total_im),
-        .lag_valid (lag_valid),
-        .lag_index (lag_index),
-        .lag_re    (lag_re),
-        .lag_im    (lag_im),
-        .lags_sent (lags_sent)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_mode  (scan_mode),
+        .add_valid  (total_valid & total_lag),
+        .add_lag    (total_index),
+        .add_select (total_select),
+        .add_last   (total_last),
+        .add_re     (total_re),
+        .add_im     (total_im),
+        .lag_valid  (lag_valid),
+        .lag_index  (lag_index),
+        .lag_re     (lag_re),
+        .lag_im     (lag_im),
+        .lags_sent  (lags_sent)
     );
 
     // ========================================================================

@@ -56,10 +56,12 @@ module srs_lane_csi (
     // ========================================================================
     // Readout state, sampled at start
     // ========================================================================
+    // The age store answers the cycle after start_q.
     reg [3:0]  readout_user;
+    reg [7:0]  slope;
+    reg        sample_step;
     reg [3:0]  hop_valid;
     reg [31:0] hop_age;
-    reg [7:0]  slope;
 
     assign age_strobe = start_q;
     assign age_user   = user_q;
@@ -67,9 +69,21 @@ module srs_lane_csi (
     always @(posedge clk) begin
         if (start_q) begin
             readout_user <= user_q;
-            hop_valid    <= age_valid;
-            hop_age      <= age_values;
             slope        <= slope_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            sample_step <= 1'b0;
+        else
+            sample_step <= start_q;
+    end
+
+    always @(posedge clk) begin
+        if (sample_step) begin
+            hop_valid <= age_valid;
+            hop_age   <= age_values;
         end
     end
 
@@ -137,8 +151,9 @@ module srs_lane_csi (
     // ========================================================================
     // Multiplier schedule
     // ========================================================================
-    // The cycle after start the four multipliers form age * slope for the
-    // four hops. After that each point takes four cycles, two antennas each.
+    // Once the ages are sampled the four multipliers form 256 - age * slope
+    // for the four hops. After that each point takes four cycles, two
+    // antennas each.
     reg       weight_step;
     reg       weight_load;
     reg       multiply_active;
@@ -152,7 +167,7 @@ module srs_lane_csi (
             multiply_active <= 1'b0;
             multiply_count  <= 2'd0;
         end else begin
-            weight_step <= start_q;
+            weight_step <= sample_step;
             weight_load <= weight_step;
             if (point_loaded) begin
                 multiply_active <= 1'b1;
@@ -176,39 +191,107 @@ module srs_lane_csi (
     // ========================================================================
     // Weights and multipliers
     // ========================================================================
-    // wgt(h) = max(0, 256 - age * slope), nine bits
-    wire [35:0] weight;
-    reg  [95:0] product;
-    wire [95:0] full;
-    wire [8:0]  point_weight = weight[9*current_hop +: 9];
+    // Radix-4 Booth digits of a 10-bit y: for digit i (bits 2i+1..2i-1) the
+    // flags {negative, two, one}, with negative inverted when negate is set
+    function [14:0] booth_digits;
+        input [9:0] y;
+        input       negate;
+        reg   [2:0] digit;
+        integer     index;
+        begin
+            for (index = 0; index < 5; index = index + 1) begin
+                digit = {y[2*index+1], y[2*index], (index == 0) ? 1'b0 : y[2*index-1]};
+                booth_digits[3*index]   = digit[1] ^ digit[0];
+                booth_digits[3*index+1] = (digit == 3'b100) | (digit == 3'b011);
+                booth_digits[3*index+2] = digit[2] ^ negate;
+            end
+        end
+    endfunction
+
+    // Booth rows of x times the digits, modulo 2^24, the width of every
+    // product here. Row i is 17 bits at bit 2i with its sign bit inverted,
+    // and row 5 holds the correction -(2^16 + ... + 2^24) = 0xAB0000 and
+    // the +1 of a negated row 4. The +1 of a negated row i goes into bit 2i
+    // of row i+1. plus_256 adds 256 as bit 7 of rows 4 and 5, which both
+    // leave free.
+    function [143:0] booth_rows;
+        input [15:0] x;
+        input [14:0] digits;
+        input        plus_256;
+        reg   [16:0] wide;
+        reg   [16:0] pick;
+        integer      row;
+        begin
+            booth_rows = {24'hab0000, 120'd0};
+            wide       = {x[15], x};
+            for (row = 0; row < 5; row = row + 1) begin
+                pick = ({17{digits[3*row]}} & wide) | ({17{digits[3*row+1]}} & {wide[15:0], 1'b0});
+                pick = pick ^ {17{digits[3*row+2]}};
+                booth_rows[24*row +: 24] = booth_rows[24*row +: 24] | ({7'd0, ~pick[16], pick[15:0]} << (2*row));
+                booth_rows[24*(row+1) + 2*row] = digits[3*row+2];
+            end
+            booth_rows[24*4 + 7] = plus_256;
+            booth_rows[24*5 + 7] = plus_256;
+        end
+    endfunction
+
+    function [47:0] compress;
+        input [23:0] x;
+        input [23:0] y;
+        input [23:0] z;
+        begin
+            compress[23:0]  = x ^ y ^ z;
+            compress[47:24] = {(x[22:0] & y[22:0]) | (x[22:0] & z[22:0]) | (y[22:0] & z[22:0]), 1'b0};
+        end
+    endfunction
+
+    // Six rows down to two: 6, 4, 3, 2
+    function [47:0] carry_save;
+        input [143:0] rows;
+        reg   [95:0]  layer1;
+        reg   [71:0]  layer2;
+        begin
+            layer1[47:0]  = compress(rows[23:0], rows[47:24], rows[71:48]);
+            layer1[95:48] = compress(rows[95:72], rows[119:96], rows[143:120]);
+            layer2[47:0]  = compress(layer1[23:0], layer1[47:24], layer1[71:48]);
+            layer2[71:48] = layer1[95:72];
+            carry_save    = compress(layer2[23:0], layer2[47:24], layer2[71:48]);
+        end
+    endfunction
+
+    // The weight step forms 256 - age * slope, a negated product plus 256,
+    // and a point step forms x * wgt(h) with wgt(h) = max(0, that value).
+    wire [35:0]  weight;
+    wire [8:0]   point_weight = weight[9*current_hop +: 9];
+    wire [14:0]  point_digits = booth_digits({1'b0, point_weight}, 1'b0);
+    wire [14:0]  slope_digits = booth_digits({2'd0, slope}, 1'b1);
+    wire [63:0]  product;
 
     genvar unit;
     generate
         for (unit = 0; unit < 4; unit = unit + 1) begin : g_multiplier
-            wire signed [15:0] factor_a = weight_step ? {8'd0, hop_age[8*unit +: 8]} :
-                                          point_data[64*current_lane + 16*unit +: 16];
-            wire signed [9:0]  factor_b = weight_step ? {2'd0, slope} : {1'b0, point_weight};
-            wire signed [23:0] signed_full = factor_a * factor_b;
-            wire [23:0]        weight_product = product[24*unit +: 24];
-            reg  [8:0]         hop_weight;
-
-            assign full[24*unit +: 24] = signed_full;
-            assign weight[9*unit +: 9] = hop_weight;
+            wire [15:0] factor = weight_step ? {8'd0, hop_age[8*unit +: 8]} :
+                                 point_data[64*current_lane + 16*unit +: 16];
+            wire [14:0] digits = weight_step ? slope_digits : point_digits;
+            wire [47:0] rows   = carry_save(booth_rows(factor, digits, weight_step));
+            reg  [47:0] held_rows;
+            wire [23:0] sum    = held_rows[23:0] + held_rows[47:24];
+            reg  [8:0]  hop_weight;
 
             always @(posedge clk) begin
-                if (weight_load) begin
-                    if (weight_product[23:8] != 16'd0)
-                        hop_weight <= 9'd0;
-                    else
-                        hop_weight <= 9'd256 - {1'b0, weight_product[7:0]};
-                end
+                held_rows <= rows;
             end
+
+            always @(posedge clk) begin
+                if (weight_load)
+                    hop_weight <= sum[23] ? 9'd0 : sum[8:0];
+            end
+
+            // (x * wgt) >>> 8
+            assign product[16*unit +: 16] = sum[23:8];
+            assign weight[9*unit +: 9]    = hop_weight;
         end
     endgenerate
-
-    always @(posedge clk) begin
-        product <= full;
-    end
 
     // ========================================================================
     // Output lanes
@@ -232,7 +315,7 @@ module srs_lane_csi (
     end
 
     wire [63:0] lane_value = product_hop_valid ?
-                             {product[95:80], product[71:56], product[47:32], product[23:8]} :
+                             product :
                              64'd0;
 
     genvar lane;

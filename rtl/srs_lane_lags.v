@@ -8,7 +8,7 @@ module srs_lane_lags (
 
     input  wire               add_valid,
     input  wire [2:0]         add_lag,
-    input  wire               add_first,
+    input  wire [7:0]         add_select,
     input  wire               add_last,
     input  wire [35:0]        add_re,
     input  wire [35:0]        add_im,
@@ -26,35 +26,45 @@ module srs_lane_lags (
     wire [43:0] bank_im [0:7];
 
     // ========================================================================
-    // Accumulate, 15 bits per stage
+    // Accumulate in three stages
     // ========================================================================
-    // Bits 14:0 are added in stage one, 29:15 in stage two and 43:30 in
-    // stage three, each with the carry of the stage before. A lag is updated
-    // at most once per RB, and its updates are at least three cycles apart,
-    // so the write of stage three lands before the next read of the same
-    // lag. The serial output shares the read port, since it starts only
-    // after the last update of the pass.
-    reg       sending;
-    reg [2:0] send_lag;
+    // Bits 11:0 are added in stage one, next to the read mux, 27:12 in stage
+    // two and 43:28 in stage three, each with the carry of the stage before.
+    // A lag is updated at most once per RB, and its updates are at least
+    // three cycles apart, so the write of stage three lands before the next
+    // read of the same lag. The serial output shares the read port, since
+    // it starts only after the last update of the pass. add_select is
+    // one-hot, or zero for the first contribution of a lag, so the read
+    // itself gives the zero base.
+    reg        sending;
+    reg [2:0]  send_lag;
+    reg [7:0]  send_select;
+    reg [43:0] base_re;
+    reg [43:0] base_im;
+    integer    entry;
 
-    wire [2:0]  read_lag = sending ? send_lag : add_lag;
-    wire [43:0] word_re  = bank_re[read_lag];
-    wire [43:0] word_im  = bank_im[read_lag];
-    wire [43:0] base_re  = add_first ? 44'd0 : word_re;
-    wire [43:0] base_im  = add_first ? 44'd0 : word_im;
+    always @(*) begin
+        base_re = 44'd0;
+        base_im = 44'd0;
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            base_re = base_re | (bank_re[entry] & {44{add_select[entry] | send_select[entry]}});
+            base_im = base_im | (bank_im[entry] & {44{add_select[entry] | send_select[entry]}});
+        end
+    end
+
     wire [43:0] wide_re  = {{8{add_re[35]}}, add_re};
     wire [43:0] wide_im  = {{8{add_im[35]}}, add_im};
 
-    wire [15:0] first_re = {1'b0, base_re[14:0]} + {1'b0, wide_re[14:0]};
-    wire [15:0] first_im = {1'b0, base_im[14:0]} + {1'b0, wide_im[14:0]};
+    wire [12:0] first_re = {1'b0, base_re[11:0]} + {1'b0, wide_re[11:0]};
+    wire [12:0] first_im = {1'b0, base_im[11:0]} + {1'b0, wide_im[11:0]};
 
     reg        stage1_valid;
     reg        stage1_last;
     reg [2:0]  stage1_lag;
-    reg [15:0] stage1_re;
-    reg [15:0] stage1_im;
-    reg [57:0] stage1_rest_re;
-    reg [57:0] stage1_rest_im;
+    reg [12:0] stage1_re;
+    reg [12:0] stage1_im;
+    reg [63:0] stage1_rest_re;
+    reg [63:0] stage1_rest_im;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -66,26 +76,27 @@ module srs_lane_lags (
         end
     end
 
+    // Remaining bits as {bank 43:12, total 43:12}
     always @(posedge clk) begin
         stage1_lag     <= add_lag;
         stage1_re      <= first_re;
         stage1_im      <= first_im;
-        stage1_rest_re <= {base_re[43:15], wide_re[43:15]};
-        stage1_rest_im <= {base_im[43:15], wide_im[43:15]};
+        stage1_rest_re <= {base_re[43:12], wide_re[43:12]};
+        stage1_rest_im <= {base_im[43:12], wide_im[43:12]};
     end
 
-    wire [15:0] second_re = {1'b0, stage1_rest_re[43:29]} + {1'b0, stage1_rest_re[14:0]} + {15'd0, stage1_re[15]};
-    wire [15:0] second_im = {1'b0, stage1_rest_im[43:29]} + {1'b0, stage1_rest_im[14:0]} + {15'd0, stage1_im[15]};
+    wire [16:0] second_re = {1'b0, stage1_rest_re[47:32]} + {1'b0, stage1_rest_re[15:0]} + {16'd0, stage1_re[12]};
+    wire [16:0] second_im = {1'b0, stage1_rest_im[47:32]} + {1'b0, stage1_rest_im[15:0]} + {16'd0, stage1_im[12]};
 
     reg        stage2_valid;
     reg        stage2_last;
     reg [2:0]  stage2_lag;
-    reg [29:0] stage2_re;
-    reg [29:0] stage2_im;
+    reg [27:0] stage2_re;
+    reg [27:0] stage2_im;
     reg        stage2_carry_re;
     reg        stage2_carry_im;
-    reg [27:0] stage2_rest_re;
-    reg [27:0] stage2_rest_im;
+    reg [31:0] stage2_rest_re;
+    reg [31:0] stage2_rest_im;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -97,19 +108,23 @@ module srs_lane_lags (
         end
     end
 
+    // Remaining bits as {bank 43:28, total 43:28}
     always @(posedge clk) begin
         stage2_lag      <= stage1_lag;
-        stage2_re       <= {second_re[14:0], stage1_re[14:0]};
-        stage2_im       <= {second_im[14:0], stage1_im[14:0]};
-        stage2_carry_re <= second_re[15];
-        stage2_carry_im <= second_im[15];
-        stage2_rest_re  <= {stage1_rest_re[57:44], stage1_rest_re[28:15]};
-        stage2_rest_im  <= {stage1_rest_im[57:44], stage1_rest_im[28:15]};
+        stage2_re       <= {second_re[15:0], stage1_re[11:0]};
+        stage2_im       <= {second_im[15:0], stage1_im[11:0]};
+        stage2_carry_re <= second_re[16];
+        stage2_carry_im <= second_im[16];
+        stage2_rest_re  <= {stage1_rest_re[63:48], stage1_rest_re[31:16]};
+        stage2_rest_im  <= {stage1_rest_im[63:48], stage1_rest_im[31:16]};
     end
 
-    wire [13:0] third_re = stage2_rest_re[27:14] + stage2_rest_re[13:0] + {13'd0, stage2_carry_re};
-    wire [13:0] third_im = stage2_rest_im[27:14] + stage2_rest_im[13:0] + {13'd0, stage2_carry_im};
+    wire [15:0] third_re = stage2_rest_re[31:16] + stage2_rest_re[15:0] + {15'd0, stage2_carry_re};
+    wire [15:0] third_im = stage2_rest_im[31:16] + stage2_rest_im[15:0] + {15'd0, stage2_carry_im};
 
+    // ========================================================================
+    // Bank, one clock gate per lag
+    // ========================================================================
     genvar lag;
     generate
         for (lag = 0; lag < 8; lag = lag + 1) begin : g_bank
@@ -143,8 +158,9 @@ module srs_lane_lags (
 
     always @(posedge clk) begin
         if (reset) begin
-            sending   <= 1'b0;
-            send_lag  <= 3'd0;
+            sending     <= 1'b0;
+            send_lag    <= 3'd0;
+            send_select <= 8'd0;
             lag_valid <= 1'b0;
             lag_index <= 3'd0;
             lags_sent <= 1'b0;
@@ -154,19 +170,21 @@ module srs_lane_lags (
             if (sending)
                 lag_index <= send_lag;
             if (stage2_last) begin
-                sending  <= 1'b1;
-                send_lag <= 3'd0;
+                sending     <= 1'b1;
+                send_lag    <= 3'd0;
+                send_select <= 8'd1;
             end else if (sending) begin
-                sending  <= send_lag != 3'd7;
-                send_lag <= send_lag + 3'd1;
+                sending     <= send_lag != 3'd7;
+                send_lag    <= send_lag + 3'd1;
+                send_select <= {send_select[6:0], 1'b0};
             end
         end
     end
 
     always @(posedge clk) begin
         if (sending) begin
-            lag_re <= word_re;
-            lag_im <= word_im;
+            lag_re <= base_re;
+            lag_im <= base_im;
         end
     end
 

@@ -4,43 +4,43 @@
 module srs_lane_pass #(
     parameter CMAC_COUNT = 2
 ) (
-    input  wire                    clk,
-    input  wire                    rst_n,
+    input  wire                     clk,
+    input  wire                     rst_n,
 
-    input  wire                    ctl_start,
-    input  wire                    ctl_half,
-    input  wire [3:0]              ctl_user,
-    input  wire [1:0]              ctl_hop,
-    output reg                     ctl_busy,
-    output reg                     ctl_done,
-    output reg                     ctl_half_free,
+    input  wire                     ctl_start,
+    input  wire                     ctl_half,
+    input  wire [3:0]               ctl_user,
+    input  wire [1:0]               ctl_hop,
+    output reg                      ctl_busy,
+    output reg                      ctl_done,
+    output reg                      ctl_half_free,
 
-    output reg  [3:0]              pass_user,
-    output reg  [1:0]              pass_hop,
-    output wire                    tap_load,
+    output reg  [3:0]               pass_user,
+    output reg  [1:0]               pass_hop,
+    output wire                     tap_load,
 
-    output reg                     read_enable,
-    output reg                     read_half,
-    output reg  [5:0]              read_address,
-    output wire                    window_shift,
+    output reg                      read_enable,
+    output reg                      read_half,
+    output reg  [5:0]               read_address,
+    output wire                     window_shift,
 
-    output reg  [CMAC_COUNT-1:0]   product_valid,
-    output reg  [CMAC_COUNT-1:0]   product_second,
-    output reg  [CMAC_COUNT-1:0]   product_conj,
+    output reg  [CMAC_COUNT-1:0]    product_valid,
+    output reg  [CMAC_COUNT-1:0]    product_second,
+    output reg  [CMAC_COUNT-1:0]    product_conj,
     output reg  [32*CMAC_COUNT-1:0] a_select,
     output reg  [64*CMAC_COUNT-1:0] b_select,
 
-    output reg                     group_end,
-    output reg                     group_restart,
-    output reg                     group_lag,
-    output reg                     group_next_lag,
-    output reg  [2:0]              group_index,
-    output reg  [3:0]              group_point,
-    output reg                     group_first,
-    output reg                     group_last,
+    output reg                      group_end,
+    output reg                      group_restart,
+    output reg                      group_lag,
+    output reg                      group_next_lag,
+    output reg  [2:0]               group_index,
+    output reg  [3:0]               group_point,
+    output reg                      group_first,
+    output reg                      group_last,
 
-    input  wire                    pass_written,
-    input  wire                    lags_sent
+    input  wire                     pass_written,
+    input  wire                     lags_sent
 );
 
     wire reset = ~rst_n;
@@ -173,18 +173,18 @@ module srs_lane_pass #(
     // are lags (element = antenna), groups 8 to 15 are the antennas of the
     // RB's grid point (element = tap). CMAC c takes product j + c. Operand
     // selects leave this stage one-hot.
-    reg [CMAC_COUNT-1:0]   decode_valid;
-    reg [CMAC_COUNT-1:0]   decode_second;
-    reg [CMAC_COUNT-1:0]   decode_conj;
+    reg [CMAC_COUNT-1:0]    decode_valid;
+    reg [CMAC_COUNT-1:0]    decode_second;
+    reg [CMAC_COUNT-1:0]    decode_conj;
     reg [32*CMAC_COUNT-1:0] decode_a;
     reg [64*CMAC_COUNT-1:0] decode_b;
-    reg [4:0]              a_index;
-    reg [5:0]              b_index;
-    reg [3:0]              position;
-    reg [4:0]              unit_group;
-    reg [2:0]              unit_element;
-    reg                    unit_lag;
-    integer                unit;
+    reg [4:0]               a_index;
+    reg [5:0]               b_index;
+    reg [3:0]               position;
+    reg [4:0]               unit_group;
+    reg [2:0]               unit_element;
+    reg                     unit_lag;
+    integer                 unit;
 
     always @(*) begin
         decode_valid  = {CMAC_COUNT{1'b0}};

@@ -1,5 +1,5 @@
 // ============================================================================
-// srs_lane_points.v : grid point rounding and estimate write data
+// srs_lane_points.v : grid point saturation and estimate write data
 // ============================================================================
 module srs_lane_points (
     input  wire               clk,

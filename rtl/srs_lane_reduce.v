@@ -7,8 +7,8 @@ module srs_lane_reduce #(
     input  wire                     clk,
     input  wire                     rst_n,
 
-    input  wire [33*CMAC_COUNT-1:0] product_re,
-    input  wire [33*CMAC_COUNT-1:0] product_im,
+    input  wire [72*CMAC_COUNT-1:0] product_re,
+    input  wire [72*CMAC_COUNT-1:0] product_im,
 
     input  wire [CMAC_COUNT-1:0]    product_valid,
     input  wire [CMAC_COUNT-1:0]    product_second,
@@ -27,8 +27,8 @@ module srs_lane_reduce #(
     output reg                      total_lag,
     output reg  [2:0]               total_index,
     output reg  [3:0]               total_point,
-    output reg                      total_first,
-    output reg                      total_last
+    output reg                      total_last,
+    output reg  [7:0]               total_select
 );
 
     wire reset = ~rst_n;
@@ -63,16 +63,16 @@ module srs_lane_reduce #(
     wire [CONTROL_WIDTH-1:0] control_out = control_line[DEPTH*CONTROL_WIDTH-1 -: CONTROL_WIDTH];
     wire [DATA_WIDTH-1:0]    data_out    = data_line[DEPTH*DATA_WIDTH-1 -: DATA_WIDTH];
 
-    wire [CMAC_COUNT-1:0] aligned_valid   = control_out[CONTROL_WIDTH-1:1];
-    wire                  aligned_end     = control_out[0];
-    wire [CMAC_COUNT-1:0] aligned_second  = data_out[DATA_WIDTH-1:12];
+    wire [CMAC_COUNT-1:0] aligned_valid    = control_out[CONTROL_WIDTH-1:1];
+    wire                  aligned_end      = control_out[0];
+    wire [CMAC_COUNT-1:0] aligned_second   = data_out[DATA_WIDTH-1:12];
     wire                  aligned_next_lag = data_out[11];
-    wire                  aligned_restart = data_out[10];
-    wire                  aligned_lag     = data_out[9];
-    wire [2:0]            aligned_index   = data_out[8:6];
-    wire [3:0]            aligned_point   = data_out[5:2];
-    wire                  aligned_first   = data_out[1];
-    wire                  aligned_last    = data_out[0];
+    wire                  aligned_restart  = data_out[10];
+    wire                  aligned_lag      = data_out[9];
+    wire [2:0]            aligned_index    = data_out[8:6];
+    wire [3:0]            aligned_point    = data_out[5:2];
+    wire                  aligned_first    = data_out[1];
+    wire                  aligned_last     = data_out[0];
 
     // ========================================================================
     // Group accumulator, carry-save
@@ -81,7 +81,7 @@ module srs_lane_reduce #(
     // the group of CMAC 0 and, past its element 7, the next one. A group
     // that starts at element 0 of CMAC 0 ignores the running sum, so no
     // clear is needed between groups or passes. A grid point group starts
-    // from 8192, the rounding of section 5.3, so that the point is the total
+    // from 8192, its rounding constant, so that the point is the total
     // shifted right by 14. Sums are kept modulo 2^36, which holds every
     // group total exactly.
     localparam [35:0] ROUNDING = 36'd8192;
@@ -99,49 +99,79 @@ module srs_lane_reduce #(
         end
     endfunction
 
-    reg [35:0]  running_sum_re;
-    reg [35:0]  running_carry_re;
-    reg [35:0]  running_sum_im;
-    reg [35:0]  running_carry_im;
-    reg [143:0] rows;
-    reg [143:0] next_rows;
-    reg [35:0]  unit_re;
-    reg [35:0]  unit_im;
-    reg [35:0]  first_re;
-    reg [35:0]  first_im;
-    reg [35:0]  second_re;
-    reg [35:0]  second_im;
-    reg [35:0]  first_base;
-    integer     unit;
-
-    // Real part in rows[71:0], imaginary part in rows[143:72], each as
-    // {carry, sum}
-    always @(*) begin
-        first_base = aligned_lag ? 36'd0 : ROUNDING;
-        if (aligned_restart) begin
-            rows[71:0]   = {36'd0, first_base};
-            rows[143:72] = {36'd0, first_base};
-        end else begin
-            rows[71:0]   = {running_carry_re, running_sum_re};
-            rows[143:72] = {running_carry_im, running_sum_im};
+    // Up to eight rows down to two in four layers: 8, 6, 4, 3, 2
+    function [71:0] reduce_rows;
+        input [287:0] rows;
+        reg   [215:0] layer1;
+        reg   [143:0] layer2;
+        reg   [107:0] layer3;
+        begin
+            layer1[71:0]    = compress(rows[35:0], rows[71:36], rows[107:72]);
+            layer1[143:72]  = compress(rows[143:108], rows[179:144], rows[215:180]);
+            layer1[215:144] = rows[287:216];
+            layer2[71:0]    = compress(layer1[35:0], layer1[71:36], layer1[107:72]);
+            layer2[143:72]  = compress(layer1[143:108], layer1[179:144], layer1[215:180]);
+            layer3[71:0]    = compress(layer2[35:0], layer2[71:36], layer2[107:72]);
+            layer3[107:72]  = layer2[143:108];
+            reduce_rows     = compress(layer3[35:0], layer3[71:36], layer3[107:72]);
         end
-        next_rows = {36'd0, aligned_next_lag ? 36'd0 : ROUNDING, 36'd0, aligned_next_lag ? 36'd0 : ROUNDING};
+    endfunction
+
+    // Running sum
+    reg  [71:0]  running_re;
+    reg  [71:0]  running_im;
+    reg  [287:0] first_re;
+    reg  [287:0] first_im;
+    reg  [287:0] second_re;
+    reg  [287:0] second_im;
+    wire [71:0]  rows_re;
+    wire [71:0]  rows_im;
+    wire [71:0]  next_re;
+    wire [71:0]  next_im;
+    integer      unit;
+
+    // Rows 0 and 1 are the running sum (or the start of a group), rows 2 to
+    // 7 the products of the cycle, two rows each, masked to their group.
+    always @(*) begin
+        first_re  = 288'd0;
+        first_im  = 288'd0;
+        second_re = 288'd0;
+        second_im = 288'd0;
+        if (aligned_restart) begin
+            first_re[35:0] = aligned_lag ? 36'd0 : ROUNDING;
+            first_im[35:0] = aligned_lag ? 36'd0 : ROUNDING;
+        end else begin
+            first_re[71:0] = running_re;
+            first_im[71:0] = running_im;
+        end
+        second_re[35:0] = aligned_next_lag ? 36'd0 : ROUNDING;
+        second_im[35:0] = aligned_next_lag ? 36'd0 : ROUNDING;
         for (unit = 0; unit < CMAC_COUNT; unit = unit + 1) begin
-            unit_re = {{3{product_re[33*unit+32]}}, product_re[33*unit +: 33]};
-            unit_im = {{3{product_im[33*unit+32]}}, product_im[33*unit +: 33]};
-            first_re = unit_re & {36{aligned_valid[unit] & ~aligned_second[unit]}};
-            first_im = unit_im & {36{aligned_valid[unit] & ~aligned_second[unit]}};
-            rows[71:0]   = compress(rows[35:0], rows[71:36], first_re);
-            rows[143:72] = compress(rows[107:72], rows[143:108], first_im);
+            first_re[72*unit+72 +: 72] = product_re[72*unit +: 72] & {72{aligned_valid[unit] & ~aligned_second[unit]}};
+            first_im[72*unit+72 +: 72] = product_im[72*unit +: 72] & {72{aligned_valid[unit] & ~aligned_second[unit]}};
             if (STRADDLE) begin
-                second_re = unit_re & {36{aligned_valid[unit] & aligned_second[unit]}};
-                second_im = unit_im & {36{aligned_valid[unit] & aligned_second[unit]}};
-                next_rows[71:0]   = compress(next_rows[35:0], next_rows[71:36], second_re);
-                next_rows[143:72] = compress(next_rows[107:72], next_rows[143:108], second_im);
+                second_re[72*unit+72 +: 72] = product_re[72*unit +: 72] & {72{aligned_valid[unit] & aligned_second[unit]}};
+                second_im[72*unit+72 +: 72] = product_im[72*unit +: 72] & {72{aligned_valid[unit] & aligned_second[unit]}};
             end
         end
     end
 
+    assign rows_re = reduce_rows(first_re);
+    assign rows_im = reduce_rows(first_im);
+    assign next_re = reduce_rows(second_re);
+    assign next_im = reduce_rows(second_im);
+
+    always @(posedge clk) begin
+        if (aligned_end) begin
+            running_re <= next_re;
+            running_im <= next_im;
+        end else begin
+            running_re <= rows_re;
+            running_im <= rows_im;
+        end
+    end
+
+    // Group totals, still in two rows
     reg         summed_valid;
     reg [143:0] summed_rows;
     reg         summed_lag;
@@ -151,20 +181,6 @@ module srs_lane_reduce #(
     reg         summed_last;
 
     always @(posedge clk) begin
-        if (aligned_end) begin
-            running_sum_re   <= next_rows[35:0];
-            running_carry_re <= next_rows[71:36];
-            running_sum_im   <= next_rows[107:72];
-            running_carry_im <= next_rows[143:108];
-        end else begin
-            running_sum_re   <= rows[35:0];
-            running_carry_re <= rows[71:36];
-            running_sum_im   <= rows[107:72];
-            running_carry_im <= rows[143:108];
-        end
-    end
-
-    always @(posedge clk) begin
         if (reset)
             summed_valid <= 1'b0;
         else
@@ -172,7 +188,7 @@ module srs_lane_reduce #(
     end
 
     always @(posedge clk) begin
-        summed_rows  <= rows;
+        summed_rows  <= {rows_im, rows_re};
         summed_lag   <= aligned_lag;
         summed_index <= aligned_index;
         summed_point <= aligned_point;
@@ -228,13 +244,20 @@ module srs_lane_reduce #(
             total_valid <= low_valid;
     end
 
+    // One-hot bank read of a lag total, none for its first contribution
+    always @(posedge clk) begin
+        if (reset)
+            total_select <= 8'd0;
+        else
+            total_select <= {8{low_valid & low_lag & ~low_first}} & (8'd1 << low_index);
+    end
+
     always @(posedge clk) begin
         total_re    <= {high_sum_re, low_re};
         total_im    <= {high_sum_im, low_im};
         total_lag   <= low_lag;
         total_index <= low_index;
         total_point <= low_point;
-        total_first <= low_first;
         total_last  <= low_last;
     end
 

@@ -77,21 +77,21 @@ module srs_recon (
     wire        status_loaded;
 
     srs_ahb_regs u_regs (
-        .hclk             (hclk),
-        .port_reset       (fabric_port_reset),
-        .logic_reset      (fabric_logic_reset),
-        .ahb_hsel         (ahb_hsel),
-        .ahb_word_address (ahb_haddr[11:2]),
+        .hclk              (hclk),
+        .port_reset        (fabric_port_reset),
+        .logic_reset       (fabric_logic_reset),
+        .ahb_hsel          (ahb_hsel),
+        .ahb_word_address  (ahb_haddr[11:2]),
         .ahb_htrans_active (ahb_htrans[1]),
-        .ahb_hwrite       (ahb_hwrite),
-        .ahb_hwdata       (ahb_hwdata[7:0]),
-        .ahb_hready       (ahb_hready),
-        .ahb_hreadyout    (ahb_hreadyout),
-        .ahb_hrdata       (ahb_hrdata),
-        .ahb_irq          (ahb_irq),
-        .settings_image   (settings_fabric),
-        .status_image     (status_fabric),
-        .status_loaded    (status_loaded)
+        .ahb_hwrite        (ahb_hwrite),
+        .ahb_hwdata        (ahb_hwdata[7:0]),
+        .ahb_hready        (ahb_hready),
+        .ahb_hreadyout     (ahb_hreadyout),
+        .ahb_hrdata        (ahb_hrdata),
+        .ahb_irq           (ahb_irq),
+        .settings_image    (settings_fabric),
+        .status_image      (status_fabric),
+        .status_loaded     (status_loaded)
     );
 
     srs_image_cdc #(

@@ -111,11 +111,12 @@ module srs_scheduler (
     reg [3:0]  csi_mask;
     reg        image_pending;
 
-    wire       done_all    = pass_active & (&(done_mask | lane_done));
-    wire       free_all    = free_pending & (&(free_mask | lane_half_free));
-    wire       csi_all     = readout_reading & (&(csi_mask | lane_csi_done));
-    wire [1:0] solve_lag   = started - committed;
-    wire       settings_ok = settings_valid & ~image_pending & ~settings_loaded;
+    wire       done_all      = pass_active & (&(done_mask | lane_done));
+    wire       free_all      = free_pending & (&(free_mask | lane_half_free));
+    wire       csi_all       = readout_reading & (&(csi_mask | lane_csi_done));
+    wire [1:0] solve_lag     = started - committed;
+    wire       solves_behind = (solve_lag == 2'd2);
+    wire       settings_ok   = settings_valid & ~image_pending & ~settings_loaded;
 
     // Readout of user u and a pass of user u never overlap, and a waiting
     // readout goes ahead of a waiting pass of the same user
@@ -279,9 +280,9 @@ module srs_scheduler (
 
     // Taps of solve k are committed once pass k+1 has started. The fetch for
     // pass j waits for the commit of solve j-2.
-    assign commit_allowed = solve_lag[1];
+    assign commit_allowed = solves_behind;
     assign commit_user    = solve_user_q;
-    assign fetch_wanted   = ~fetched & (queue_count != 2'd0) & ~solve_lag[1];
+    assign fetch_wanted   = ~fetched & (queue_count != 2'd0) & ~solves_behind;
     assign fetch_user     = head_user;
 
     // ========================================================================

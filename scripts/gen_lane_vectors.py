@@ -18,7 +18,7 @@ OUTPUT = os.path.join(ROOT, "tests", "cases", "lane")
 # Bench commands
 # ============================================================================
 
-END = 0
+END = 15
 WRITE_HOP = 1
 TAPS = 2
 START = 3
@@ -40,6 +40,8 @@ class Scenario:
         self.name = name
         self.rng = random.Random(seed)
         self.commands = []
+        self.passes = 0
+        self.readouts = 0
         self.samples = []
         self.tap_sets = []
         self.lag_sets = []
@@ -116,6 +118,7 @@ class Scenario:
         self.valid[user][hop] = True
         self.points[user][hop] = points
         self.running = None
+        self.passes += 1
 
     def readout(self, user, slope, paced=False, during=False):
         assert self.running is None or self.running[0] != user
@@ -131,6 +134,7 @@ class Scenario:
             block.append((int(valid) << 256) | data)
         self.csi_blocks.append(block)
         index = len(self.csi_blocks) - 1
+        self.readouts += 1
         opcode = READOUT_DURING if during else READOUT
         self.commands.append((opcode << 28) | (int(paced) << 26) | (user << 20) | (slope << 12) | index)
 
@@ -158,8 +162,10 @@ class Scenario:
         self.commands.append(index)
 
     # files
+    # The end command carries the passes that must complete and the fewest
+    # readouts, so that a missing or short command file cannot pass.
     def write(self):
-        self.commands.append(END << 28)
+        self.commands.append((END << 28) | (self.passes << 12) | self.readouts)
         folder = os.path.join(OUTPUT, self.name)
         os.makedirs(folder, exist_ok=True)
         words = {
@@ -268,5 +274,5 @@ def ages_scenario():
 if __name__ == "__main__":
     for scenario in (main_scenario(), ages_scenario()):
         scenario.write()
-        print("%s: %d commands, %d passes checked, %d readouts" %
-              (scenario.name, len(scenario.commands), len(scenario.lag_sets), len(scenario.csi_blocks)))
+        print("%s: %d commands, %d passes, at least %d readouts" %
+              (scenario.name, len(scenario.commands), scenario.passes, scenario.readouts))

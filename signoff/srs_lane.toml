@@ -10,6 +10,10 @@ odb   = "build/srs_lane/final.odb"
 gds   = "build/srs_lane/final.gds"
 
 [[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[macro]]
 name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.v"]
 
@@ -20,9 +24,12 @@ model = ["rtl/models/fakeram_256x128.v"]
 [[mode]]
 name = "func"
 sdc  = ["flow/sdc/srs_lane.sdc"]
-vars = { SIGNOFF_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["flow/sdc/srs_lane.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
+
+[[extra_bench]]
+top      = "srs_lane_tb"
+files    = ["tb/unit/srs_lane_tb.v"]
+plusargs = ["+test=main", "+test=ages"]

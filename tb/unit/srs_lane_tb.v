@@ -8,7 +8,7 @@ module srs_lane_tb;
     // ========================================================================
     // Commands of the vector files
     // ========================================================================
-    localparam OP_END            = 4'd0;
+    localparam OP_END            = 4'd15;
     localparam OP_WRITE_HOP      = 4'd1;
     localparam OP_TAPS           = 4'd2;
     localparam OP_START          = 4'd3;
@@ -503,6 +503,7 @@ module srs_lane_tb;
     reg [31:0]  command;
     reg [31:0]  argument;
     reg         running;
+    reg [31:0]  ending;
     integer     repeat_count;
     integer     repeat_left;
 
@@ -534,13 +535,16 @@ module srs_lane_tb;
         schedule_cycles = (ctl_cmacs == 2'd1) ? 4896 : (ctl_cmacs == 2'd2) ? 2448 : 1667;
 
         pc      = 0;
+        ending  = 32'd0;
         running = 1'b1;
         while (running) begin
             command = commands[pc];
             pc      = pc + 1;
             case (command[31:28])
-                OP_END:
+                OP_END: begin
+                    ending  = command;
                     running = 1'b0;
+                end
                 OP_WRITE_HOP:
                     write_hop(command[27], command[26], command[15:0]);
                 OP_TAPS:
@@ -584,6 +588,11 @@ module srs_lane_tb;
         wait_cycles(20);
         if (pass_running || readout_running) begin
             $display("ERROR: activity left at the end");
+            errors = errors + 1;
+        end
+        if (ending[31:28] != OP_END || pass_count != ending[27:12] || readout_count < ending[11:0]) begin
+            $display("ERROR: %0d passes and %0d readouts, the commands expect %0d and at least %0d",
+                     pass_count, readout_count, ending[27:12], ending[11:0]);
             errors = errors + 1;
         end
         $display("%0d passes and %0d readouts checked, worst csi latency %0d cycles", pass_count, readout_count,

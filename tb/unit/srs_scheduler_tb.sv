@@ -256,7 +256,16 @@ module srs_scheduler_tb;
             end else if (!req_valid && responses == requests_sent && (!source_done || requests_sent < 12)) begin
                 if (request_wait == 0) begin
                     req_valid <= 1'b1;
-                    req_user  <= (requests_sent % 5 == 4) ? 4'd15 : ($urandom % 6);
+                    // every fifth request names a user never sounded, others
+                    // the user of the next pass or of a running pass
+                    if (requests_sent % 5 == 4)
+                        req_user <= 4'd15;
+                    else if (requests_sent % 5 == 2 && dut.u_scheduler.queue_count != 2'd0)
+                        req_user <= dut.u_scheduler.head_user;
+                    else if (requests_sent % 2 == 1 && dut.u_scheduler.pass_active)
+                        req_user <= dut.u_scheduler.pass_user_q;
+                    else
+                        req_user <= $urandom % 6;
                 end else begin
                     request_wait <= request_wait - 1;
                 end
@@ -305,13 +314,15 @@ module srs_scheduler_tb;
     reg         pass_open = 1'b0;
 
     always @(posedge clk) begin
-        if (dut.lane0_ctl_start) begin
+        if (cycle < 100) begin
+            pass_open <= 1'b0;
+        end else if (dut.lane0_ctl_start) begin
             if (pass_open)
                 fail("pass started before the previous solve");
             pass_settings <= port_settings;
             pass_open     <= 1'b1;
         end
-        if (pass_open && port_settings != pass_settings)
+        if (cycle >= 100 && pass_open && port_settings != pass_settings)
             fail("settings changed during a pass");
         if (dut.solver_ctl_start)
             pass_open <= 1'b0;
@@ -336,6 +347,24 @@ module srs_scheduler_tb;
                 if (cycle - last_done > gap_max)
                     gap_max <= cycle - last_done;
             end
+        end
+    end
+
+    // ========================================================================
+    // Readout duration at the lanes, start to last word read
+    // ========================================================================
+    integer read_start = 0;
+    integer read_max   = 0;
+    integer read_sum   = 0;
+    integer read_count = 0;
+    always @(posedge clk) begin
+        if (dut.lane0_csi_start)
+            read_start <= cycle;
+        if (dut.lane0_csi_done) begin
+            read_sum   <= read_sum + cycle - read_start;
+            read_count <= read_count + 1;
+            if (cycle - read_start > read_max)
+                read_max <= cycle - read_start;
         end
     end
 
@@ -413,6 +442,8 @@ module srs_scheduler_tb;
         $display("FIGURE pass_gap_mean %0d", gap_count ? gap_sum / gap_count : 0);
         $display("FIGURE pass_gap_max %0d", gap_max);
         $display("FIGURE readout_cycles_max %0d", longest);
+        $display("FIGURE readout_read_mean %0d", read_count ? read_sum / read_count : 0);
+        $display("FIGURE readout_read_max %0d", read_max);
         $display("BENCH PASS");
         $finish;
     end

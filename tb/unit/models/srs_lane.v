@@ -1,9 +1,6 @@
 // ============================================================================
 // srs_lane.v : lane port model for the top-level unit benches
 // ============================================================================
-// Stands in for the lane partition with its ports and protocol only. It checks
-// the beats of each pass, the filter set rule and the readout and pass
-// ordering, and answers with words that encode where they came from.
 module srs_lane (
     input  wire         clk,
     input  wire         rst_n,
@@ -39,6 +36,10 @@ module srs_lane (
     input  wire [15:0]  scan_in,
     output wire [15:0]  scan_out
 );
+
+    // Stands in for the lane partition with its ports and protocol only. It checks
+    // the beats of each pass, the filter set rule and the readout and pass
+    // ordering, and answers with words that encode where they came from.
 
     localparam PASS_CYCLES = 300;
 
@@ -83,10 +84,21 @@ module srs_lane (
         lane = name.getc(name.len() - 1) - "0";
     end
 
+    // Nothing is judged before a first reset of four cycles: until the
+    // synchronisers have filled, the design's outputs are those of its
+    // power-up state.
+    reg     reset_seen = 1'b0;
+    integer reset_cycles = 0;
+    always @(posedge clk) begin
+        reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+        if (reset_cycles >= 4)
+            reset_seen <= 1'b1;
+    end
+
     task fail;
         input [8*64-1:0] what;
-        begin
-            $display("BENCH FAIL lane model: %0s", what);
+        if (reset_seen) begin
+            $display("BENCH FAIL lane model %m: %0s at %0t", what, $time);
             $finish;
         end
     endtask

@@ -1,9 +1,6 @@
 // ============================================================================
 // srs_solver.v : solver port model for the top-level unit benches
 // ============================================================================
-// Checks the summed lag words of every solve and answers with 24 taps that
-// encode the solve number and user. Every third solve takes longer than a
-// pass, so lags must wait for it.
 module srs_solver (
     input  wire        clk,
     input  wire        rst_n,
@@ -27,6 +24,10 @@ module srs_solver (
     output wire [7:0]  scan_out
 );
 
+    // Checks the summed lag words of every solve and answers with 24 taps that
+    // encode the solve number and user. Every third solve takes longer than a
+    // pass, so lags must wait for it.
+
     assign scan_out = 8'd0;
 
     integer   solves;
@@ -38,9 +39,20 @@ module srs_solver (
     reg       receiving;
     integer   t;
 
+    // Nothing is judged before a first reset of four cycles: until the
+    // synchronisers have filled, the design's outputs are those of its
+    // power-up state.
+    reg     reset_seen = 1'b0;
+    integer reset_cycles = 0;
+    always @(posedge clk) begin
+        reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+        if (reset_cycles >= 4)
+            reset_seen <= 1'b1;
+    end
+
     task fail;
         input [8*64-1:0] what;
-        begin
+        if (reset_seen) begin
             $display("BENCH FAIL solver model: %0s", what);
             $finish;
         end
