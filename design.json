@@ -1,18 +1,42 @@
 {
   "top": "srs_recon",
-  "files": ["rtl/srs_*.v"],
+  "files": [
+    "rtl/srs_*.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk",  "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "hclk", "period_ns": 2.5,   "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "srs_recon_tb",
-    "files": ["tb/srs_recon_tb.v"],
+    "files": [
+      "tb/srs_recon_tb.v"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
     "plusargs": [
       "+test=workload",
@@ -29,9 +53,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/srs_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": []},
-  "goal": {"figure": "user_hop_mac_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/srs_recon/config.mk",
+    "sdc": [
+      "flow/sdc/srs_recon.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "user_hop_mac_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

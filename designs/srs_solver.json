@@ -88,8 +88,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "flow/srs_solver/config.mk",
+    "sdc": [
+      "flow/sdc/srs_solver.sdc"
+    ]
   },
   "goal": {
     "figure": null,

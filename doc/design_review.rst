@@ -29,14 +29,14 @@ run that covers it. Runs are named as the sign-off command names them
      - Taps are staged and committed in three consecutive cycles after the
        next pass has started; the fetch of pass k+2 follows the commit
        (specification, section 7).
-     - Bench run test=commit_order against the model
+     - Bench run test=workload (all four hops of users 0 and 1 back to back) against the model
    * - O2 / L2
      - A user's first hop averages its profile with unwritten profile words,
        and a CSI request after one hop reads 192 unwritten beats.
      - Serious
      - 16 profile-valid bits in the solver and 64 hop-valid bits per lane,
        cleared by reset; an unsounded hop reads as zero through a select.
-     - Bench run test=csi_absorb (one hop sounded, a user never sounded);
+     - Bench run test=csi_order (one hop sounded, a user never sounded);
        gatesim from random and all-ones starts
    * - O3
      - CSI weighting needs 1,024 real products per request per lane and
@@ -59,7 +59,7 @@ run that covers it. Runs are named as the sign-off command names them
      - Serious
      - Request and acknowledge handshake, held data not cleared by hresetn,
        image resent after either reset, settings applied between passes.
-     - Bench runs test=reset_core, test=reset_fabric, test=reset_both,
+     - Bench runs test=reset_core, test=reset_fabric, test=reset_sweep,
        test=settings
    * - L3
      - The rebuilt matrix can be indefinite in fixed point, and an all-zero
@@ -104,7 +104,7 @@ run that covers it. Runs are named as the sign-off command names them
      - Serious
      - A readout and a pass of the same user never overlap; ages and valid
        bits are sampled when the readout starts (specification, section 9).
-     - Bench run test=csi_absorb
+     - Bench run test=csi_order
    * - C2
      - A core reset in mid-hop leaves the input stream misframed for ever.
      - Serious

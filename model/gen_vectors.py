@@ -89,13 +89,13 @@ def quantise(value):
 class Channel:
     """One user's multipath channel, sounded with fresh noise each time."""
 
-    def __init__(self, rng, kind="normal", amplitude=1200.0, noise=40.0):
+    def __init__(self, rng, kind="normal", amplitude=1200.0, noise=40.0, delay=2.0):
         self.rng = rng
         self.kind = kind
         self.amplitude = amplitude
         self.noise = noise
         if kind == "single":
-            self.paths = [(2.0, 1.0)]
+            self.paths = [(delay, 1.0)]
         else:
             count = rng.randint(1, 4)
             self.paths = [(rng.uniform(0.5, 9.0), rng.uniform(0.3, 1.0) * cmath.exp(1j * rng.uniform(0, 2 * math.pi)))
@@ -125,6 +125,24 @@ class Channel:
         # slow drift between soundings
         self.steering = [[s * cmath.exp(1j * rng.gauss(0, 0.05)) for s in row] for row in self.steering]
         return pack_beats(samples, hop)
+
+
+def impulse_beats(rb, value):
+    # one sample (value, 0) on antenna 0 of lane 0, every other sample zero
+    beats = [0] * model.BEATS
+    beats[4 * rb] = model.pack_iq((value, 0))
+    return beats
+
+
+def probe(beats, settings):
+    # lag sums and solve of a user's first hop under the given settings
+    block = model.Block(dict(model.DEFAULT_SETTINGS, **settings))
+    block.packet(beats, 0)
+    return block.pass_log[-1]["lags"], block.last_debug, block.pass_log[-1]["taps"]
+
+
+def threshold_level(noise_floor, threshold):
+    return min(65535, (noise_floor * threshold) >> 4)
 
 
 # ============================================================================
@@ -334,20 +352,30 @@ class Run:
 
 def run_workload():
     run = Run("workload", 101)
-    for user in range(4):
-        run.channel(user, amplitude=900.0 + 200 * user, noise=30.0 + 10 * user)
+    for user in range(model.USERS):
+        run.channel(user, amplitude=900.0 + 200 * (user % 4), noise=30.0 + 10 * (user % 4))
+
+    # back-to-back hops of one user first, then the rest of all 64 user-hops
     order = [(0, 0), (0, 1), (0, 2), (0, 3), (1, 0), (1, 1), (1, 2), (1, 3), (2, 0), (2, 1), (0, 0), (0, 1),
-             (3, 0), (3, 1)]
+             (3, 0), (3, 1), (2, 2), (2, 3), (3, 2), (3, 3)]
+    order += [(user, hop) for hop in range(model.HOPS) for user in range(4, model.USERS)]
     first = None
     for user, hop in order:
         index = run.send(user, hop)
         first = index if first is None else first
-    run.wait_sent(first + len(order) - 1)
+    # one wait per packet keeps each wait far inside the bench's time-out
+    for index in range(first, first + len(order)):
+        run.wait_sent(index)
     run.command(CHECK_RATE, first)
     run.command(CHECK_RATE, first + 1)
     run.command(FIGURE_HOP, first, first + len(order) - 1)
     run.wait_passes()
-    for user in (0, 1, 2, 3):
+
+    # every age is below 64 here, so each of the 64 hops reads with a weight above zero
+    block = run.models[0]
+    assert all(block.valid[u][h] and block.ages[u][h] * block.settings["age_slope"] < 256
+               for u in range(model.USERS) for h in range(model.HOPS))
+    for user in range(model.USERS):
         run.readout(user)
     run.counters()
     run.command(FIGURE_CMAC)
@@ -638,6 +666,21 @@ def run_reset_sweep():
         run.wait_passes()
         run.readout(11)
         run.counters()
+
+    # A hop written again after a core reset reads at age 0, whatever its
+    # history before the reset. The pass end moves one cycle later after each
+    # of 16 resets, so the write meets every phase of logic that steps
+    # through the 16 users in turn.
+    run.channel(12, amplitude=1100.0, noise=40.0)
+    run.wait_sent(run.send(12, 3))
+    run.wait_passes()
+    for step in range(model.USERS):
+        run.reset(RESET_CORE)
+        run.delay(300 + step)
+        run.wait_sent(run.send(12, 3))
+        run.wait_passes()
+        run.readout(12)
+    run.counters()
     return run
 
 
@@ -651,6 +694,60 @@ def run_numeric():
     run.wait_sent(len(run.packets) - 1)
     run.wait_passes()
     for user in (5, 6, 7):
+        run.readout(user)
+    run.counters()
+
+    # Profile edges. Each case is the first hop of its user, and that user's
+    # next hop, two passes later, is filtered with the taps solved from it.
+
+    # A single sample of 1024 gives X(0) = 1 and a flat profile of one LSB. At
+    # threshold 15 the level is 15/16, floored to 0, so every bin is kept.
+    run.write("THRESHOLD", 15)
+    beats = impulse_beats(20, 1024)
+    _, debug, taps = probe(beats, run.models[0].settings)
+    assert debug["P"] == [1] * model.BINS and debug["nf"] * 15 == 15 and debug["thr"] == 0
+    assert any(tap != (0, 0) for row in taps for tap in row)
+    run.wait_sent(run.send(12, 0, beats=beats))
+    run.wait_passes()
+    run.write("THRESHOLD", 32)
+
+    # Small samples at lag_shift 0 bring every bit of the lag sums into the
+    # profile, with no saturation at 18 bits.
+    run.write("LAG_SHIFT", 0)
+    beats = Channel(random.Random(run.rng.getrandbits(32)), amplitude=3.0, noise=1.5).sound(0)
+    lags, debug, _ = probe(beats, run.models[0].settings)
+    assert all(abs(value) < (1 << 17) for lag in lags for value in lag)
+    assert len(set(debug["Q"])) > 8
+    run.wait_sent(run.send(13, 0, beats=beats))
+    run.wait_passes()
+    run.write("LAG_SHIFT", 20)
+
+    # A single path whose first negative sidelobe falls on bin 31, so the
+    # noise floor is the last bin alone, and a floor taken without it would
+    # keep other bins.
+    threshold = run.models[0].settings["threshold"]
+    for _ in range(100):
+        channel = Channel(random.Random(run.rng.getrandbits(32)), kind="single", amplitude=300.0, noise=600.0,
+                          delay=2.4)
+        beats = channel.sound(0)
+        _, debug, _ = probe(beats, run.models[0].settings)
+        profile = debug["P"]
+        rest = min(profile[:model.BINS - 1])
+        moved = [p for p in profile if threshold_level(profile[-1], threshold) < p <= threshold_level(rest, threshold)]
+        if profile[-1] < rest and len(moved) >= 4:
+            break
+    else:
+        raise AssertionError("no profile with its floor in bin 31")
+    run.channels[14] = channel
+    run.send(14, 0, beats=beats)
+
+    run.channel(12, amplitude=1000.0, noise=40.0)
+    run.channel(13, amplitude=1200.0, noise=40.0)
+    for user in (12, 13, 14):
+        run.send(user, 1)
+    run.wait_sent(len(run.packets) - 1)
+    run.wait_passes()
+    for user in (12, 13, 14):
         run.readout(user)
     run.counters()
     return run

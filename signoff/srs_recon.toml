@@ -20,3 +20,11 @@ model = ["rtl/models/fakeram_256x128.v"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/srs_recon.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/srs_recon.sdc"]

@@ -25,3 +25,11 @@ model = ["rtl/models/fakeram7_256x32.v"]
 top      = "srs_solver_tb"
 files    = ["tb/unit/srs_solver_tb.v"]
 plusargs = [""]
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/srs_solver.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/srs_solver.sdc"]

@@ -13,8 +13,8 @@ module srs_recon_tb;
 // ============================================================================
 
 localparam MAX_COMMANDS   = 1024;
-localparam MAX_PACKETS    = 64;
-localparam MAX_BEATS      = 8192;
+localparam MAX_PACKETS    = 128;
+localparam MAX_BEATS      = 32768;
 localparam MAX_REQUESTS   = 64;
 localparam MAX_CANDIDATES = 32;
 localparam MAX_ROWS       = 32;

@@ -1,0 +1,55 @@
+# ============================================================================
+# settings.tcl : solver partition floorplan, grid, scan and placement
+# ============================================================================
+
+set design srs_solver
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set macro_lefs [list $kit_dir/lef/fakeram7_256x32.lef $kit_dir/lef/fakeram_256x128.lef]
+set macro_libs [list $kit_dir/lib/NLDM/fakeram7_256x32.lib $kit_dir/lib/NLDM/fakeram_256x128.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The solver stands in the top's centre column under the filter table, so
+# its width is fixed and its height follows from the area.
+set target_utilisation 0.55
+set fixed_side         width
+set fixed_length       60.0
+set repair_allowance   0.10
+set die_margin         1.08
+
+# Keep-out around every macro, and the band of rows under the pin edge
+set macro_halo         2.0
+set macro_pin_channel  10.0
+set port_band          12.0
+
+# ----------------------------------------------------------------------------
+# Routing and pins
+# ----------------------------------------------------------------------------
+set min_layer  M2
+set top_layer  M6
+set pin_layer  M5
+set pin_edge   north
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set m5_pitch 5.4
+set m6_pitch 5.4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_max_flops    600
+set scan_band         10.0
+set scan_domain_order {clk}
+set scan_fixed_bits   {}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density 0.55
+set slew_margin   38
