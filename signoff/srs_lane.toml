@@ -9,6 +9,16 @@ synth = "build/srs_lane/results/1_synth.v"
 odb   = "build/srs_lane/final.odb"
 gds   = "build/srs_lane/final.gds"
 
+# Partition port budgets, derived in the specification, section 14: the
+# outside uses 40% of the period plus the uncertainty and the capture setup,
+# so inputs carry at least 54% of the period and outputs at least 56.8%.
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 54.0]
+output_pct = [0.0, 56.8]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10
+
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.v"]

@@ -9,6 +9,21 @@ synth = "build/srs_recon/results/1_synth.v"
 odb   = "build/srs_recon/final.odb"
 gds   = "build/srs_recon/final.gds"
 
+# Scan ports carry nothing that is sampled in the functional mode, where
+# scan_en is held at 0, and take the stream budget there
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# Hardened partitions; their views are written by their own runs
+[[macro]]
+name = "srs_lane"
+
+[[macro]]
+name = "srs_solver"
+
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.v"]
