@@ -43,3 +43,11 @@ sdc  = ["flow/sdc/srs_solver.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/sdc/srs_solver.sdc"]
+
+# Scan chains are stitched after synthesis; the functional comparison and
+# the bench hold the test inputs at 0
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chains stitched by the project's flow after synthesis"
