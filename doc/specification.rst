@@ -411,7 +411,8 @@ csi_data            out   256         weighted points, antenna a in bits 32a+31:
 csi_done            out   1           one cycle when the readout has read its last word
 cfg_age_slope       in    8           age slope setting
 scan_en, scan_mode  in    1 each      scan control
-scan_in, scan_out   in/out 16 each    scan chains
+scan_in             in    16          scan chain inputs
+scan_out            out   16          scan chain outputs
 ==================  ====  ==========  ======================================================
 
 csi_valid answers each csi_next in order, within 16 cycles. A point for
@@ -439,7 +440,8 @@ cfg_lag_shift       in    5           setting
 cfg_avg_shift       in    2           setting
 cfg_threshold       in    8           setting
 scan_en, scan_mode  in    1 each      scan control
-scan_in, scan_out   in/out 8 each     scan chains
+scan_in             in    8           scan chain inputs
+scan_out            out   8           scan chain outputs
 ==================  ====  ==========  ======================================================
 
 12. Throughput
@@ -450,7 +452,10 @@ each of eight antennas) and 1,024 for the filters in each pass. The pass
 reads each hop buffer word once and issues the products of an RB in
 ceil(8 n_r / CMAC_COUNT) cycles, where n_r is the number of products that RB
 r completes. This gives 4,896, 2,448 and 1,667 cycles at one, two and three
-units. The filter commit and fetch overlap the running pass, so the overhead
+units. CMAC_COUNT is 1, because the lane's first synthesis gave 29,773 cells
+at one unit, 37,146 at two and 46,068 at three, and one unit lies nearest
+the estimate of 21,000 cells. The measured user-hop period is 4,913 cycles.
+The filter commit and fetch overlap the running pass, so the overhead
 between passes is the pipeline drain, the last estimate write and the lag
 hand-off. It is held to 66 cycles, so that the user-hop period times
 CMAC_COUNT stays within 5,200 cycles at every allowed value.
@@ -498,3 +503,41 @@ about 30 ps of setup, about 45 ps of OCV on two clock branches and at most
 30 ps of clock offset. The top's clock tree feeds each partition's clock pin
 early by that partition's insertion delay, so that the partition's registers
 are clocked within 30 ps of the top flip-flops that face them.
+
+15. Memories
+============
+
+The block holds 43 SRAM macros. Their use and address maps are given in the
+following table.
+
+=================  ===========  =====  ===============================================
+Memory             Macro        Count  Address map
+=================  ===========  =====  ===============================================
+Hop buffer         64x256       8      word r: RB r of the lane's eight antennas
+Estimate store     256x128      32     word 16u + 4h + j: points 4j to 4j+3
+Filter table       64x256       1      word 4u + f: filter f of user u
+Profile            256x32       1      word 16u + j: bins 2j and 2j+1
+Factors            256x128      1      0x00 + q: lags 2q and 2q+1; 0x40 + 8i + j:
+                                       A(i, j), then L(i, j); 0x80 + 8f + i: b, y,
+                                       then w of filter f
+=================  ===========  =====  ===============================================
+
+No memory is reset. A word is read only after it was written since the core
+reset, or through a valid bit that selects zero in its place (sections 5.4,
+6.2 and 7).
+
+16. Known limitations
+=====================
+
+The noise floor is the smallest bin of the averaged profile. Negative
+sidelobes of the eight-lag transform are clamped to zero, so for most users
+above about -2 dB SNR the floor is zero, and the threshold and the
+noise-floor loading then have no effect. The loading of R(0)/4096 still
+bounds every pivot.
+
+An IRQ_STATUS bit is set whenever its counter, as received in the hclk
+domain, changes. After a reset of either domain the counters are sent again,
+so a bit can be set by the reset itself when a counter was not zero.
+
+After a core reset, passes and readouts wait for the first settings image
+from the register file, so hclk must run.
