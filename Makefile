@@ -9,7 +9,8 @@ LEVELS       := srs_lane srs_solver srs_recon
 
 .PHONY: help
 help:
-	@echo "flow:     synth-LEVEL floorplan-LEVEL pdn-LEVEL place-LEVEL report-LEVEL check-floorplan-LEVEL ci-flow"
+	@echo "flow:     synth-LEVEL floorplan-LEVEL pdn-LEVEL global-place-LEVEL place-LEVEL"
+	@echo "          report-LEVEL check-floorplan-LEVEL images-LEVEL abstract-LEVEL ci-flow synth-lane-cmac"
 	@echo "          LEVEL is lane, solver or recon"
 	@echo "vectors:  vectors (rewrites tests/cases from the reference model)"
 	@echo "checks:   model-selftest vectors-check signoff-function signoff-early"
@@ -49,7 +50,7 @@ $(addprefix signoff-function-,$(LEVELS)): signoff-function-%:
 .PHONY: signoff-early signoff-early-lane signoff-early-solver signoff-early-recon
 signoff-early: signoff-early-lane signoff-early-solver signoff-early-recon
 
-signoff-early-lane: build/srs_lane/results/4_place.odb
+signoff-early-lane: build/srs_lane/results/4_global_place.odb
 	signoff run signoff/srs_lane.toml --early $< --out build/signoff/ci_srs_lane.early
 
 signoff-early-solver: build/srs_solver/results/1_synth.v

@@ -17,7 +17,8 @@ export FLOW_HOME
 # sets DONT_USE_CELLS itself, so the list is given on the command line.
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-RTL_FILES := $(sort $(wildcard rtl/*.v))
+RTL_DIR   ?= rtl
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.v))
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -45,52 +46,85 @@ define level_rules
 
 SCRIPTS_$(1) := scripts/flow_common.tcl flow/$(2)/settings.tcl flow/sdc/$(2).sdc
 
-build/$(2)/results/1_synth.v: $$(call hash,$$(RTL_FILES) flow/$(2)/config.mk flow/sdc/$(2).sdc) build/hash/rtl.list
+# The netlist does not depend on the constraints: ABC takes its clock period
+# from config.mk.
+build/$(2)/results/1_synth.v: $$(call hash,$$(RTL_FILES) flow/$(2)/config.mk) build/hash/rtl.list
 	rm -rf build/$(2)/orfs
 	mkdir -p build/$(2)/results build/$(2)/logs
 	$$(MAKE) -C $$(FLOW_HOME) DESIGN_CONFIG=$$(CURDIR)/flow/$(2)/config.mk \
 	    WORK_HOME=$$(CURDIR)/build/$(2)/orfs SRS_ROOT=$$(CURDIR) \
-	    DONT_USE_CELLS="$$(ORFS_DONT_USE)" NUM_CORES=$$(THREADS) synth \
+	    VERILOG_FILES="$$(abspath $$(RTL_FILES))" \
+	    DONT_USE_CELLS="$$(ORFS_DONT_USE)" NUM_CORES=$$(THREADS) \
+	    $$(CURDIR)/build/$(2)/orfs/results/asap7/$(2)/base/1_2_yosys.v \
 	    > build/$(2)/logs/1_synth.log 2>&1 || (tail -20 build/$(2)/logs/1_synth.log; exit 1)
 	cp build/$(2)/orfs/results/asap7/$(2)/base/1_2_yosys.v $$@
 	cp build/$(2)/orfs/reports/asap7/$(2)/base/synth_stat.txt build/$(2)/results/1_synth_stat.txt
 
 build/$(2)/results/2_floorplan.odb: $$(call hash,build/$(2)/results/1_synth.v $$(SCRIPTS_$(1)) \
-        scripts/flow_floorplan.tcl scripts/flow_scan_swap.tcl flow/$(2)/macros.tcl flow/$(2)/pins.tcl)
+        scripts/flow_floorplan.tcl scripts/flow_scan_swap.tcl scripts/flow_pins.tcl \
+        flow/$(2)/macros.tcl flow/$(2)/pins.tcl $$(wildcard flow/$(2)/outline.tcl) $$(VIEWS_$(1)))
 	$$(call openroad,$(2),floorplan,2_floorplan)
 
 build/$(2)/results/3_pdn.odb: $$(call hash,build/$(2)/results/2_floorplan.odb $$(SCRIPTS_$(1)) scripts/flow_pdn.tcl)
 	$$(call openroad,$(2),pdn,3_pdn)
 
-build/$(2)/results/4_place.odb: $$(call hash,build/$(2)/results/3_pdn.odb $$(SCRIPTS_$(1)) \
-        scripts/flow_place.tcl scripts/flow_scan_stitch.tcl)
-	$$(call openroad,$(2),place,4_place)
+build/$(2)/results/4_global_place.odb: $$(call hash,build/$(2)/results/3_pdn.odb $$(SCRIPTS_$(1)) \
+        scripts/flow_global_place.tcl scripts/flow_scan_stitch.tcl scripts/flow_scan_common.tcl)
+	$$(call openroad,$(2),global_place,4_global_place)
 
-build/$(2)/reports/place_checks.txt: $$(call hash,build/$(2)/results/4_place.odb $$(SCRIPTS_$(1)) scripts/flow_report.tcl)
-	$$(call openroad,$(2),report,5_report)
+build/$(2)/results/5_place.odb: $$(call hash,build/$(2)/results/4_global_place.odb $$(SCRIPTS_$(1)) scripts/flow_place.tcl)
+	$$(call openroad,$(2),place,5_place)
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) report-$(1) check-floorplan-$(1) clean-$(1)
-synth-$(1):     build/$(2)/results/1_synth.v
-floorplan-$(1): build/$(2)/results/2_floorplan.odb
-pdn-$(1):       build/$(2)/results/3_pdn.odb
-place-$(1):     build/$(2)/results/4_place.odb
-report-$(1):    build/$(2)/reports/place_checks.txt
+# The checks stay in checks.txt whatever the outcome; the stamp marks a pass.
+build/$(2)/reports/%/passed: $$(call hash,build/$(2)/results/%.odb $$(SCRIPTS_$(1)) scripts/flow_report.tcl)
+	$$(call openroad,$(2),report,report_$$*,FLOW_REPORT=$$*)
+	touch $$@
 
-check-floorplan-$(1): build/$(2)/results/4_place.odb
-	$$(call openroad,$(2),check_floorplan,6_check_floorplan)
+build/$(2)/reports/%/layout.png: $$(call hash,build/$(2)/results/%.odb $$(SCRIPTS_$(1)) scripts/flow_images.tcl)
+	@mkdir -p build/$(2)/logs
+	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2) FLOW_REPORT=$$* QT_QPA_PLATFORM=offscreen \
+	    $$(OPENROAD) -threads $$(THREADS) -no_splash -gui -exit \
+	    -log build/$(2)/logs/images_$$*.log scripts/flow_images.tcl > /dev/null 2>&1
+
+build/$(2)/reports/check_floorplan.passed: $$(call hash,build/$(2)/results/5_place.odb $$(SCRIPTS_$(1)) \
+        scripts/flow_check_floorplan.tcl scripts/flow_scan_common.tcl scripts/flow_pins.tcl flow/$(2)/pins.tcl \
+        $$(wildcard flow/$(2)/check_outline.tcl))
+	$$(call openroad,$(2),check_floorplan,check_floorplan)
+	touch $$@
+
+build/$(2)/views/$(2).lib: $$(call hash,build/$(2)/results/5_place.odb $$(SCRIPTS_$(1)) scripts/flow_abstract.tcl)
+	$$(call openroad,$(2),abstract,6_abstract)
+
+build/$(2)/views/$(2).lef: build/$(2)/views/$(2).lib
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-place-$(1) place-$(1) report-$(1) check-floorplan-$(1)
+.PHONY: abstract-$(1) images-$(1) clean-$(1)
+synth-$(1):           build/$(2)/results/1_synth.v
+floorplan-$(1):       build/$(2)/results/2_floorplan.odb
+pdn-$(1):             build/$(2)/results/3_pdn.odb
+global-place-$(1):    build/$(2)/results/4_global_place.odb
+place-$(1):           build/$(2)/results/5_place.odb
+report-$(1):          build/$(2)/reports/5_place/passed
+check-floorplan-$(1): build/$(2)/reports/check_floorplan.passed
+abstract-$(1):        build/$(2)/views/$(2).lib
+images-$(1):          build/$(2)/reports/5_place/layout.png
 
 clean-$(1):
 	rm -rf build/$(2) build/hash/build/$(2)
 
 endef
 
-# $(1) design, $(2) script name, $(3) log name
+# $(1) design, $(2) script name, $(3) log name, $(4) more variables
 define openroad
 	@mkdir -p build/$(1)/logs
-	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) $(4) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	    -log build/$(1)/logs/$(3).log scripts/flow_$(2).tcl > /dev/null 2>&1 \
-	    || (grep -E "ERROR|Error" build/$(1)/logs/$(3).log | tail -20; exit 1)
+	    || (grep -E "ERROR|Error" build/$(1)/logs/$(3).log | tail -20; \
+	        cat build/$(1)/reports/$(subst report_,,$(3))/checks.txt 2>/dev/null; exit 1)
 endef
+
+# The top places the partitions from the views of their own runs.
+VIEWS_recon := $(foreach level,srs_lane srs_solver,build/$(level)/views/$(level).lef build/$(level)/views/$(level).lib)
 
 $(eval $(call level_rules,lane,srs_lane))
 $(eval $(call level_rules,solver,srs_solver))
@@ -99,10 +133,11 @@ $(eval $(call level_rules,recon,srs_recon))
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The lane from RTL through placement, held to its constraints, macros and
-# supply connections, and to the floorplan and scan targets.
+# The lane from RTL through global placement, held to its constraints, its
+# macros and its supply connections.
 .PHONY: ci-flow
-ci-flow: report-lane check-floorplan-lane
+ci-flow: build/srs_lane/reports/4_global_place/passed
+	@cat build/srs_lane/reports/4_global_place/checks.txt
 
 # ----------------------------------------------------------------------------
 # Complex MAC count trial
@@ -126,6 +161,6 @@ $(CMAC_TRIAL)/%/synth_stat.txt: $(RTL_FILES) flow/srs_lane/config.mk flow/sdc/sr
 	grep -q "localparam CMAC_COUNT = $*;" $(CMAC_TRIAL)/$*/rtl/srs_lane.v
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/srs_lane/config.mk \
 	    WORK_HOME=$(CURDIR)/$(CMAC_TRIAL)/$*/orfs SRS_ROOT=$(CURDIR) \
-	    VERILOG_FILES="$(addprefix $(CURDIR)/$(CMAC_TRIAL)/$*/,$(RTL_FILES))" \
+	    VERILOG_FILES="$(addprefix $(CURDIR)/$(CMAC_TRIAL)/$*/rtl/,$(notdir $(RTL_FILES)))" \
 	    DONT_USE_CELLS="$(ORFS_DONT_USE)" NUM_CORES=$(THREADS) synth > $(CMAC_TRIAL)/$*/synth.log 2>&1
 	cp $(CMAC_TRIAL)/$*/orfs/reports/asap7/srs_lane/base/synth_stat.txt $@

@@ -17,7 +17,7 @@ srs_recon     top bench, extended    28 / 30   16 / 20   PASS (643 s)
 srs_solver    top + solver bench     pass      pass      PASS (304 s)
 srs_lane      top + lane bench       24 / 30   19 / 20   FAIL
 srs_lane      ages run extended      25 / 30   19 / 20   FAIL
-srs_lane      scan under [[inserted]]  pass    pass      PASS (325 s)
+srs_lane      scan listed inserted   pass      pass      PASS (325 s)
 ============  =====================  ========  ========  ===============================
 
 2. Top level

@@ -62,13 +62,45 @@ proc save_stage {name} {
     write_db $build_dir/results/$name.odb
 }
 
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc macro_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Stage settings
+# ----------------------------------------------------------------------------
 # Cells the resizer may not pick. The scan swap owns the flip-flop choice.
 proc set_flow_dont_use {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN* DFFL* SDFL* DHL* DLL*}
 }
 
+set flow_start [clock seconds]
+
+proc report_step {name} {
+    global flow_start
+    puts [format "step: %-20s done at %4d s" $name [expr {[clock seconds] - $flow_start}]]
+}
+
+# Reports go under reports/, or under reports/STAGE/ once report_stage is set
 proc report_file {name} {
-    global build_dir
-    file mkdir $build_dir/reports
-    return $build_dir/reports/$name
+    global build_dir report_stage
+    set dir $build_dir/reports
+    if {[info exists report_stage]} { set dir $dir/$report_stage }
+    file mkdir $dir
+    return $dir/$name
 }

@@ -33,11 +33,15 @@ foreach inst [$block getInsts] {
 }
 
 # The utilisation target counts macros and the cells after repair and taps.
-set core_area [expr {($macro_area + $cell_area * (1.0 + $repair_allowance)) / $target_utilisation}]
+if {[info exists target_utilisation]} {
+    set core_area [expr {($macro_area + $cell_area * (1.0 + $repair_allowance)) / $target_utilisation}]
+}
 
-set site_width 0.054
-set row_height 0.270
-set grid       2.160
+# Macros are placed on a grid that keeps the sites and rows of the core and
+# the M4 and M5 tracks that their pins use: 0.432 um across (8 sites, 9 M5
+# tracks) and 2.16 um up (8 rows, 45 M4 tracks).
+set x_grid 0.432
+set grid   2.160
 
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]
@@ -61,6 +65,8 @@ if {$fixed_side eq "height"} {
     set core_width [expr {$die_width - 2 * $die_margin}]
     set core_height [snap [expr {$core_area / $core_width}] $grid]
     set die_height [expr {$core_height + 2 * $die_margin}]
+} elseif {$fixed_side eq "outline"} {
+    source flow/$level/outline.tcl
 } else {
     set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $grid]
     set core_width [snap [expr {$core_area / $core_height}] $grid]
@@ -86,96 +92,18 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 # ----------------------------------------------------------------------------
 # Macros and pins
 # ----------------------------------------------------------------------------
-proc macros_of {master_name} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
-            lappend found [$inst getName]
-        }
-    }
-    return [lsort -dictionary $found]
-}
-
-proc macro_size {master_name} {
-    set master [[ord::get_db] findMaster $master_name]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
-}
-
 # Lower-left corner on the row and site grid of the core, rounded towards
 # the core's lower left, or away from it where a neighbour must not overlap
 proc put_macro {name x y orientation {rounding down}} {
-    global core_x0 core_y0 grid
-    set x [expr {$core_x0 + [snap_$rounding [expr {$x - $core_x0}] $grid]}]
+    global core_x0 core_y0 grid x_grid
+    set x [expr {$core_x0 + [snap_$rounding [expr {$x - $core_x0}] $x_grid]}]
     set y [expr {$core_y0 + [snap_down [expr {$y - $core_y0}] $grid]}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     return $x
 }
 
-# Ports whose names match the patterns, in pattern order and then by bit
-proc ports_in_order {patterns} {
-    set ordered {}
-    set bterms [[ord::get_db_block] getBTerms]
-    foreach pattern $patterns {
-        set group {}
-        foreach bterm $bterms {
-            set name [$bterm getName]
-            regexp {^([^\[]+)(?:\[([0-9]+)\])?$} $name -> base bit
-            if {$bit eq ""} { set bit 0 }
-            if {[string match $pattern $base] && $name ni $ordered} {
-                lappend group [list $base $bit $name]
-            }
-        }
-        foreach entry [lsort -index 1 -integer [lsort -index 0 $group]] {
-            lappend ordered [lindex $entry 2]
-        }
-    }
-    return $ordered
-}
-
-# Nearest routing track of a layer to a coordinate in um
-proc on_track {layer coordinate axis} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
-    if {$axis eq "x"} {
-        lassign [$grid getGridPatternX 0] origin count step
-    } else {
-        lassign [$grid getGridPatternY 0] origin count step
-    }
-    set index [expr {round(($coordinate * $dbu - $origin) / double($step))}]
-    return [expr {($origin + $index * $step) / double($dbu)}]
-}
-
-# Spreads the ports evenly over a stretch of one die edge, from one
-# fraction of the edge's length to another, west to east or south to north.
-proc place_edge_pins {edge layer names {from 0.0} {to 1.0}} {
-    global die_width die_height
-    if {![llength $names]} { return }
-    if {$edge in {north south}} {
-        set length $die_width
-        set axis x
-        set size {0.024 0.288}
-    } else {
-        set length $die_height
-        set axis y
-        set size {0.288 0.024}
-    }
-    set start [expr {$from * $length}]
-    set step [expr {($to - $from) * $length / [llength $names]}]
-    set position [expr {$start + $step / 2.0}]
-    foreach name $names {
-        set along [on_track $layer $position $axis]
-        switch $edge {
-            north { set location [list $along $die_height] }
-            south { set location [list $along 0] }
-            west  { set location [list 0 $along] }
-            east  { set location [list $die_width $along] }
-        }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
-        set position [expr {$position + $step}]
-    }
-}
+source scripts/flow_pins.tcl
+set pin_mode place
 
 source flow/$level/macros.tcl
 source flow/$level/pins.tcl

@@ -59,11 +59,12 @@ if {[llength $sram_masters]} {
 # ----------------------------------------------------------------------------
 # Partition grids
 # ----------------------------------------------------------------------------
-# The top's M7 straps cross each partition and land on its M6 supply pins.
+# The top's M7 straps run on over each partition and land on its M6 supply
+# pins. The partition's own grid stays below M7, so no stripe of the top
+# enters it.
 if {$level eq "srs_recon"} {
     define_pdn_grid -name partition -voltage_domains CORE -macro -cells {srs_lane srs_solver} \
         -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-    add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset 1.0
     add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 }
 

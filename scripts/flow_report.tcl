@@ -6,12 +6,19 @@
 
 source scripts/flow_common.tcl
 
+# The stage is 4_global_place for continuous integration, 5_place otherwise.
+set report_stage $::env(FLOW_REPORT)
+set legal [expr {$report_stage ne "4_global_place"}]
+
 read_kit_views 0
-read_db $build_dir/results/4_place.odb
+read_db $build_dir/results/$report_stage.odb
 
 # Runs a command into a report file and returns what it printed
-proc capture {name command} {
-    tee -file [report_file $name] -variable text -quiet $command
+proc capture {name script} {
+    tee -variable text -quiet [list uplevel #0 $script]
+    set file [open [report_file $name] w]
+    puts -nonewline $file $text
+    close $file
     return $text
 }
 
@@ -22,7 +29,7 @@ source $kit_dir/setRC.tcl
 set_routing_layers -signal $min_layer-$top_layer -clock M4-$top_layer
 
 set failures {}
-set checks [open [report_file place_checks.txt] w]
+set checks [open [report_file checks.txt] w]
 
 proc verdict {name ok detail} {
     global checks failures
@@ -79,8 +86,10 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 verdict macros [expr {![llength $macro_faults]}] "[llength $macros] macros [join $macro_faults {, }]"
 
-set placement_ok [expr {![catch {capture check_placement.txt {check_placement -verbose}}]}]
-verdict check_placement $placement_ok "see check_placement.txt"
+if {$legal} {
+    set placement_ok [expr {![catch {capture check_placement.txt {check_placement -verbose}}]}]
+    verdict check_placement $placement_ok "see check_placement.txt"
+}
 
 # ----------------------------------------------------------------------------
 # Supply
@@ -94,15 +103,18 @@ foreach inst [$block getInsts] {
 }
 verdict supply_pins [expr {$open_supply == 0}] "$open_supply unconnected supply pins"
 
+# Before legalisation the cells stand off the rails, so the grid alone and
+# the macros on it are checked.
+set grid_options [expr {$legal ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
-    set grid_ok [expr {![catch {capture check_power_grid_$net.txt [list check_power_grid -net $net]}]}]
+    set grid_ok [expr {![catch {capture check_power_grid_$net.txt [list check_power_grid -net $net {*}$grid_options]}]}]
     verdict power_grid_$net $grid_ok "see check_power_grid_$net.txt"
 }
 
 # ----------------------------------------------------------------------------
 # Timing at SS
 # ----------------------------------------------------------------------------
-capture place_timing.txt {
+capture timing.txt {
     report_worst_slack -max -digits 1
     report_tns -digits 1
     report_checks -path_delay max -format end -group_path_count 20 -digits 1
@@ -133,7 +145,7 @@ set cells [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts
 set slvt [expr {100.0 * [dict get $counts SL] / max($cells, 1)}]
 verdict slvt_share [expr {$slvt < 25.0}] [format "%.1f%% of %d cells" $slvt $cells]
 
-set summary [open [report_file place_summary.txt] w]
+set summary [open [report_file summary.txt] w]
 puts $summary [format "cells          %d (LVT %d, RVT %d, SLVT %d)" $cells [dict get $counts L] [dict get $counts R] [dict get $counts SL]]
 puts $summary [format "cell area      %.0f um2" $cell_area]
 puts $summary [format "utilisation    %.1f%% of %.0f um2 core, macros and taps included" [expr {100.0 * $used / $core_area}] $core_area]
@@ -144,17 +156,19 @@ puts $summary [format "setup tns      %.1f ps" [sta::time_sta_ui [sta::total_neg
 # Congestion
 # ----------------------------------------------------------------------------
 # A global route of the placed cells gives the overflow and the map.
-source $kit_dir/fastroute.tcl
-set route_text [capture global_route.txt [list global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file [report_file congestion.rpt]]]
-if {[regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/} $route_text -> overflow]} {
-    puts $summary "route overflow $overflow"
-} else {
-    puts $summary "route overflow unknown"
+if {$legal} {
+    set_global_routing_layer_adjustment $min_layer-$top_layer 0.25
+    set route_text [capture global_route.txt [list global_route -congestion_iterations 30 -allow_congestion -verbose \
+        -congestion_report_file [report_file congestion.rpt]]]
+    if {[regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_text -> overflow]} {
+        puts $summary "route overflow $overflow"
+    } else {
+        puts $summary "route overflow unknown"
+    }
 }
 close $summary
 
 close $checks
 if {[llength $failures]} {
-    error "report: failed [join $failures {, }]"
+    utl::error FLOW 1 "report: failed [join $failures {, }]"
 }

@@ -11,40 +11,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Clock domain of each flip-flop
 # ----------------------------------------------------------------------------
-# A clock pin is traced back through buffers, inverters and clock gates to
-# the port that drives it. Gated clocks belong to their master.
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
-proc clock_root {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-        }
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} { return "" }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            return [$inst getName]
-        }
-        if {$net eq "NULL"} { return "" }
-    }
-    return ""
-}
-
-# srs_sync2 names its first register stage1, and a chain must not end there.
-proc is_first_stage {name} {
-    return [regexp {(^|\.)stage1($|\$|\[)} $name]
-}
+source scripts/flow_scan_common.tcl
 
 set domains {}
 foreach inst [$block getInsts] {
@@ -90,12 +57,30 @@ set free_bits [lsort -integer $free_bits]
 # ----------------------------------------------------------------------------
 # Chains per domain
 # ----------------------------------------------------------------------------
-# Each domain gets enough chains for the length limit, and the remaining
-# pairs go where they shorten the longest chains. Domains take the free
-# pairs in the order given by scan_domain_order, lowest bits first.
+# A domain named in scan_fixed_bits takes exactly those pairs, because the
+# constraints time them against its clock. The others share the remaining
+# pairs: each gets enough chains for the length limit, and the rest go where
+# they shorten the longest chains. They take the pairs in the order of
+# scan_domain_order, lowest bits first.
+set domain_bits {}
+dict for {root bits} $scan_fixed_bits {
+    if {![dict exists $domains $root]} {
+        error "scan stitch: no flip-flops on the clock $root of scan_fixed_bits"
+    }
+    foreach bit $bits {
+        if {$bit ni $free_bits} { error "scan stitch: scan pair $bit is not free" }
+        set free_bits [lsearch -all -inline -not -exact $free_bits $bit]
+    }
+    dict set domain_bits $root $bits
+}
+
 set chain_count {}
 set used 0
 dict for {root flops} $domains {
+    if {[dict exists $domain_bits $root]} {
+        dict set chain_count $root [llength [dict get $domain_bits $root]]
+        continue
+    }
     set count [expr {int(ceil(double([llength $flops]) / $scan_max_flops))}]
     dict set chain_count $root $count
     incr used $count
@@ -107,6 +92,7 @@ while {$used < [llength $free_bits]} {
     set longest ""
     set longest_length 0
     dict for {root flops} $domains {
+        if {[dict exists $domain_bits $root]} continue
         set length [expr {double([llength $flops]) / [dict get $chain_count $root]}]
         if {$length > $longest_length} {
             set longest $root
@@ -124,6 +110,14 @@ foreach root $scan_domain_order {
 }
 foreach root [lsort [dict keys $domains]] {
     if {$root ni $order} { lappend order $root }
+}
+
+set next_bit 0
+foreach root $order {
+    if {[dict exists $domain_bits $root]} continue
+    set count [dict get $chain_count $root]
+    dict set domain_bits $root [lrange $free_bits $next_bit [expr {$next_bit + $count - 1}]]
+    incr next_bit $count
 }
 
 # ----------------------------------------------------------------------------
@@ -159,10 +153,11 @@ file mkdir $build_dir/reports
 set report [open $build_dir/reports/scan_chains.txt w]
 puts $report [format "%-6s %-10s %7s  %s" chain domain flops "first .. last"]
 
-set next_bit 0
+set chains 0
 foreach root $order {
     set flops [serpentine [dict get $domains $root] $band]
-    set count [dict get $chain_count $root]
+    set bits [dict get $domain_bits $root]
+    set count [llength $bits]
     set total [llength $flops]
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
@@ -179,8 +174,8 @@ foreach root $order {
             error "scan stitch: chain of $root would end on a synchroniser's first stage"
         }
 
-        set bit [lindex $free_bits $next_bit]
-        incr next_bit
+        set bit [lindex $bits $chain]
+        incr chains
         set scan_in [$block findBTerm "scan_in\[$bit\]"]
         set scan_out [$block findBTerm "scan_out\[$bit\]"]
 
@@ -231,4 +226,4 @@ foreach inst [$block getInsts] {
 }
 
 # Pairs left over stay tied off: scan_out keeps its constant.
-puts "scan stitch: $next_bit chains over [dict size $domains] clock domains, [expr {[llength $free_bits] - $next_bit}] pairs spare"
+puts "scan stitch: $chains chains over [dict size $domains] clock domains"

@@ -9,7 +9,9 @@
 # Sign-off names the mode. The implementation flow reads this file without one
 # and gets the functional clocks with scan_en left free, so that the shift
 # paths into SI pins get hold repair.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+if {[info exists ::SIGNOFF_MODE]} {
+    set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set sdc_mode $::env(SIGNOFF_MODE)
 } else {
     set sdc_mode flow
@@ -74,7 +76,9 @@ set_max_transition 160 [current_design]
 set port_driver BUFx4_ASAP7_75t_R
 set port_load   10.0
 
-if {![info exists ::env(SRS_VIEW)]} {
+# The partition's timing views are written without drivers, because
+# write_timing_model would count the driving cell into every arc.
+if {![info exists ::env(FLOW_VIEWS)]} {
     set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
 }
 set_load $port_load [all_outputs]
@@ -101,7 +105,11 @@ set_input_delay  {*}$outside -min 0.0         $lane_inputs
 set_output_delay {*}$outside -max $output_max $lane_outputs
 set_output_delay {*}$outside -min 0.0         $lane_outputs
 
+# scan_en changes only in test, where the clock runs at 10 ns. The flow
+# gives its setup nine core cycles to match and keeps hold at the same edge.
 if {$sdc_mode eq "flow"} {
     set_input_delay {*}$outside -max $input_max [get_ports scan_en]
     set_input_delay {*}$outside -min 0.0        [get_ports scan_en]
+    set_multicycle_path -setup 9 -from [get_ports scan_en]
+    set_multicycle_path -hold  8 -from [get_ports scan_en]
 }

@@ -134,11 +134,18 @@ set_input_delay  {*}$fabric_outside -min 0.0                 $fabric_scan_in
 set_output_delay {*}$fabric_outside -max $fabric_scan_budget $fabric_scan_out
 set_output_delay {*}$fabric_outside -min 0.0                 $fabric_scan_out
 
+# scan_en changes only in test, where the clocks run at 10 ns. The flow
+# gives its setup nine core cycles (four fabric cycles) to match and keeps
+# hold at the same edge.
 if {$sdc_mode eq "flow"} {
     set_input_delay {*}$core_outside   -max $stream_budget [get_ports scan_en]
     set_input_delay {*}$core_outside   -min 0.0            [get_ports scan_en]
     set_input_delay {*}$fabric_outside -max $fabric_budget [get_ports scan_en] -add_delay
     set_input_delay {*}$fabric_outside -min 0.0            [get_ports scan_en] -add_delay
+    set_multicycle_path -setup 9 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold  8 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks hclk]
+    set_multicycle_path -hold  3 -from [get_ports scan_en] -to [get_clocks hclk]
 }
 
 # ----------------------------------------------------------------------------

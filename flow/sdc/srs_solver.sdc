@@ -105,7 +105,11 @@ set_input_delay  {*}$outside -min 0.0         $solver_inputs
 set_output_delay {*}$outside -max $output_max $solver_outputs
 set_output_delay {*}$outside -min 0.0         $solver_outputs
 
+# scan_en changes only in test, where the clock runs at 10 ns. The flow
+# gives its setup nine core cycles to match and keeps hold at the same edge.
 if {$sdc_mode eq "flow"} {
     set_input_delay {*}$outside -max $input_max [get_ports scan_en]
     set_input_delay {*}$outside -min 0.0        [get_ports scan_en]
+    set_multicycle_path -setup 9 -from [get_ports scan_en]
+    set_multicycle_path -hold  8 -from [get_ports scan_en]
 }

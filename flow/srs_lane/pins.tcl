@@ -15,4 +15,4 @@ set pin_order {
     lag_*
     csi_start csi_user csi_next csi_valid csi_hop_valid csi_done csi_data
 }
-place_edge_pins north $pin_layer [ports_in_order $pin_order] 0.02 0.98
+place_edge_pins $pin_edge $pin_layer [ports_in_order $pin_order] 0.02 0.98

@@ -1,5 +1,5 @@
 # ============================================================================
-# settings.tcl : lane partition floorplan, scan and routing settings
+# settings.tcl : lane partition floorplan, grid, scan and placement
 # ============================================================================
 
 set design srs_lane
@@ -14,36 +14,43 @@ set macro_libs [list $kit_dir/lib/NLDM/fakeram7_64x256.lib $kit_dir/lib/NLDM/fak
 # Floorplan
 # ----------------------------------------------------------------------------
 # The lanes stand in the top's partition row, so their height is fixed and
-# their width follows from the area.
+# their width follows from the area. 327 um gives the top its 1.6:1 outline
+# with a 40 um strip (see the top's outline).
 set target_utilisation 0.52
 set fixed_side         height
-set fixed_length       300.0
+set fixed_length       327.0
 set repair_allowance   0.10
 set die_margin         1.08
 
-# Keep-out around every macro, and the channel kept free on its pin edge
+# Keep-out around every macro, and the band of rows under the pin edge
 set macro_halo         2.0
 set macro_pin_channel  10.0
 set port_band          12.0
 
 # ----------------------------------------------------------------------------
-# Routing
+# Routing and pins
 # ----------------------------------------------------------------------------
 set min_layer  M2
 set top_layer  M6
 set pin_layer  M5
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-set scan_max_flops 600
+set pin_edge   north
 
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 set m5_pitch 5.4
 set m6_pitch 5.4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_max_flops    600
 set scan_band         10.0
 set scan_domain_order {clk}
+set scan_fixed_bits   {}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
 set place_density 0.55
 set slew_margin   38

@@ -1,0 +1,61 @@
+# ============================================================================
+# settings.tcl : top floorplan, grid, scan and placement
+# ============================================================================
+
+set design srs_recon
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The filter table, and the partitions as placed abstracts from their own runs
+set macro_lefs [list $kit_dir/lef/fakeram7_64x256.lef \
+    build/srs_lane/views/srs_lane.lef build/srs_solver/views/srs_solver.lef]
+set macro_libs [list $kit_dir/lib/NLDM/fakeram7_64x256.lib \
+    build/srs_lane/views/srs_lane.lib build/srs_solver/views/srs_solver.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline follows from the partition row and the 1.6:1 aspect, and the
+# strip along the north edge takes the height that is left.
+set fixed_side         outline
+set aspect_ratio       1.6
+set channel            10.0
+set strip_utilisation  0.30
+set repair_allowance   0.10
+set die_margin         1.08
+
+set macro_halo         2.0
+set macro_pin_channel  10.0
+set port_band          0.0
+
+# ----------------------------------------------------------------------------
+# Routing and pins
+# ----------------------------------------------------------------------------
+set min_layer   M2
+set top_layer   M7
+set north_layer M5
+set west_layer  M4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set m5_pitch 5.4
+set m6_pitch 5.4
+set m7_pitch 10.8
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The top's own chains use scan pairs 72 to 87; pair 87 carries the hclk
+# flip-flops, as the constraints time it.
+set scan_max_flops    600
+set scan_band         10.0
+set scan_domain_order {clk}
+set scan_fixed_bits   {hclk {87}}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density 0.55
+set slew_margin   38

@@ -1,0 +1,30 @@
+# ============================================================================
+# flow_images.tcl : layout and congestion pictures of a placed stage
+# ============================================================================
+# Runs in the GUI without a display (QT_QPA_PLATFORM=offscreen).
+
+source scripts/flow_common.tcl
+set report_stage $::env(FLOW_REPORT)
+read_kit_views 0
+read_db $build_dir/results/$report_stage.odb
+read_sdc flow/sdc/$level.sdc
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $min_layer-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment $min_layer-$top_layer 0.25
+global_route -allow_congestion
+
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+save_image -width 900 [report_file layout.png]
+
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+save_image -width 900 [report_file congestion.png]
