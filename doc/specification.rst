@@ -541,3 +541,17 @@ so a bit can be set by the reset itself when a counter was not zero.
 
 After a core reset, passes and readouts wait for the first settings image
 from the register file, so hclk must run.
+
+17. Power and IR drop
+=====================
+
+Each partition has its own grid up to M6, with M6 straps as its supply pins,
+and the top adds M7 straps that land on them. The static drop limit of 3% per
+rail is shared: each partition is held to 1% and the top to 2%. SRAM power is
+taken as 3.0 mW per 256x128, 2.5 mW per 64x256 and 1.0 mW per 256x32.
+
+The top's analysis loads every M7-to-M6 landing point of a partition with
+that partition's share of its full workload power (its cells and its SRAMs),
+and feeds the top only where the SoC grid's M8 straps cross the top's M7
+straps. Each partition's own analysis is fed only at those landing points.
+The IR run of the top is the test of this rule; it has not been run yet.

@@ -1,0 +1,28 @@
+==============
+Table of runs
+==============
+
+Every run that decided something is listed in the following table, newest
+last. Figures are at the SS corner. Hold, DRC and routed figures are not
+measured before routing, and the table says so with "n/m". Area is the
+standard-cell area without macros.
+
+==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
+Run                 Level       Stage         WNS (ps)  TNS (ps)   Hold   Overflow  DRC  Area um2   Record
+==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
+synth_cmac          srs_lane    synthesis     n/m       n/m        n/m    n/m       n/m  4,383      synthesis_cells.rst
+synth_solver_1      srs_solver  synthesis     n/m       n/m        n/m    n/m       n/m  5,140 (1)  this table
+synth_recon_1       srs_recon   synthesis     n/m       n/m        n/m    n/m       n/m  5,260 (1)  this table
+lane_place_1        srs_lane    placement     -31.0     -1,051.8   n/m    0         n/m  6,592      this table
+solver_place_1      srs_solver  placement     -4.9      -19.2      n/m    0         n/m  4,258      this table
+mutants_1           all         RTL           n/a       n/a        n/a    n/a       n/a  n/a        mutants_1.rst
+==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
+
+(1) The synthesis report's chip area, which includes the level's SRAM macros
+(the solver's two, 1,755 um2) or, at the top, only the filter table, since
+the partitions are black boxes there.
+
+The placed lane's worst paths start at scan_en, which the implementation
+flow leaves free with the functional port budget so that shift paths get
+hold repair. In the functional mode of sign-off scan_en is held at 0, so
+those paths are not timed there.

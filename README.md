@@ -14,9 +14,30 @@ signoff/pending.
 
 ## Targets and measured results
 
+The following table holds the statement of work's targets against what has
+been measured so far. Runs are listed in runs/table.rst. Placement figures
+are at the SS corner with ideal clocks, before the clock tree and routing.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.111 ns | not yet measured | |
+| Core clock, lane, placed | 1.111 ns, WNS >= -55 ps in this phase | WNS -31.0 ps | lane_place_1 |
+| Core clock, solver, placed | 1.111 ns, WNS >= -55 ps in this phase | WNS -4.9 ps | solver_place_1 |
+| Core clock, top | 1.111 ns | not placed yet | |
+| User-hop period x CMAC_COUNT | at most 5,200 cycles | 4,913 x 1 | bench test=workload |
+| CMAC_COUNT | lane nearest 21,000 cells | 1 (29,773 cells; 37,146 at 2) | synth_cmac |
+| Lane cells | 42,000 planned (1.5x allowed) | 29,773 synthesised | synth_cmac |
+| Solver cells | 40,000 planned | 27,734 synthesised | synth_solver_1 |
+| Top own cells | 24,000 planned | 24,214 synthesised | synth_recon_1 |
+| Lane utilisation | 52% | 54.7% placed | lane_place_1 |
+| Solver utilisation | 55% | 58.0% placed | solver_place_1 |
+| SLVT share per level | at most 25% | lane 2.4%, solver 4.4% placed | lane_place_1, solver_place_1 |
+| Solve time | at most 1,500 cycles | 1,062 cycles | tb/unit/srs_solver_tb.v |
+| Reciprocal square root turn | at most 8 cycles | 6 cycles to the file, proved within 8 | formal/srs_rsqrt_latency.sby |
+| Mutants, every level | 85% and 70% | pass at every level | mutants_1 |
+| Hold, slew, routing, IR, DRC, LVS | statement of work, section 3 | not measured: no routed database yet | |
+
+Setup, hold, slew, routing, power, IR, DRC and LVS are not measured yet, and
+the block is not signed off.
 
 ## Layout of the repository
 
