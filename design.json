@@ -56,7 +56,9 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "srs_lane",
+    "srs_solver"
   ],
   "platform": "asap7",
   "flow": {
