@@ -65,4 +65,5 @@ signoff-early-recon: build/srs_recon/results/1_synth.v
 .PHONY: ci
 ci: model-selftest vectors-check
 	$(MAKE) -j 4 --output-sync=target signoff-function ci-flow synth-solver synth-recon
+	$(MAKE) check-floorplan-lane
 	$(MAKE) signoff-early

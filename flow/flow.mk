@@ -80,11 +80,16 @@ build/$(2)/reports/%/passed: $$(call hash,build/$(2)/results/%.odb $$(SCRIPTS_$(
 	$$(call openroad,$(2),report,report_$$*,FLOW_REPORT=$$*)
 	touch $$@
 
+# The GUI draws cells only at full size, so the pictures are saved three
+# times larger and then scaled down to a few hundred kilobytes.
 build/$(2)/reports/%/layout.png: $$(call hash,build/$(2)/results/%.odb $$(SCRIPTS_$(1)) scripts/flow_images.tcl)
 	@mkdir -p build/$(2)/logs
 	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2) FLOW_REPORT=$$* QT_QPA_PLATFORM=offscreen \
 	    $$(OPENROAD) -threads $$(THREADS) -no_splash -gui -exit \
 	    -log build/$(2)/logs/images_$$*.log scripts/flow_images.tcl > /dev/null 2>&1
+	for image in layout congestion; do \
+	    convert build/$(2)/reports/$$*/$$$$image.png -resize 33% -colors 64 build/$(2)/reports/$$*/$$$$image.png; \
+	done
 
 build/$(2)/reports/check_floorplan.passed: $$(call hash,build/$(2)/results/5_place.odb $$(SCRIPTS_$(1)) \
         scripts/flow_check_floorplan.tcl scripts/flow_scan_common.tcl scripts/flow_pins.tcl flow/$(2)/pins.tcl \

@@ -65,10 +65,13 @@ if {[dict exists $spec_utilisation $level]} {
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
+set macro_used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set used [expr {$used + $area}]
+    if {[$master isBlock]} { set macro_used [expr {$macro_used + $area}] }
 }
 set utilisation [expr {100.0 * $used / $core_area}]
 if {[dict exists $spec_utilisation $level]} {
@@ -76,7 +79,10 @@ if {[dict exists $spec_utilisation $level]} {
     verdict utilisation [expr {abs($utilisation - $wanted) <= $utilisation_tolerance}] \
         [format "%.1f%% placed, target %.0f%% within %.0f points" $utilisation $wanted $utilisation_tolerance]
 } else {
-    verdict utilisation [expr {$utilisation <= 70.0}] [format "%.1f%% placed" $utilisation]
+    # The top has no utilisation target: its own cells must leave room for
+    # the clock tree and the hold repair in the strip and the channels.
+    set free [expr {100.0 * ($used - $macro_used) / ($core_area - $macro_used)}]
+    verdict utilisation [expr {$free <= 60.0}] [format "%.1f%% of the area outside the macros, 60%% at most" $free]
 }
 
 # ----------------------------------------------------------------------------
@@ -152,8 +158,12 @@ foreach inst $macros {
     set name [$inst getName]
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
     set side [pin_side $inst]
+    if {$side eq "rotated"} {
+        lappend orientation_faults "$name is rotated ([$inst getOrient])"
+        continue
+    }
     if {$side ni {west east}} {
-        lappend orientation_faults "$name has its pins to the $side"
+        lappend orientation_faults "$name has its pins on the $side edge"
         continue
     }
     lassign [clearance $inst $side] free facing

@@ -13,18 +13,24 @@ set_routing_layers -signal $min_layer-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment $min_layer-$top_layer 0.25
 global_route -allow_congestion
 
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-save_image -width 900 [report_file layout.png]
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set width [expr {$level eq "srs_recon" ? 3000 : 1200}]
 
-gui::set_display_controls "Nets/*" visible false
+# Placement: macros and cells, without wires
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -area $area -width $width [report_file layout.png]
+
+# Global-route congestion
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -width 900 [report_file congestion.png]
+gui::set_heatmap Routing rebuild
+save_image -area $area -width $width [report_file congestion.png]

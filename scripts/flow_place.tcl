@@ -25,8 +25,10 @@ report_step "repair_timing"
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
+# Repair buffers on nets that cross a partition land over it, up to half a
+# lane's width from the nearest row.
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {70 70}
 optimize_mirroring
 check_placement -verbose
 report_step "detailed placement"

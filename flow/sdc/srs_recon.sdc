@@ -134,18 +134,14 @@ set_input_delay  {*}$fabric_outside -min 0.0                 $fabric_scan_in
 set_output_delay {*}$fabric_outside -max $fabric_scan_budget $fabric_scan_out
 set_output_delay {*}$fabric_outside -min 0.0                 $fabric_scan_out
 
-# scan_en changes only in test, where the clocks run at 10 ns. The flow
-# gives its setup nine core cycles (four fabric cycles) to match and keeps
-# hold at the same edge.
+# scan_en changes only in test, where the clock runs at 10 ns. The flow
+# gives its setup nine core cycles to match and keeps hold at the same edge;
+# the hclk flip-flops take it through the clock crossing bound below.
 if {$sdc_mode eq "flow"} {
-    set_input_delay {*}$core_outside   -max $stream_budget [get_ports scan_en]
-    set_input_delay {*}$core_outside   -min 0.0            [get_ports scan_en]
-    set_input_delay {*}$fabric_outside -max $fabric_budget [get_ports scan_en] -add_delay
-    set_input_delay {*}$fabric_outside -min 0.0            [get_ports scan_en] -add_delay
+    set_input_delay {*}$core_outside -max $stream_budget [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0.0            [get_ports scan_en]
     set_multicycle_path -setup 9 -from [get_ports scan_en] -to [get_clocks clk]
     set_multicycle_path -hold  8 -from [get_ports scan_en] -to [get_clocks clk]
-    set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks hclk]
-    set_multicycle_path -hold  3 -from [get_ports scan_en] -to [get_clocks hclk]
 }
 
 # ----------------------------------------------------------------------------
@@ -154,14 +150,18 @@ if {$sdc_mode eq "flow"} {
 # rst_n and hresetn are asynchronous. In func each reaches only the first
 # stage of its synchroniser; in shift scan_mode bypasses the synchroniser and
 # the pin resets the logic directly, held steady by the tester. Either path
-# is bounded by one core period in func and by the shift period less the
-# port budget in shift, with no hold check on an input that has no clock.
+# is bounded by one period of the pin's clock, counted from the mode's port
+# budget (0 in func, 4 ns in shift), with no hold check on an asynchronous
+# input.
 if {$sdc_mode eq "shift"} {
-    set reset_bound [expr {$core_period - $scan_budget}]
+    set reset_arrival $scan_budget
 } else {
-    set reset_bound $core_period
+    set reset_arrival 0.0
 }
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_input_delay $reset_arrival -clock clk  [get_ports rst_n]
+set_input_delay $reset_arrival -clock hclk [get_ports hresetn]
+set_max_delay $core_period   -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # ----------------------------------------------------------------------------
