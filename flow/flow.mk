@@ -8,7 +8,6 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD  ?= openroad
-YOSYS     ?= yosys
 THREADS   := 4
 
 export FLOW_HOME
@@ -158,7 +157,7 @@ synth-lane-cmac: $(foreach count,1 2 3,$(CMAC_TRIAL)/$(count)/synth_stat.txt)
 	    grep -E "^ +[0-9]+ +[-0-9.E+]+ +cells$$" $(CMAC_TRIAL)/$$count/synth_stat.txt; \
 	done
 
-$(CMAC_TRIAL)/%/synth_stat.txt: $(RTL_FILES) flow/srs_lane/config.mk flow/sdc/srs_lane.sdc
+$(CMAC_TRIAL)/%/synth_stat.txt: $(call hash,$(RTL_FILES) flow/srs_lane/config.mk) build/hash/rtl.list
 	rm -rf $(CMAC_TRIAL)/$*
 	mkdir -p $(CMAC_TRIAL)/$*/rtl
 	cp $(RTL_FILES) $(CMAC_TRIAL)/$*/rtl/

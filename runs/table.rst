@@ -13,7 +13,7 @@ Run                 Level       Stage         WNS (ps)  TNS (ps)   Hold   Overfl
 synth_cmac          srs_lane    synthesis     n/m       n/m        n/m    n/m       n/m  4,383      synthesis_cells.rst
 synth_solver_1      srs_solver  synthesis     n/m       n/m        n/m    n/m       n/m  5,140 (1)  this table
 synth_recon_1       srs_recon   synthesis     n/m       n/m        n/m    n/m       n/m  5,260 (1)  this table
-lane_place_1        srs_lane    placement     -31.0     -1,051.8   n/m    0         n/m  6,592      this table
+lane_place_1        srs_lane    placement     -31.0     -1,051.8   n/m    0         n/m  6,592      lane_place_1.rst
 lane_place_2        srs_lane    placement     -2.4      -5.7       n/m    0         n/m  6,562      lane_place_2.rst
 solver_place_1      srs_solver  placement     -4.9      -19.2      n/m    0         n/m  4,258      this table
 solver_place_2      srs_solver  placement     -7.2      -34.6      n/m    0         n/m  4,264      solver_place_2.rst
