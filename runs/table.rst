@@ -18,6 +18,7 @@ lane_place_2        srs_lane    placement     -2.4      -5.7       n/m    0     
 solver_place_1      srs_solver  placement     -4.9      -19.2      n/m    0         n/m  4,258      this table
 solver_place_2      srs_solver  placement     -7.2      -34.6      n/m    0         n/m  4,264      solver_place_2.rst
 mutants_1           all         RTL           n/a       n/a        n/a    n/a       n/a  n/a        mutants_1.rst
+recon_place_1       srs_recon   placement     -184.7    -4,214.5   n/m    0         n/m  6,419      recon_place_1.rst
 ==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
