@@ -11,12 +11,15 @@ LEVELS       := srs_lane srs_solver srs_recon
 help:
 	@echo "flow:     synth-LEVEL floorplan-LEVEL pdn-LEVEL global-place-LEVEL place-LEVEL"
 	@echo "          report-LEVEL check-floorplan-LEVEL images-LEVEL abstract-LEVEL ci-flow synth-lane-cmac"
+	@echo "          cts-LEVEL global-route-LEVEL route-LEVEL eco-LEVEL final-LEVEL gds-LEVEL views-LEVEL"
 	@echo "          check-floorplan-broken (the floorplan check on a faulty lane database)"
 	@echo "          LEVEL is lane, solver or recon"
 	@echo "vectors:  vectors (rewrites tests/cases from the reference model)"
 	@echo "checks:   model-selftest vectors-check signoff-function signoff-early"
 	@echo "          scan-flush scan-flush-LEVEL xcheck xcheck-broken"
 	@echo "          flat-timing flat-timing-placed flat-timing-broken check-targets check-targets-placed check-targets-broken"
+	@echo "          signoff (every level to GDS, the sign-off command, flat timing, targets, scan flush of the routed netlists)"
+	@echo "          signoff-LEVEL (one level to GDS and through the sign-off command)"
 	@echo "ci:       everything that continuous integration runs"
 
 include flow/flow.mk
@@ -104,6 +107,14 @@ scan-flush-solver: build/srs_solver/results/5_place.odb
 scan-flush-recon: build/srs_recon/results/5_place.odb build/srs_lane/results/5_place.odb \
         build/srs_solver/results/5_place.odb
 	python3 scripts/scan_flush.py srs_recon
+
+# The same flush on the routed netlists after the change order, which differ
+# from the final ones only by fill cells
+.PHONY: scan-flush-final
+scan-flush-final: $(foreach level,$(LEVELS),build/$(level)/results/8_eco.odb)
+	python3 scripts/scan_flush.py srs_lane --stage 8_eco --work build/scan/final_srs_lane
+	python3 scripts/scan_flush.py srs_solver --stage 8_eco --work build/scan/final_srs_solver
+	python3 scripts/scan_flush.py srs_recon --stage 8_eco --work build/scan/final_srs_recon
 
 xcheck:
 	tb/xcheck/run_xcheck.sh
@@ -205,6 +216,32 @@ check-targets-broken: build/srs_lane/results/5_place.odb
 	grep -E "^slvt_share/srs_lane +FAIL" $(BROKEN_TARGETS)/run.txt
 	grep -E "^ir_sum/srs_lane\+top/VDD +FAIL" $(BROKEN_TARGETS)/run.txt
 	grep -E "^clock_slew/srs_lane/func/SS +FAIL" $(BROKEN_TARGETS)/run.txt
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# Every level from the committed files to GDS, the sign-off command on each in
+# both modes (build/signoff/LEVEL, where the target check reads it), then the
+# flat timing, the target check and the scan flush of the final netlists.
+# Every step runs; the target fails at the end if one of them failed.
+SIGNOFF_FULL_JOBS ?= 8
+
+.PHONY: signoff signoff-lane signoff-solver signoff-recon
+signoff-lane: build/srs_lane/final.gds
+	signoff run signoff/srs_lane.toml --out build/signoff/srs_lane -j $(SIGNOFF_FULL_JOBS)
+
+signoff-solver: build/srs_solver/final.gds
+	signoff run signoff/srs_solver.toml --out build/signoff/srs_solver -j $(SIGNOFF_FULL_JOBS)
+
+signoff-recon: build/srs_recon/final.gds
+	signoff run signoff/srs_recon.toml --out build/signoff/srs_recon -j $(SIGNOFF_FULL_JOBS)
+
+signoff:
+	status=0; \
+	for step in signoff-lane signoff-solver signoff-recon flat-timing check-targets scan-flush-final; do \
+	    $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

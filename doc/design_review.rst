@@ -88,15 +88,21 @@ run that covers it. Runs are named as the sign-off command names them
        insertion delay (specification, section 14).
      - Flat timing script (scripts/flat_timing.tcl; run on placed netlists
        only, recon_place_3) and the target check's hold-buffer area (lane
-       2.0%, solver 1.3% after the tree, lane_route_2 and solver_route_2)
+       2.0%, solver 1.3% after the tree, lane_route_2 and solver_route_2).
+       Open at the top: its first tree (recon_route_1) left the partitions'
+       clock pins 300 to 540 ps before the top registers' mean of 1,004 ps
+       at SS, with the builder's own latency balancing, and hold repair ran
+       out of buffers; the partitions' clock pins are to be hung on the tree
+       by the flow.
    * - B2
      - Base slew repair at 120 ps leaves nets between 110 and 120 ps to the
        change order.
      - Serious
      - Base repair aims at 100 ps; strip buses registered every 100 um.
      - Report of nets over 110 ps of each stage from global route on (solver
-       9 at the final database, lane 70 at global route; runs
-       solver_route_2 and lane_route_2)
+       9 at the final database, lane 70 at global route and 222 at the
+       final database, scan_mode among them; runs solver_route_2,
+       lane_route_2 and lane_route_3)
    * - B3
      - Lane and solver outlines gave 53.2% and 58% utilisation.
      - Minor

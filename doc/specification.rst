@@ -623,8 +623,23 @@ srs_recon   624.24 x 388.80 um   622.08 x 386.64 um   none         n/a
 The placed figures are from runs lane_place_3 and solver_place_3. The strip
 is 49.6 um high, and the top's own cells need 25.8 um of it at 30%, so the
 rest is left for the buses and the repair of the clock tree and routing.
-The outline of every level is derived again from its final figures at RTL
-freeze.
+The outlines were derived again from the final figures at RTL freeze, at
+the same utilisation targets:
+
+==========  ============  ==============  ===================  ===========
+Level       Final figure  Run             Derived die          Die area
+==========  ============  ==============  ===================  ===========
+srs_lane    52.9%         lane_route_3    127.44 x 337.00 um   42,947 um2
+srs_solver  55.1%         solver_route_2  60.00 x 198.72 um    11,923 um2
+==========  ============  ==============  ===================  ===========
+
+The lane's core needs 41,908 um2 at 52%, which gives a die 127.44 um wide on
+the 0.432 um site grid, 2.16 um wider than its first outline; the solver's
+55.1% lies within one site column of 55%, so its outline stands. The top's
+outline follows once the lanes take the new width (four lanes add 8.64 um,
+624.24 to 632.88 um, aspect 1.628), and is stated when the top is routed.
+These die areas are held as goals from the freeze on; the lanes of the
+runs recorded so far still have the first outline.
 
 Inside a lane the hop buffers sit at the north, next to the beat registers,
 the MAC datapath between them and the estimate store, which fills the south.
@@ -638,3 +653,20 @@ The partitions route up to M6 and the top to M7, whose vertical wires may
 cross the partitions. Partition pins are on M5 on the north edge. Each
 partition's M6 straps are its supply pins, and the top's M7 straps land on
 them (section 17).
+
+19. RTL freeze
+==============
+
+The RTL is frozen at commit 1012ba6: the files under rtl/ stand as they
+were at that commit. The first pass of every level to GDS and through
+sign-off called for two RTL changes, both in before the freeze: one
+registered core-reset copy per unit in place of one die-wide register
+(design review D2), and the lane's rst_n registered once per unit, which
+its first clock tree and global route missed by 188 ps (run lane_route_1).
+The register-file write strobes were made plain wires after the four-state
+reset check showed them unknown (design review D3).
+
+From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test, and names it in its commit message and in the design
+review table. Coverage at the freeze is 100% of lines at every level and
+at least 99.6% of branches (run coverage_1).

@@ -193,7 +193,13 @@ build/$(2)/results/8_route.odb: $$(call hash,build/$(2)/results/7_global_route.o
         scripts/flow_detail_route.tcl)
 	$$(call openroad,$(2),detail_route,8_route,ROUTE_THREADS=$$(ROUTE_THREADS))
 
-build/$(2)/final.odb: $$(call hash,build/$(2)/results/8_route.odb $$(ROUTE_SCRIPTS_$(1)) scripts/flow_finish.tcl)
+# Change order on the routed wires: scan_mode buffering, port registers onto
+# the mean clock arrival, and hold on the extracted wires
+build/$(2)/results/8_eco.odb: $$(call hash,build/$(2)/results/8_route.odb $$(ROUTE_SCRIPTS_$(1)) \
+        scripts/flow_eco.tcl scripts/flow_extract.tcl)
+	$$(call openroad,$(2),eco,8_eco,ROUTE_THREADS=$$(ROUTE_THREADS))
+
+build/$(2)/final.odb: $$(call hash,build/$(2)/results/8_eco.odb $$(ROUTE_SCRIPTS_$(1)) scripts/flow_finish.tcl)
 	$$(call openroad,$(2),finish,9_finish)
 
 build/$(2)/final.def build/$(2)/final.v build/$(2)/final.spef: build/$(2)/final.odb
@@ -214,10 +220,11 @@ build/$(2)/views/$(2)_FF.lib: $$(call hash,build/$(2)/final.odb build/$(2)/final
 
 build/$(2)/views/$(2)_routed.lef: build/$(2)/views/$(2)_SS.lib
 
-.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1) gds-$(1) views-$(1)
+.PHONY: cts-$(1) global-route-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1)
 cts-$(1):          build/$(2)/results/6_cts.odb
 global-route-$(1): build/$(2)/results/7_global_route.odb
 route-$(1):        build/$(2)/results/8_route.odb
+eco-$(1):          build/$(2)/results/8_eco.odb
 final-$(1):        build/$(2)/final.odb
 gds-$(1):          build/$(2)/final.gds
 views-$(1):        build/$(2)/views/$(2)_SS.lib build/$(2)/views/$(2)_FF.lib build/$(2)/views/$(2)_routed.lef

@@ -30,6 +30,9 @@ solver_route_1      srs_solver  final         +9.4      0          +2.2   0     
 lane_route_1        srs_lane    global route  -187.6    -10,299.9  n/m    0         n/m  n/m        lane_route_1.rst
 solver_route_2      srs_solver  final         +6.1      0          +5.8   0         0    4,434      solver_route_2.rst
 lane_route_2        srs_lane    global route  +7.3      0          +10.0  0         n/m  n/m        lane_route_2.rst
+lane_route_3        srs_lane    final         +15.4     0          -2.7   0         0    7,257      lane_route_3.rst
+recon_route_1       srs_recon   clock tree    -511.5(3) -95,531.1  -151.6 n/m       n/m  n/m        recon_route_1.rst
+eco_1               srs_solver  final         +5.9      0          -2.3   0         0    4,444      eco_1.rst
 ==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -39,6 +42,9 @@ the partitions are black boxes there.
 (2) The functional mode of sign-off's SDC on the placed database. The flow
 mode, which the placement repairs, read -224.5 ps and -2,756.0 ps on scan
 paths that only the shift clock uses (recon_place_2.rst).
+
+(3) Before the stage's timing repair, in the flow mode, since the stage
+stopped in hold repair and saved no database (recon_route_1.rst).
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get

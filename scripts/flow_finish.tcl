@@ -4,7 +4,7 @@
 
 source scripts/flow_common.tcl
 source scripts/flow_corners.tcl
-open_corners 8_route
+open_corners 8_eco
 set report_stage final
 set block [ord::get_db_block]
 

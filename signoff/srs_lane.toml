@@ -51,3 +51,10 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched by the project's flow after synthesis"
+
+# The lane reports its complex MAC count, a synthesis parameter, to the
+# register file's CONFIG word (interface section on registers, CONFIG bits 1:0)
+[[allow]]
+what   = "constant_output"
+names  = ["ctl_cmacs"]
+reason = "ctl_cmacs carries the lane's CMAC_COUNT parameter, which is constant by design and read back through CONFIG"

@@ -43,15 +43,23 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Reciprocal square root turn | at most 8 cycles | 6 cycles to the file, proved within 8 | formal/srs_rsqrt_latency.sby |
 | Mutants, every level | 85% and 70% | pass at every level; the lane catches 25 of 30 (83.3%) on the top bench alone, which is what counts at a release | coverage_1 |
 | Coverage, every level | 90% lines and branches | 100% lines, at least 99.6% branches | coverage_1 |
-| Solver, routed and signed off in every mode | every check | setup +6.1 ps, hold +5.8 ps, DRC 0, IR 0.34%, 16.1 mW; open: SE-pin slew 258 ps, port skew 62.3 ps | solver_route_2 |
-| Solver utilisation, final | 55% | 55.1% | solver_route_2 |
-| Lane at global route | 1.111 ns | setup +7.3 ps, hold +10.0 ps at FF, 0 overflow | lane_route_2 |
+| Solver, routed and signed off in every mode | every check | after the change order: setup +5.9 ps, port skew 49.5 ps, SE-pin slew fixed, DRC 0, IR 0.34%, 16.2 mW; open: hold -2.3 ps at FF on 2 endpoints | eco_1 |
+| Solver utilisation, final | 55% | 55.2% | eco_1 |
+| Lane, routed and signed off in every mode | every check | setup +15.4 ps, hold -2.7 ps at FF (one endpoint), DRC 0, IR 0.40%, 66.7 mW; open: SE-pin slew 4.18 ns, port skew 56.4 ps | lane_route_3 |
+| Lane utilisation, final | 52% | 52.9% | lane_route_3 |
+| Die area, lane and solver | held as goals from here | lane 125.28 x 337.00 um (42,219 um2), solver 60.00 x 198.72 um (11,923 um2) | lane_route_3, solver_route_2 |
 | Hold-buffer area | under 5% of cell area | lane 2.0%, solver 1.3% after the tree | lane_route_2, solver_route_2 |
-| Lane and top routed | statement of work, section 3 | not finished yet | |
+| Top routed | statement of work, section 3 | not yet: its clock tree stopped in hold repair (RSZ-0060) | recon_route_1 |
 
-The solver is the only level routed and run through every sign-off check so
-far. The lane is routed only globally, and the top is placed on the
-partitions' placed abstracts, so the block is not signed off.
+The lane and the solver are routed to GDS and run through every sign-off
+check. The top's first clock tree failed (recon_route_1), so the block is
+not signed off.
+
+## RTL freeze
+
+The RTL is frozen at commit 1012ba6 (specification, section 19). From then
+on an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message and in the design review table.
 
 ## Layout of the repository
 
