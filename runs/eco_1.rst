@@ -67,8 +67,8 @@ Both hold misses end on the scan inputs of port registers that the stage
 moved onto the new clock buffers. The stage repairs hold on the extracted
 wires of the old nets, and the new clock nets have no parasitics until
 they are routed, so their registers' clocks arrive later in sign-off than
-the repair assumed. The next version repairs hold once more on a fresh
-extraction after the stage's route.
+the repair assumed. The stage's second round, added after this run,
+repairs hold once more on a fresh extraction after the route (run eco_2).
 
 4. Pictures
 ===========

@@ -1,6 +1,6 @@
-===========================
+============================
 Run recon_route_1: srs_recon
-===========================
+============================
 
 1. Run
 ======

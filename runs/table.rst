@@ -31,8 +31,10 @@ lane_route_1        srs_lane    global route  -187.6    -10,299.9  n/m    0     
 solver_route_2      srs_solver  final         +6.1      0          +5.8   0         0    4,434      solver_route_2.rst
 lane_route_2        srs_lane    global route  +7.3      0          +10.0  0         n/m  n/m        lane_route_2.rst
 lane_route_3        srs_lane    final         +15.4     0          -2.7   0         0    7,257      lane_route_3.rst
-recon_route_1       srs_recon   clock tree    -511.5(3) -95,531.1  -151.6 n/m       n/m  n/m        recon_route_1.rst
+recon_route_1       srs_recon   clock tree    -511.5    -95,531.1  -152   n/m       n/m  n/m        recon_route_1.rst (3)
 eco_1               srs_solver  final         +5.9      0          -2.3   0         0    4,444      eco_1.rst
+targets_1           partitions  final         n/a       n/a        n/a    n/a       n/a  n/a        targets_1.rst
+eco_2               srs_solver  final         +5.9      0          +6.6   0         0    4,446      eco_2.rst
 ==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros

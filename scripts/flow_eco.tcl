@@ -40,14 +40,18 @@ set clock_buffer    BUFx12f_ASAP7_75t_L
 # Extraction drops the router's patches from the wires in memory, and the
 # router then breaks on them, so the wires are extracted in a session of
 # their own.
-set spef [report_file routed.spef]
-set ::env(FLOW_EXTRACT_DB)   $build_dir/results/8_route.odb
-set ::env(FLOW_EXTRACT_SPEF) $spef
-exec openroad -threads 4 -no_splash -exit -log [report_file extract.log] scripts/flow_extract.tcl > /dev/null 2>@1
-foreach corner [dict keys $flow_corners] {
-    read_spef -corner $corner $spef
+proc read_routed_parasitics {database} {
+    global build_dir flow_corners
+    set spef [report_file routed.spef]
+    set ::env(FLOW_EXTRACT_DB)   $database
+    set ::env(FLOW_EXTRACT_SPEF) $spef
+    exec openroad -threads 4 -no_splash -exit -log [report_file extract.log] scripts/flow_extract.tcl > /dev/null 2>@1
+    foreach corner [dict keys $flow_corners] {
+        read_spef -corner $corner $spef
+    }
+    file delete $spef
 }
-file delete $spef
+read_routed_parasitics $build_dir/results/8_route.odb
 slack_figures [report_file slack_before.txt]
 report_step "extraction"
 
@@ -61,16 +65,19 @@ proc net_signature {net} {
     foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
     return [lsort $pins]
 }
-set net_before {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set net_before [$net getName] [net_signature $net]
+proc take_snapshot {} {
+    global block net_before inst_before
+    set net_before {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set net_before [$net getName] [net_signature $net]
+    }
+    set inst_before {}
+    foreach inst [$block getInsts] {
+        dict set inst_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
 }
-set inst_before {}
-foreach inst [$block getInsts] {
-    dict set inst_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
+take_snapshot
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -251,67 +258,89 @@ repair_timing -hold -hold_margin $hold_margin
 report_step "timing repair"
 
 # ----------------------------------------------------------------------------
-# Placement of the new and changed cells
+# Placement and routing of the changes
 # ----------------------------------------------------------------------------
-# Cells that kept their master stay where they are.
-set unchanged {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $inst_before $name]} continue
-    if {[lindex [dict get $inst_before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {70 70}
-check_placement -verbose
-foreach inst $unchanged { $inst setPlacementStatus PLACED }
-global_connect
-report_step "detailed placement"
+# Cells that kept their master stay where they are. A net is routed again
+# when its pins changed, or when one of its cells changed master, place or
+# orientation.
+proc route_changes {round} {
+    global block inst_before net_before touched
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $inst_before $name]} continue
+        if {[lindex [dict get $inst_before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+    }
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement -max_displacement {70 70}
+    check_placement -verbose
+    foreach inst $unchanged { $inst setPlacementStatus PLACED }
+    global_connect
+    report_step "detailed placement, round $round"
 
-# ----------------------------------------------------------------------------
-# Routing of the touched nets
-# ----------------------------------------------------------------------------
-# A net is routed again when its pins changed, or when one of its cells
-# changed master, place or orientation.
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $inst_before $name] && [dict get $inst_before $name] eq \
+                [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_signature $net]} {
+            dict set nets $name $net
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        dict set touched $name 1
+    }
+    global_route -end_incremental -congestion_report_file [report_file congestion_$round.rpt]
+    report_step "global route, round $round"
+
+    detailed_route \
+        -output_drc [report_file drc_$round.rpt] \
+        -drc_report_iter_step 10 \
+        -verbose 1
+    report_step "detailed route, round $round"
+    return [dict size $nets]
+}
+
+# Cells new since the routed database, over both rounds
+set first_cells [dict keys $inst_before]
 set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $inst_before $name] && [dict get $inst_before $name] eq \
-            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_signature $net]} {
-        dict set touched $name $net
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -congestion_report_file [report_file congestion.rpt]
-report_step "global route"
+set routed_first [route_changes 1]
 
-detailed_route \
-    -output_drc [report_file drc.rpt] \
-    -drc_report_iter_step 10 \
-    -verbose 1
-report_step "detailed route"
+# ----------------------------------------------------------------------------
+# Second round: hold on the wires as routed
+# ----------------------------------------------------------------------------
+# The new clock nets had no parasitics in the first round's repair, so hold
+# is repaired once more on a fresh extraction of the first round's wires
+# (eco_1 left 2 endpoints at -2.3 ps at FF without this round).
+set round_db [report_file round_1.odb]
+write_db $round_db
+read_routed_parasitics $round_db
+file delete $round_db
+slack_figures [report_file slack_round_1.txt]
+take_snapshot
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+report_step "timing repair, round 2"
+set routed_second [route_changes 2]
 check_antennas -report_file [report_file antenna.txt]
 
-set new_cells 0
-foreach inst [$block getInsts] {
-    if {![dict exists $inst_before [$inst getName]]} { incr new_cells }
-}
+set new_cells [expr {[llength [$block getInsts]] - [llength $first_cells]}]
 set file [open [report_file summary.txt] w]
-puts $file "nets routed again  [dict size $touched]"
+puts $file "nets routed again  [dict size $touched] ($routed_first in round 1, $routed_second in round 2)"
 puts $file "new cells          $new_cells"
 puts $file "registers moved    [llength $moved]"
 close $file

@@ -43,17 +43,18 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Reciprocal square root turn | at most 8 cycles | 6 cycles to the file, proved within 8 | formal/srs_rsqrt_latency.sby |
 | Mutants, every level | 85% and 70% | pass at every level; the lane catches 25 of 30 (83.3%) on the top bench alone, which is what counts at a release | coverage_1 |
 | Coverage, every level | 90% lines and branches | 100% lines, at least 99.6% branches | coverage_1 |
-| Solver, routed and signed off in every mode | every check | after the change order: setup +5.9 ps, port skew 49.5 ps, SE-pin slew fixed, DRC 0, IR 0.34%, 16.2 mW; open: hold -2.3 ps at FF on 2 endpoints | eco_1 |
-| Solver utilisation, final | 55% | 55.2% | eco_1 |
+| Solver, routed and signed off in every mode | every check | SIGNOFF PASS after the change order: setup +5.9 ps, hold +6.6 ps at FF, port skew 49.5 ps, clock slew 30.6 ps, DRC 0, IR 0.34%, 16.2 mW | eco_2 |
+| Solver utilisation, final | 55% | 55.2% | eco_2 |
 | Lane, routed and signed off in every mode | every check | setup +15.4 ps, hold -2.7 ps at FF (one endpoint), DRC 0, IR 0.40%, 66.7 mW; open: SE-pin slew 4.18 ns, port skew 56.4 ps | lane_route_3 |
 | Lane utilisation, final | 52% | 52.9% | lane_route_3 |
 | Die area, lane and solver | held as goals from here | lane 125.28 x 337.00 um (42,219 um2), solver 60.00 x 198.72 um (11,923 um2) | lane_route_3, solver_route_2 |
-| Hold-buffer area | under 5% of cell area | lane 2.0%, solver 1.3% after the tree | lane_route_2, solver_route_2 |
+| Hold-buffer area | under 5% of cell area | lane 2.22%, solver 1.41% on the final databases (lane before its change order, solver after the first version of it) | targets_1 |
 | Top routed | statement of work, section 3 | not yet: its clock tree stopped in hold repair (RSZ-0060) | recon_route_1 |
 
 The lane and the solver are routed to GDS and run through every sign-off
-check. The top's first clock tree failed (recon_route_1), so the block is
-not signed off.
+check; the solver is signed off (SIGNOFF PASS, eco_2, its row in
+runs/signoff.csv written by the sign-off command). The top's first
+clock tree failed (recon_route_1), so the block is not signed off.
 
 ## RTL freeze
 
