@@ -511,6 +511,17 @@ def run_csi_order():
     run.command(WAIT_RESP, request)
     run.wait_passes()
     run.readout(2)
+
+    # A store write of a pass of v wins the macro over a read of u, which
+    # takes the next free cycle. The readout starts one cycle later on each
+    # of 20 passes, with the pass's first word write inside it, so the write
+    # meets every phase of the 20-cycle read cadence. Each readout ends long
+    # before the pass does, so it sees the ages from before the pass.
+    for step in range(20):
+        run.wait_sent(run.send(3, step % 4))
+        run.delay(910 + step)
+        run.readout(1, window=(run.known, run.known))
+        run.wait_passes()
     run.counters()
     return run
 
