@@ -129,7 +129,8 @@ endef
 
 # The top places the partitions from the routed views of their own runs.
 VIEWS_recon := $(foreach level,srs_lane srs_solver,build/$(level)/views/$(level)_routed.lef \
-    build/$(level)/views/$(level)_SS.lib build/$(level)/views/$(level)_FF.lib)
+    build/$(level)/views/$(level)_SS.lib build/$(level)/views/$(level)_FF.lib \
+    build/$(level)/views/$(level)_SS.txt build/$(level)/views/$(level)_FF.txt)
 
 $(eval $(call level_rules,lane,srs_lane))
 $(eval $(call level_rules,solver,srs_solver))
@@ -182,7 +183,8 @@ define route_rules
 
 ROUTE_SCRIPTS_$(1) := $$(SCRIPTS_$(1)) scripts/flow_corners.tcl
 
-build/$(2)/results/6_cts.odb: $$(call hash,build/$(2)/results/5_place.odb $$(ROUTE_SCRIPTS_$(1)) scripts/flow_cts.tcl)
+build/$(2)/results/6_cts.odb: $$(call hash,build/$(2)/results/5_place.odb $$(ROUTE_SCRIPTS_$(1)) scripts/flow_cts.tcl \
+        scripts/flow_clocks.tcl)
 	$$(call openroad,$(2),cts,6_cts)
 
 build/$(2)/results/7_global_route.odb: $$(call hash,build/$(2)/results/6_cts.odb $$(ROUTE_SCRIPTS_$(1)) \
@@ -196,7 +198,7 @@ build/$(2)/results/8_route.odb: $$(call hash,build/$(2)/results/7_global_route.o
 # Change order on the routed wires: scan_mode buffering, port registers onto
 # the mean clock arrival, and hold on the extracted wires
 build/$(2)/results/8_eco.odb: $$(call hash,build/$(2)/results/8_route.odb $$(ROUTE_SCRIPTS_$(1)) \
-        scripts/flow_eco.tcl scripts/flow_extract.tcl)
+        scripts/flow_eco.tcl scripts/flow_extract.tcl scripts/flow_clocks.tcl)
 	$$(call openroad,$(2),eco,8_eco,ROUTE_THREADS=$$(ROUTE_THREADS))
 
 build/$(2)/final.odb: $$(call hash,build/$(2)/results/8_eco.odb $$(ROUTE_SCRIPTS_$(1)) scripts/flow_finish.tcl)
@@ -218,7 +220,8 @@ build/$(2)/views/$(2)_FF.lib: $$(call hash,build/$(2)/final.odb build/$(2)/final
         scripts/flow_views.tcl)
 	$$(call openroad,$(2),views,views_FF,FLOW_CORNER=fast)
 
-build/$(2)/views/$(2)_routed.lef: build/$(2)/views/$(2)_SS.lib
+build/$(2)/views/$(2)_routed.lef build/$(2)/views/$(2)_SS.txt: build/$(2)/views/$(2)_SS.lib
+build/$(2)/views/$(2)_FF.txt: build/$(2)/views/$(2)_FF.lib
 
 .PHONY: cts-$(1) global-route-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1)
 cts-$(1):          build/$(2)/results/6_cts.odb

@@ -14,6 +14,7 @@
 
 source scripts/flow_common.tcl
 source scripts/flow_corners.tcl
+source scripts/flow_clocks.tcl
 open_corners 8_route
 set_flow_dont_use
 set report_stage 8_eco
@@ -116,12 +117,15 @@ proc clock_domain {iterm} {
     return ""
 }
 
+# The mean is taken for each clock, and a domain is a clock and the clock
+# gate under it.
 sta::worst_slack_cmd max
 set register_latency {}
 foreach pin [register_clock_pins] {
-    lappend register_latency [clock_latency $pin slow]
+    dict lappend register_latency [pin_clock $pin] [clock_latency $pin slow]
 }
-set register_mean [mean $register_latency]
+set register_mean {}
+dict for {clock latencies} $register_latency { dict set register_mean $clock [mean $latencies] }
 
 # Registers on port paths: every port but the clocks and the static test
 # controls
@@ -154,11 +158,12 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_buffer} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
-    if {$net eq "NULL" || [string match sram_clock_* [$net getName]]} continue
-    set latency [clock_latency [instance_pin [$inst getName] Y] slow]
+    if {$net eq "NULL" || [string match sram_clock_* [$net getName]] || [string match partition_clock_* [$net getName]]} continue
+    set pin [instance_pin [$inst getName] Y]
+    set latency [clock_latency $pin slow]
     if {$latency eq ""} continue
     lassign [$output getAvgXY] found x y
-    lappend taps [list $net $latency $x $y [clock_domain [$inst findITerm A]]]
+    lappend taps [list $net $latency $x $y [pin_clock $pin]/[clock_domain [$inst findITerm A]]]
 }
 
 # Registers outside the window are gathered into clusters of one clock
@@ -169,18 +174,22 @@ foreach inst [$block getInsts] {
 # (solver, build run solver_full_2).
 set outside {}
 dict for {name pin} $port_registers {
-    set offset [expr {[clock_latency $pin slow] - $register_mean}]
+    set clock [pin_clock $pin]
+    set offset [expr {[clock_latency $pin slow] - [dict get $register_mean $clock]}]
     if {abs($offset) <= $port_window} continue
     set inst [sta::sta_to_db_inst [$pin instance]]
     set clock_pin [$inst findITerm CLK]
     lassign [$clock_pin getAvgXY] found x y
-    lappend outside [list $name $clock_pin [clock_domain $clock_pin] $x $y $offset]
+    lappend outside [list $name $clock_pin $clock/[clock_domain $clock_pin] $x $y $offset $clock]
 }
 set outside [lsort -integer -index 3 $outside]
 
 set file [open [report_file port_registers.txt] w]
-puts $file [format "register mean %.1f ps at SS, %d registers on port paths, window %.0f ps, %d outside" \
-    $register_mean [dict size $port_registers] $port_window [llength $outside]]
+dict for {clock mean} $register_mean {
+    puts $file [format "register mean of %s %.1f ps at SS" $clock $mean]
+}
+puts $file [format "%d registers on port paths, window %.0f ps, %d outside" \
+    [dict size $port_registers] $port_window [llength $outside]]
 set taken {}
 set moved {}
 set clusters 0
@@ -207,7 +216,7 @@ foreach seed $outside {
 
     # The tree net nearest the centre whose arrival, with the new buffer,
     # meets the mean
-    set target [expr {$register_mean - 3.0 - $port_buffer_delay}]
+    set target [expr {[dict get $register_mean [lindex $seed 6]] - 3.0 - $port_buffer_delay}]
     set best ""
     set best_cost 1e12
     foreach tap $taps {
@@ -306,6 +315,12 @@ proc route_changes {round} {
     global_route -end_incremental -congestion_report_file [report_file congestion_$round.rpt]
     report_step "global route, round $round"
 
+    # The router takes every net in again, even the untouched ones, so a
+    # round that changed nothing skips it.
+    if {![dict size $nets]} {
+        puts "round $round: no net changed, detailed route skipped"
+        return 0
+    }
     detailed_route \
         -output_drc [report_file drc_$round.rpt] \
         -drc_report_iter_step 10 \

@@ -24,7 +24,13 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/views/${design}_routed.lef
 }
 
+# The mean clock arrival at the registers is the insertion delay that the
+# top's tree allows for at this partition's clock pin (design review B1).
+sta::worst_slack_cmd max
+set latencies {}
+foreach pin [register_clock_pins] { lappend latencies [clock_latency $pin $corner] }
 set file [open $build_dir/views/${design}_$tag.txt w]
 puts $file [format "setup wns %.1f ps, hold wns %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $file [format "insertion %.1f ps over %d registers" [mean $latencies] [llength $latencies]]
 close $file

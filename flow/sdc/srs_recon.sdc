@@ -138,17 +138,27 @@ set_input_delay  {*}$fabric_outside -min 0.0                 $fabric_scan_in
 set_output_delay {*}$fabric_outside -max $fabric_scan_budget $fabric_scan_out
 set_output_delay {*}$fabric_outside -min 0.0                 $fabric_scan_out
 
-# scan_en and scan_in change only in test, where the clock runs at 10 ns.
+# scan_en and scan_in change only in test, where both clocks run at 10 ns.
 # The flow gives their setup nine core cycles to match and keeps hold at the
-# same edge. scan_en is taken at the clock edge, so that the hclk flip-flops
-# meet the clock crossing bound below on its full tree. scan_out keeps the
-# functional budget that sign-off applies in func.
+# same edge. scan_en is taken at the clock edge. The hclk flip-flops take it
+# across the clock crossing bound below, which counts the mean clk arrival
+# into the start, so the flow bounds that crossing by the same nine core
+# cycles; in shift, sign-off bounds it by the 10 ns core period.
 if {$sdc_mode eq "flow"} {
     set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
     set scan_starts [get_ports {scan_en scan_in*}]
     set_multicycle_path -setup 9 -from $scan_starts -to [get_clocks clk]
     set_multicycle_path -hold  8 -from $scan_starts -to [get_clocks clk]
+}
+
+# scan_out carries no defined value in functional operation ("srs_recon:
+# ports, registers and protocols", section 1), so nothing samples it there
+# and its setup is not checked in func. The far lanes' chains end 550 um
+# from the west edge, behind 400 ps of their own clock tree. Shift times
+# these ports against the 4 ns budget, and hold stays checked in every mode.
+if {$sdc_mode ne "shift"} {
+    set_false_path -setup -to [get_ports scan_out*]
 }
 
 # ----------------------------------------------------------------------------
@@ -181,5 +191,8 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # asynchronous clocks is not checked.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+if {$sdc_mode eq "flow"} {
+    set_max_delay [expr {9 * $core_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+}
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -59,3 +59,11 @@ set scan_fixed_bits   {hclk {87}}
 # ----------------------------------------------------------------------------
 set place_density 0.55
 set slew_margin   38
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The clock port stands on the west edge and the strip's registers span the
+# die, so clock wires are buffered every 100 um rather than every 40: at 40
+# the root alone took nine buffers (250 ps at SS) before the first branch.
+set clock_wire_length 100.0
