@@ -108,13 +108,12 @@ scan-flush-recon: build/srs_recon/results/5_place.odb build/srs_lane/results/5_p
         build/srs_solver/results/5_place.odb
 	python3 scripts/scan_flush.py srs_recon
 
-# The same flush on the routed netlists after the change order, which differ
-# from the final ones only by fill cells
+# The same flush on the routed netlists that the final databases are made
+# from, which differ from them only by fill cells
 .PHONY: scan-flush-final
-scan-flush-final: $(foreach level,$(LEVELS),build/$(level)/results/8_eco.odb)
-	python3 scripts/scan_flush.py srs_lane --stage 8_eco --work build/scan/final_srs_lane
-	python3 scripts/scan_flush.py srs_solver --stage 8_eco --work build/scan/final_srs_solver
-	python3 scripts/scan_flush.py srs_recon --stage 8_eco --work build/scan/final_srs_recon
+scan-flush-final: $(foreach level,$(LEVELS),build/$(level)/results/$(FINISH_FROM_$(level)).odb)
+	$(foreach level,$(LEVELS),python3 scripts/scan_flush.py $(level) --stage $(FINISH_FROM_$(level)) \
+	    --work build/scan/final_$(level) &&) true
 
 xcheck:
 	tb/xcheck/run_xcheck.sh

@@ -178,6 +178,16 @@ $(CMAC_TRIAL)/%/synth_stat.txt: $(call hash,$(RTL_FILES) flow/srs_lane/config.mk
 # ROUTE_THREADS. Every other stage keeps THREADS.
 ROUTE_THREADS := 8
 
+# The routed database that fill and the final views start from. The change
+# order's detailed route takes every net in again, not only the changed
+# ones: on the lane its first round began at 15,465 violations and still
+# held 776 after two hours and twelve iterations. The lane and the top
+# therefore finish from their detailed route until the change order routes
+# only its own nets.
+FINISH_FROM_srs_lane   := 8_route
+FINISH_FROM_srs_solver := 8_eco
+FINISH_FROM_srs_recon  := 8_route
+
 # $(1) short name (lane), $(2) design (srs_lane)
 define route_rules
 
@@ -201,8 +211,9 @@ build/$(2)/results/8_eco.odb: $$(call hash,build/$(2)/results/8_route.odb $$(ROU
         scripts/flow_eco.tcl scripts/flow_extract.tcl scripts/flow_clocks.tcl)
 	$$(call openroad,$(2),eco,8_eco,ROUTE_THREADS=$$(ROUTE_THREADS))
 
-build/$(2)/final.odb: $$(call hash,build/$(2)/results/8_eco.odb $$(ROUTE_SCRIPTS_$(1)) scripts/flow_finish.tcl)
-	$$(call openroad,$(2),finish,9_finish)
+build/$(2)/final.odb: $$(call hash,build/$(2)/results/$$(FINISH_FROM_$(2)).odb $$(ROUTE_SCRIPTS_$(1)) \
+        scripts/flow_finish.tcl)
+	$$(call openroad,$(2),finish,9_finish,FLOW_FINISH_FROM=$$(FINISH_FROM_$(2)))
 
 build/$(2)/final.def build/$(2)/final.v build/$(2)/final.spef: build/$(2)/final.odb
 

@@ -4,7 +4,7 @@
 
 source scripts/flow_common.tcl
 source scripts/flow_corners.tcl
-open_corners 8_eco
+open_corners $::env(FLOW_FINISH_FROM)
 set report_stage final
 set block [ord::get_db_block]
 
