@@ -89,11 +89,12 @@ run that covers it. Runs are named as the sign-off command names them
      - Flat timing script (scripts/flat_timing.tcl; run on placed netlists
        only, recon_place_3) and the target check's hold-buffer area (lane
        2.0%, solver 1.3% after the tree, lane_route_2 and solver_route_2).
-       Open at the top: its first tree (recon_route_1) left the partitions'
-       clock pins 300 to 540 ps before the top registers' mean of 1,004 ps
-       at SS, with the builder's own latency balancing, and hold repair ran
-       out of buffers; the partitions' clock pins are to be hung on the tree
-       by the flow.
+       At the top the partitions' clock pins are now taken off the builder's
+       tree and hung on taps ahead of the mean by the insertion delay of
+       each partition's views (recon_route_2): the tree builds with 3.97%
+       hold buffers and 68 of them on partition inputs. Open: the lanes'
+       registers are clocked from 72 ps before to 159 ps after the top's
+       mean (target 30 ps), since the clk port stands on the west edge.
    * - B2
      - Base slew repair at 120 ps leaves nets between 110 and 120 ps to the
        change order.

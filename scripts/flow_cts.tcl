@@ -128,17 +128,24 @@ foreach pin [register_clock_pins] {
 set tree_mean {}
 dict for {clock latencies} $register_latency { dict set tree_mean $clock [mean $latencies] }
 
-set taps {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_buffer} continue
-    set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL"} continue
-    set pin [instance_pin [$inst getName] Y]
-    set latency [clock_latency $pin slow]
-    if {$latency eq ""} continue
-    lassign [$output getAvgXY] found x y
-    lappend taps [list [[$output getNet] getName] $latency $x $y [pin_clock $pin]]
+# Tree nets driven by buffers whose master matches a pattern, each with its
+# arrival at SS, place and clock
+proc clock_taps {pattern} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {[$output getNet] eq "NULL"} continue
+        set pin [instance_pin [$inst getName] Y]
+        set latency [clock_latency $pin slow]
+        if {$latency eq ""} continue
+        lassign [$output getAvgXY] found_xy x y
+        lappend found [list [[$output getNet] getName] $latency $x $y [pin_clock $pin]]
+    }
+    return $found
 }
+set taps [clock_taps $clock_buffer]
 
 # The nearest tree net of a clock whose arrival lies within the tolerance
 # of a target
@@ -228,18 +235,7 @@ proc unfeed_buffer {buffer name} {
 # A partition may also hang on the repeaters that wire repair put on the
 # root, since they carry the earliest arrivals across the die.
 set partition_taps {}
-if {[llength $partitions]} {
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [$inst findITerm Y]
-        if {[$output getNet] eq "NULL"} continue
-        set pin [instance_pin [$inst getName] Y]
-        set latency [clock_latency $pin slow]
-        if {$latency eq ""} continue
-        lassign [$output getAvgXY] found x y
-        lappend partition_taps [list [[$output getNet] getName] $latency $x $y [pin_clock $pin]]
-    }
-}
+if {[llength $partitions]} { set partition_taps [clock_taps BUF*] }
 
 set macro_leads {}
 foreach inst $srams { dict set macro_leads $inst $sram_early }

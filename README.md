@@ -41,20 +41,22 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | SLVT share per level | at most 25% | lane 2.4%, solver 4.3%, top 2.6% placed | lane_place_3, solver_place_3, recon_place_2 |
 | Solve time | at most 1,500 cycles | 1,062 cycles | tb/unit/srs_solver_tb.v |
 | Reciprocal square root turn | at most 8 cycles | 6 cycles to the file, proved within 8 | formal/srs_rsqrt_latency.sby |
-| Mutants, every level | 85% and 70% | pass at every level; the lane catches 25 of 30 (83.3%) on the top bench alone, which is what counts at a release | coverage_1 |
+| Mutants, every level | 85% and 70% | pass at every level; the lane's own bench (the top bench) catches 26 of 30 (86.7%) and 19 of 20 in control logic | mut_s6_1 (build run, commit 54d88bb) |
 | Coverage, every level | 90% lines and branches | 100% lines, at least 99.6% branches | coverage_1 |
 | Solver, routed and signed off in every mode | every check | SIGNOFF PASS after the change order: setup +5.9 ps, hold +6.6 ps at FF, port skew 49.5 ps, clock slew 30.6 ps, DRC 0, IR 0.34%, 16.2 mW | eco_2 |
 | Solver utilisation, final | 55% | 55.2% | eco_2 |
-| Lane, routed and signed off in every mode | every check | setup +15.4 ps, hold -2.7 ps at FF (one endpoint), DRC 0, IR 0.40%, 66.7 mW; open: SE-pin slew 4.18 ns, port skew 56.4 ps | lane_route_3 |
+| Lane, routed and signed off in every mode | every check | setup +15.4 ps, hold -2.7 ps at FF (one endpoint), DRC 0, IR 0.40%, 66.7 mW; open: SE-pin slew 4.18 ns, port skew 56.4 ps; its change order was stopped, since its detailed route takes every net in again | lane_route_3, lane_eco_1 |
 | Lane utilisation, final | 52% | 52.9% | lane_route_3 |
 | Die area, lane and solver | held as goals from here | lane 125.28 x 337.00 um (42,219 um2), solver 60.00 x 198.72 um (11,923 um2) | lane_route_3, solver_route_2 |
-| Hold-buffer area | under 5% of cell area | lane 2.22%, solver 1.41% on the final databases (lane before its change order, solver after the first version of it) | targets_1 |
-| Top routed | statement of work, section 3 | not yet: its clock tree stopped in hold repair (RSZ-0060) | recon_route_1 |
+| Hold-buffer area | under 5% of cell area | lane 2.22%, solver 1.41% on the final databases (lane before its change order, solver after the first version of it); top 3.97% after its clock tree | targets_1, recon_route_2 |
+| Top clock tree | partitions clocked within 30 ps of the top (design review B1) | builds: setup -44.9 ps, hold +7.1 ps at FF, 3.97% hold buffers; lanes 72 ps early to 159 ps late | recon_route_2 |
+| Top routed | statement of work, section 3 | not yet: hold at FF -115.0 ps on global-route wires, and hold repair there was stopped after an hour | recon_route_2 |
 
 The lane and the solver are routed to GDS and run through every sign-off
 check; the solver is signed off (SIGNOFF PASS, eco_2, its row in
-runs/signoff.csv written by the sign-off command). The top's first
-clock tree failed (recon_route_1), so the block is not signed off.
+runs/signoff.csv written by the sign-off command). The top's clock
+tree now builds, but the top is not yet routed (recon_route_2), so the
+block is not signed off.
 
 ## RTL freeze
 
