@@ -109,13 +109,30 @@ feeds hardly move (u_lane0 from 52.2 to 69.1 ps). Every partition is
 therefore early by about the same 120 to 180 ps on the global-route wires,
 which the hold repair then has to pay on thousands of boundary paths.
 
+The saved tree was routed globally once more in a session of its own
+(probe, not committed), with the clock nets on M4 to M7 as in the flow and
+on M5 to M7 alone, and timed on the global-route parasitics:
+
+=========================  ==============  ==============  ==============
+Figure (SS)                tree stage      GR, M4 to M7    GR, M5 to M7
+=========================  ==============  ==============  ==============
+clk register mean          549.2 ps        662.3 ps        648.4 ps
+clk register range         n/m             551.5 to 837.3  537.0 to 798.1
+u_lane0 clock pin          80.8 ps         87.7 ps         82.4 ps
+u_lane3 clock pin          311.8 ps        382.6 ps        383.7 ps
+u_solver clock pin         291.9 ps        344.9 ps        356.2 ps
+=========================  ==============  ==============  ==============
+
+The layers account for 14 ps of the difference. The rest is the tree
+stage's wire estimate, which reads the registers 100 ps early at SS.
+
 4. Next
 =======
 
 - Time the tree on the wires it will get: measure the register mean and
   choose the partitions' taps on global-route parasitics of the clock
-  nets, or hold the clock nets to the layers whose resistance the tree
-  stage assumes.
+  nets, since restricting the clock to M5 to M7 closes only 14 ps of the
+  gap.
 
 - Bring the lanes' clock pins onto their target leads: the east lanes need
   an earlier feed from the west edge or a later top mean, and the tap

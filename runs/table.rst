@@ -35,6 +35,7 @@ recon_route_1       srs_recon   clock tree    -511.5    -95,531.1  -152   n/m   
 eco_1               srs_solver  final         +5.9      0          -2.3   0         0    4,444      eco_1.rst
 targets_1           partitions  final         n/a       n/a        n/a    n/a       n/a  n/a        targets_1.rst
 eco_2               srs_solver  final         +5.9      0          +6.6   0         0    4,446      eco_2.rst
+mutants_2           srs_lane    RTL           n/a       n/a        n/a    n/a       n/a  n/a        mutants_2.rst
 lane_eco_1          srs_lane    change order  n/m       n/m        n/m    n/m       776  n/m        lane_eco_1.rst (4)
 recon_route_2       srs_recon   clock tree    -44.9     -143.0     +7.1   n/m       n/m  7,572      recon_route_2.rst
 ==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================

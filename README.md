@@ -41,7 +41,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | SLVT share per level | at most 25% | lane 2.4%, solver 4.3%, top 2.6% placed | lane_place_3, solver_place_3, recon_place_2 |
 | Solve time | at most 1,500 cycles | 1,062 cycles | tb/unit/srs_solver_tb.v |
 | Reciprocal square root turn | at most 8 cycles | 6 cycles to the file, proved within 8 | formal/srs_rsqrt_latency.sby |
-| Mutants, every level | 85% and 70% | pass at every level; the lane's own bench (the top bench) catches 26 of 30 (86.7%) and 19 of 20 in control logic | mut_s6_1 (build run, commit 54d88bb) |
+| Mutants, every level | 85% and 70% | pass at every level; the lane's own bench (the top bench) catches 26 of 30 (86.7%) and 19 of 20 in control logic | mutants_2 |
 | Coverage, every level | 90% lines and branches | 100% lines, at least 99.6% branches | coverage_1 |
 | Solver, routed and signed off in every mode | every check | SIGNOFF PASS after the change order: setup +5.9 ps, hold +6.6 ps at FF, port skew 49.5 ps, clock slew 30.6 ps, DRC 0, IR 0.34%, 16.2 mW | eco_2 |
 | Solver utilisation, final | 55% | 55.2% | eco_2 |
