@@ -92,9 +92,13 @@ run that covers it. Runs are named as the sign-off command names them
        At the top the partitions' clock pins are now taken off the builder's
        tree and hung on taps ahead of the mean by the insertion delay of
        each partition's views (recon_route_2): the tree builds with 3.97%
-       hold buffers and 68 of them on partition inputs. Open: the lanes'
-       registers are clocked from 72 ps before to 159 ps after the top's
-       mean (target 30 ps), since the clk port stands on the west edge.
+       hold buffers and 68 of them on partition inputs. The tree stage now
+       times the tree on a global route of the whole design, delays the
+       groups below the clock gates onto one arrival and chooses the feeds
+       again on that route (recon_route_3): the lanes' pins lead the top's
+       mean by 374 to 417 ps at SS against 408 ps, the solver's by 217 ps
+       against 220 ps. Open: u_lane2 is 34 ps late (target 30 ps), and
+       the ungated registers still spread by 212 ps.
    * - B2
      - Base slew repair at 120 ps leaves nets between 110 and 120 ps to the
        change order.

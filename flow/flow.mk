@@ -127,10 +127,13 @@ define openroad
 	        cat build/$(1)/reports/$(subst report_,,$(3))/checks.txt 2>/dev/null; exit 1)
 endef
 
-# The top places the partitions from the routed views of their own runs.
+# The top places the partitions from the routed views of their own runs,
 VIEWS_recon := $(foreach level,srs_lane srs_solver,build/$(level)/views/$(level)_routed.lef \
     build/$(level)/views/$(level)_SS.lib build/$(level)/views/$(level)_FF.lib \
     build/$(level)/views/$(level)_SS.txt build/$(level)/views/$(level)_FF.txt)
+
+# and merges their layouts into its own.
+GDS_recon := build/srs_lane/final.gds build/srs_solver/final.gds
 
 $(eval $(call level_rules,lane,srs_lane))
 $(eval $(call level_rules,solver,srs_solver))
@@ -178,12 +181,11 @@ $(CMAC_TRIAL)/%/synth_stat.txt: $(call hash,$(RTL_FILES) flow/srs_lane/config.mk
 # ROUTE_THREADS. Every other stage keeps THREADS.
 ROUTE_THREADS := 8
 
-# The routed database that fill and the final views start from. The change
-# order's detailed route takes every net in again, not only the changed
-# ones: on the lane its first round began at 15,465 violations and still
-# held 776 after two hours and twelve iterations. The lane and the top
-# therefore finish from their detailed route until the change order routes
-# only its own nets.
+# The routed database that fill and the final views start from. The lane's
+# change order did not finish: its incremental global route took the wires
+# off 214 untouched nets in overflowing gcells, and each of the detailed
+# router's first passes visits the whole block (lane_eco_1). The lane and
+# the top therefore finish from their detailed route.
 FINISH_FROM_srs_lane   := 8_route
 FINISH_FROM_srs_solver := 8_eco
 FINISH_FROM_srs_recon  := 8_route
@@ -194,11 +196,11 @@ define route_rules
 ROUTE_SCRIPTS_$(1) := $$(SCRIPTS_$(1)) scripts/flow_corners.tcl
 
 build/$(2)/results/6_cts.odb: $$(call hash,build/$(2)/results/5_place.odb $$(ROUTE_SCRIPTS_$(1)) scripts/flow_cts.tcl \
-        scripts/flow_clocks.tcl)
+        scripts/flow_clocks.tcl scripts/flow_route_parasitics.tcl)
 	$$(call openroad,$(2),cts,6_cts)
 
 build/$(2)/results/7_global_route.odb: $$(call hash,build/$(2)/results/6_cts.odb $$(ROUTE_SCRIPTS_$(1)) \
-        scripts/flow_global_route.tcl)
+        scripts/flow_global_route.tcl scripts/flow_route_parasitics.tcl)
 	$$(call openroad,$(2),global_route,7_global_route)
 
 build/$(2)/results/8_route.odb: $$(call hash,build/$(2)/results/7_global_route.odb $$(ROUTE_SCRIPTS_$(1)) \
@@ -218,7 +220,7 @@ build/$(2)/final.odb: $$(call hash,build/$(2)/results/$$(FINISH_FROM_$(2)).odb $
 build/$(2)/final.def build/$(2)/final.v build/$(2)/final.spef: build/$(2)/final.odb
 
 # KLayout streams the DEF with the kit's cell layouts merged in.
-build/$(2)/final.gds: $$(call hash,build/$(2)/final.def scripts/flow_gds.py)
+build/$(2)/final.gds: $$(call hash,build/$(2)/final.def scripts/flow_gds.py $$(GDS_$(1)))
 	@mkdir -p build/$(2)/logs
 	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2) python3 scripts/flow_gds.py
 

@@ -5,6 +5,7 @@
 source scripts/flow_common.tcl
 source scripts/flow_corners.tcl
 source scripts/flow_clocks.tcl
+source scripts/flow_route_parasitics.tcl
 open_corners 5_place 0
 set_flow_dont_use
 set report_stage 6_cts
@@ -128,8 +129,28 @@ foreach pin [register_clock_pins] {
 set tree_mean {}
 dict for {clock latencies} $register_latency { dict set tree_mean $clock [mean $latencies] }
 
+# Instances on the clock path of a pin, nearest first, up to the port
+proc clock_path {iterm} {
+    set path {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        lappend path $inst
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $path
+}
+
 # Tree nets driven by buffers whose master matches a pattern, each with its
-# arrival at SS, place and clock
+# arrival at SS, place and clock. A net behind a clock gate is no tap.
 proc clock_taps {pattern} {
     global block
     set found {}
@@ -137,6 +158,11 @@ proc clock_taps {pattern} {
         if {![string match $pattern [[$inst getMaster] getName]]} continue
         set output [$inst findITerm Y]
         if {[$output getNet] eq "NULL"} continue
+        set gated 0
+        foreach above [clock_path [$inst findITerm A]] {
+            if {![string match BUF* [[$above getMaster] getName]]} { set gated 1 }
+        }
+        if {$gated} continue
         set pin [instance_pin [$inst getName] Y]
         set latency [clock_latency $pin slow]
         if {$latency eq ""} continue
@@ -182,22 +208,27 @@ proc macro_buffer_spot {inst pin_x pin_y} {
 
 # A partition's clock pin may lie far from any tree net early enough for
 # it, so its buffer is fed through repeaters every clock_wire_length, and
-# the tap is chosen by the arrival that the repeaters give, about 30 ps
-# each, with a small charge for distance.
-proc partition_tap {pin_x pin_y target clock} {
-    global partition_taps dbu clock_wire_length
+# possibly a few more to add delay. The tap is chosen by the arrival that
+# the feed gives: stage_delay for each repeater and for the buffer, plus
+# what the partition's last feed missed its estimate by, with a small
+# charge for distance and for each added repeater.
+set stage_delay 30.0
+proc partition_tap {pin_x pin_y target clock error} {
+    global partition_taps dbu clock_wire_length stage_delay
     set best {}
     set best_cost 1e12
     foreach tap $partition_taps {
         lassign $tap net latency x y tap_clock
         if {$tap_clock ne $clock} continue
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set repeaters [expr {int($distance / $clock_wire_length)}]
-        set estimate [expr {$latency + 30.0 * $repeaters}]
-        set cost [expr {abs($estimate - $target) + 0.1 * $distance}]
-        if {$cost < $best_cost} {
-            set best [list $net $x $y $repeaters]
-            set best_cost $cost
+        set least [expr {int($distance / $clock_wire_length)}]
+        for {set repeaters $least} {$repeaters <= $least + 3} {incr repeaters} {
+            set estimate [expr {$latency + $stage_delay * ($repeaters + 1) + $error}]
+            set cost [expr {abs($estimate - $target) + 0.1 * $distance + 2.0 * ($repeaters - $least)}]
+            if {$cost < $best_cost} {
+                set best [list $net $x $y $repeaters $latency]
+                set best_cost $cost
+            }
         }
     }
     return $best
@@ -243,19 +274,19 @@ foreach inst $partitions {
     dict set macro_leads $inst [partition_insertion [[$inst getMaster] getName]]
 }
 
-# The first pass counts 20 ps for the buffer and its wire. The second moves
-# each buffer's input by what the first one missed.
+# The first pass counts 20 ps for an SRAM's buffer and its wire.
 set macro_buffers {}
+set partition_feeds {}
 dict for {inst lead} $macro_leads {
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
     set clock [dict get $macro_clocks $inst]
-    set target [expr {[dict get $tree_mean $clock] - $lead - 20.0}]
     set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
     set kind [expr {$inst in $srams ? "sram" : "partition"}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${kind}_clock_buffer_$name]
     set net [odb::dbNet_create $block ${kind}_clock_$name]
     $net setSigType CLOCK
     if {$kind eq "sram"} {
+        set target [expr {[dict get $tree_mean $clock] - $lead - 20.0}]
         [$buffer findITerm A] connect [$block findNet [nearest_tap $pin_x $pin_y $target $clock]]
     }
     [$buffer findITerm Y] connect $net
@@ -263,7 +294,10 @@ dict for {inst lead} $macro_leads {
     $buffer setLocation {*}[macro_buffer_spot $inst $pin_x $pin_y]
     $buffer setPlacementStatus PLACED
     if {$kind eq "partition"} {
-        feed_buffer $buffer ${kind}_clock_$name [partition_tap $pin_x $pin_y $target $clock]
+        set target [expr {[dict get $tree_mean $clock] - $lead}]
+        set tap [partition_tap $pin_x $pin_y $target $clock 0.0]
+        feed_buffer $buffer ${kind}_clock_$name $tap
+        dict set partition_feeds $inst $tap
     }
     lappend macro_buffers [list $inst $buffer $pin_x $pin_y $target $lead $clock ${kind}_clock_$name]
 }
@@ -271,32 +305,275 @@ global_connect
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-foreach entry $macro_buffers {
-    lassign $entry inst buffer pin_x pin_y target lead clock name
-    set early [expr {[dict get $tree_mean $clock] - [clock_latency [instance_pin [$inst getName] clk] slow]}]
-    set target [expr {$target - ($lead - $early)}]
-    if {$inst in $srams} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [$block findNet [nearest_tap $pin_x $pin_y $target $clock]]
-    } else {
-        unfeed_buffer $buffer $name
-        feed_buffer $buffer $name [partition_tap $pin_x $pin_y $target $clock]
+# Arrival at SS at the driver of a net
+proc net_latency {net_name} {
+    global block
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [clock_latency [instance_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]] slow]
+        }
+    }
+    error "$net_name has no driver"
+}
+
+# The stage delay that the partitions' feeds give, and what each feed
+# misses its estimate by
+proc measure_feeds {} {
+    global partition_feeds stage_delay feed_error
+    set feed_error {}
+    if {![dict size $partition_feeds]} return
+    set delays {}
+    dict for {inst tap} $partition_feeds {
+        lassign $tap net x y repeaters
+        set arrival [clock_latency [instance_pin [$inst getName] clk] slow]
+        lappend delays [expr {($arrival - [net_latency $net]) / ($repeaters + 1)}]
+    }
+    set stage_delay [mean $delays]
+    dict for {inst tap} $partition_feeds {
+        lassign $tap net x y repeaters
+        set arrival [clock_latency [instance_pin [$inst getName] clk] slow]
+        dict set feed_error $inst [expr {$arrival - [net_latency $net] - $stage_delay * ($repeaters + 1)}]
     }
 }
-global_connect
 
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {70 70}
+# A correction pass: an SRAM's buffer input moves by what it missed. A
+# partition's feed is chosen again with the stage delay that the feeds
+# gave and with its own remaining miss.
+proc correct_macro_clocks {} {
+    global macro_buffers partition_feeds feed_error tree_mean srams block
+    set updated {}
+    foreach entry $macro_buffers {
+        lassign $entry inst buffer pin_x pin_y target lead clock name
+        if {$inst in $srams} {
+            set early [expr {[dict get $tree_mean $clock] - [clock_latency [instance_pin [$inst getName] clk] slow]}]
+            set target [expr {$target - ($lead - $early)}]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [$block findNet [nearest_tap $pin_x $pin_y $target $clock]]
+        } else {
+            set target [expr {[dict get $tree_mean $clock] - $lead}]
+            set tap [partition_tap $pin_x $pin_y $target $clock [dict get $feed_error $inst]]
+            unfeed_buffer $buffer $name
+            feed_buffer $buffer $name $tap
+            dict set partition_feeds $inst $tap
+        }
+        lappend updated [list $inst $buffer $pin_x $pin_y $target $lead $clock $name]
+    }
+    set macro_buffers $updated
+    global_connect
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement -max_displacement {70 70}
+}
+measure_feeds
+correct_macro_clocks
 estimate_parasitics -placement
 report_step "macro clocks"
+
+# Register mean and taps again, on the parasitics in use, without the
+# macros' own buffers and feeds
+proc measure_tree {} {
+    global tree_mean taps partition_taps partitions clock_buffer
+    sta::worst_slack_cmd max
+    set register_latency {}
+    foreach pin [register_clock_pins] {
+        dict lappend register_latency [pin_clock $pin] [clock_latency $pin slow]
+    }
+    set tree_mean {}
+    dict for {clock latencies} $register_latency { dict set tree_mean $clock [mean $latencies] }
+    set own {^(sram|partition)_clock_}
+    set taps {}
+    foreach tap [clock_taps $clock_buffer] {
+        if {![regexp $own [lindex $tap 0]]} { lappend taps $tap }
+    }
+    set partition_taps {}
+    if {[llength $partitions]} {
+        foreach tap [clock_taps BUF*] {
+            if {![regexp $own [lindex $tap 0]]} { lappend partition_taps $tap }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Macro clocks on global-route wires
+# ----------------------------------------------------------------------------
+# The placement estimate read the top's registers 100 ps early at SS while
+# its partitions' long feeds came out about right, so that every partition
+# was 100 to 180 ps early on the global route (run recon_route_2). Where a
+# level asks for it, the whole design is routed globally here, and the
+# macros' leads are measured and corrected on that route's parasitics.
+#
+# The builder balances the branches below the top's clock gates against
+# each other and against the ungated registers only coarsely: on the global
+# route of recon_route_2 the gated groups' mean arrivals lay between 562 and
+# 824 ps at SS, while each group spread by 20 ps or so. Each group is
+# therefore delayed at its head (the clock gate, or the highest buffer that
+# feeds only ungated registers) onto a common target, through buffers of
+# about 16 ps each (the builder's own delay buffers on that route). The
+# target is the arrival of the latest tenth of the registers, or later where
+# the feeds cannot bring a partition's pin ahead of it by the partition's
+# insertion delay: the east lanes lie 400 to 550 um from the clock port,
+# and a feed takes about 60 ps for each 90 um at SS.
+set group_stage_delay 16.0
+
+# Register arrivals at SS by group head, for one clock
+proc clock_groups {clock} {
+    global block
+    set paths {}
+    set shared {}
+    foreach pin [register_clock_pins] {
+        if {[pin_clock $pin] ne $clock} continue
+        set path [clock_path [sta::sta_to_db_pin $pin]]
+        lappend paths [list $pin $path]
+        set gated 0
+        foreach inst $path {
+            if {$gated} { dict set shared [$inst getName] 1 }
+            if {[string match ICG* [[$inst getMaster] getName]]} { set gated 1 }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![regexp {^(sram|partition)_clock_buffer_} [$inst getName]]} continue
+        foreach above [clock_path [$inst findITerm A]] { dict set shared [$above getName] 1 }
+    }
+    set groups {}
+    foreach entry $paths {
+        lassign $entry pin path
+        set head ""
+        foreach inst $path {
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                set head $inst
+                break
+            }
+            if {[dict exists $shared [$inst getName]]} break
+            set head $inst
+        }
+        if {$head ne ""} { dict lappend groups $head [clock_latency $pin slow] }
+    }
+    return $groups
+}
+
+# Arrival by which the latest tenth of a clock's registers is clocked
+proc late_arrival {groups} {
+    set means {}
+    set total 0
+    dict for {head latencies} $groups {
+        lappend means [list [mean $latencies] [llength $latencies]]
+        incr total [llength $latencies]
+    }
+    set count 0
+    foreach entry [lsort -real -index 0 $means] {
+        lassign $entry latency size
+        incr count $size
+        if {$count >= 0.9 * $total} { return $latency }
+    }
+    return [lindex [lsort -real -index 0 $means] end 0]
+}
+
+# Mean register arrival that lets the feeds reach every partition of a clock
+proc partition_floor {clock} {
+    global partition_feeds partition_taps feed_error macro_clocks macro_leads
+    global stage_delay clock_wire_length dbu
+    set floor 0.0
+    dict for {inst tap} $partition_feeds {
+        if {[dict get $macro_clocks $inst] ne $clock} continue
+        lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+        set earliest 1e12
+        foreach candidate $partition_taps {
+            lassign $candidate net latency x y tap_clock
+            if {$tap_clock ne $clock} continue
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            set repeaters [expr {int($distance / $clock_wire_length)}]
+            set estimate [expr {$latency + $stage_delay * ($repeaters + 1) + [dict get $feed_error $inst]}]
+            set earliest [expr {min($earliest, $estimate)}]
+        }
+        set floor [expr {max($floor, $earliest + [dict get $macro_leads $inst])}]
+    }
+    return $floor
+}
+
+# Buffers between an instance's clock input and the net that feeds it
+set group_buffers 0
+proc delay_clock_input {inst count} {
+    global block sram_clock_buffer group_buffers
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    set feed [$input getNet]
+    $input disconnect
+    lassign [$inst getLocation] x y
+    for {set added 0} {$added < $count} {incr added} {
+        incr group_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clock_group_delay_$group_buffers]
+        set next [odb::dbNet_create $block clock_group_delay_$group_buffers]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $next
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set feed $next
+    }
+    $input connect $feed
+}
+
+proc balance_groups {} {
+    global group_stage_delay
+    set file [open [report_file clock_groups.txt] a]
+    foreach clock [lsort [all_clocks]] {
+        set clock [get_name $clock]
+        set groups [clock_groups $clock]
+        if {![dict size $groups]} continue
+        set target [expr {max([late_arrival $groups], [partition_floor $clock])}]
+        puts $file [format "%s: target %.1f ps at SS, %d groups" $clock $target [dict size $groups]]
+        dict for {head latencies} $groups {
+            set count [expr {int(round(($target - [mean $latencies]) / $group_stage_delay))}]
+            puts $file [format "  %-50s %5d registers  mean %6.1f ps  spread %5.1f ps  delay buffers %d" \
+                [$head getName] [llength $latencies] [mean $latencies] \
+                [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}] [expr {max($count, 0)}]]
+            if {$count > 0} { delay_clock_input $head $count }
+        }
+    }
+    close $file
+}
+
+if {![info exists clock_route_passes]} { set clock_route_passes 0 }
+#
+# This route only times the tree, and the global-route stage routes the
+# design again, so congestion that an incremental route leaves near the
+# new buffers is allowed here.
+if {$clock_route_passes} {
+    file delete [report_file clock_groups.txt]
+    set_route_adjustments
+    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file [report_file congestion.rpt]
+    estimate_parasitics -global_routing
+    for {set pass 1} {$pass <= $clock_route_passes} {incr pass} {
+        measure_tree
+        measure_feeds
+        global_route -start_incremental
+        balance_groups
+        set_placement_padding -global -left 1 -right 1
+        detailed_placement -max_displacement {70 70}
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+        measure_tree
+        global_route -start_incremental
+        correct_macro_clocks
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+        report_step "macro clocks, route $pass"
+    }
+    measure_tree
+}
 
 # ----------------------------------------------------------------------------
 # Port delays on the built tree
 # ----------------------------------------------------------------------------
+# The constraints take the port budgets from the mean register arrival,
+# so they are read once the parasitics of the repair are in place.
 set ::clock_tree_built 1
+if {$clock_route_passes} {
+    read_route_parasitics
+} else {
+    estimate_parasitics -placement
+}
 read_sdc flow/sdc/$level.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -316,7 +593,7 @@ detailed_placement -max_displacement {70 70}
 optimize_mirroring
 check_placement -verbose
 global_connect
-estimate_parasitics -placement
+if {!$clock_route_passes} { estimate_parasitics -placement }
 report_step "detailed placement"
 
 # ----------------------------------------------------------------------------
@@ -405,7 +682,12 @@ puts $file [format "hold buffers   %d cells, %.1f um2, %.2f%% of %.0f um2 cell a
     [llength $hold_buffers] $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 puts $file [format "on SRAM inputs %d" $sram_hold]
 if {[llength $partitions]} { puts $file [format "on partition inputs %d" $partition_hold] }
-puts $file "clock pins over 60 ps  [clock_pins_over_slew 60 slow] (SS with placement wires: count, worst ps)"
+if {$clock_route_passes} {
+    puts $file "group delay buffers $group_buffers"
+    puts $file "clock pins over 60 ps  [clock_pins_over_slew 60 slow] (SS on global-route wires, new nets estimated: count, worst ps)"
+} else {
+    puts $file "clock pins over 60 ps  [clock_pins_over_slew 60 slow] (SS with placement wires: count, worst ps)"
+}
 close $file
 
 save_stage 6_cts

@@ -33,6 +33,18 @@ lefs = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(kit, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % tag) for tag in ("L", "R", "SL")]
 lefs += macro_lefs
 
+# Hardened partitions come from their own runs: the routed LEF places them,
+# and their final GDS is merged in.
+partitions = sorted(
+    master for master in masters
+    if os.path.exists(os.path.join("build", master, "views", master + "_routed.lef"))
+)
+lefs += [os.path.abspath(os.path.join("build", master, "views", master + "_routed.lef")) for master in partitions]
+partition_gds = [os.path.abspath(os.path.join("build", master, "final.gds")) for master in partitions]
+for path in partition_gds:
+    if not os.path.exists(path):
+        sys.exit("gds: partition layout %s is missing" % path)
+
 # The .lyt names its LEFs relative to the DEF's folder. Generated against
 # any other folder, the stream loses its vias with a warning only.
 subprocess.run(
@@ -52,6 +64,7 @@ subprocess.run(
 # The kit ships no layout for its fakeram macros, so they stay empty cells
 # and sign-off treats them as black boxes.
 cell_gds = [os.path.join(kit, "gds", "asap7sc7p5t_28_%s_220121a.gds" % tag) for tag in ("L", "R", "SL")]
+cell_gds += partition_gds
 environment = dict(os.environ, GDS_ALLOW_EMPTY="fakeram.*")
 with open(log_file, "w") as log:
     result = subprocess.run(
@@ -78,4 +91,4 @@ problems = [line for line in problems if "Matches GDS_ALLOW_EMPTY" not in line]
 if result.returncode != 0 or problems or not os.path.exists(gds_file):
     sys.stderr.write("gds: klayout exit %d\n%s\n" % (result.returncode, "\n".join(problems[:20])))
     sys.exit(1)
-print("gds: %s from %s, %d macro LEFs" % (gds_file, def_file, len(macro_lefs)))
+print("gds: %s from %s, %d macro LEFs, %d partitions" % (gds_file, def_file, len(macro_lefs), len(partitions)))

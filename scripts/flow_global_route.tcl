@@ -4,26 +4,12 @@
 
 source scripts/flow_common.tcl
 source scripts/flow_corners.tcl
+source scripts/flow_route_parasitics.tcl
 open_corners 6_cts
 set_flow_dont_use
 set report_stage 7_global_route
 
-# ----------------------------------------------------------------------------
-# Layer adjustments
-# ----------------------------------------------------------------------------
-# The lane's one hot spot is horizontal, in the port band at the north
-# edge, where the 256-bit beat bus turns from its pins towards the hop
-# buffers. With 0.20 to 0.30 on each layer it was still in overflow after
-# 40 extra iterations, and with 0.15 it kept 21 overflows. Giving the
-# horizontal M4 and M6 almost their whole capacity routed it without
-# overflow. M2 and M3 keep 0.15 for the pin access of the cells, where the
-# detailed router slows down first. M5 loses tracks to the supply straps,
-# which the router subtracts itself.
-set_global_routing_layer_adjustment M2 0.15
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.05
+set_route_adjustments
 
 proc route_overflow {text} {
     if {[regexp -line {^Total\s.*\s(\d+)\s*$} $text -> overflow]} { return $overflow }
@@ -40,39 +26,67 @@ report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 >
 report_step "global route"
 
 # ----------------------------------------------------------------------------
-# Setup repair on the routed wires
+# Repair on the global route's parasitics read back
 # ----------------------------------------------------------------------------
-# The lane's reset is not registered at its pin, and its tree crosses the
-# whole partition. On global-route wires it missed setup by 174 ps. Slew
-# repair ahead of setup repair strung buffers along it and left 262 ps,
-# while setup repair first brought it to 33 ps.
-repair_timing -setup -setup_margin 0 -repair_tns 100
-report_step "setup repair"
+# At the top, repair that routes again after every buffer took 29 minutes
+# for slew alone (recon_route_2), so a level may repair on the parasitics
+# read back from the route, with the changed nets estimated from
+# placement, and route the changed nets once after each round.
+if {![info exists repair_from_route_spef]} { set repair_from_route_spef 0 }
+#
+# Buffers are not removed there: a net merged by a removal kept segments
+# of both old routes, and the incremental route then stopped on it
+# (GRT-0267, recon_route_3).
+if {$repair_from_route_spef} {
+    read_route_parasitics
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+    report_step "setup repair"
+    repair_design -slew_margin $slew_margin -cap_margin 20
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement -max_displacement {70 70}
+    global_route -end_incremental -congestion_report_file [report_file congestion_repair_design.rpt]
+    read_route_parasitics
+    report_step "slew repair"
 
-# ----------------------------------------------------------------------------
-# Slew repair
-# ----------------------------------------------------------------------------
-# The margin brings the 160 ps limit down to about 100 ps, below the second
-# stepping's 110 ps, so that its change order finds few nets to mend.
-repair_design -slew_margin $slew_margin -cap_margin 20
-global_route -start_incremental
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {70 70}
-global_route -end_incremental -congestion_report_file [report_file congestion_repair_design.rpt]
-estimate_parasitics -global_routing
-report_step "slew repair"
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+    repair_timing -hold -hold_margin 10
+    detailed_placement -max_displacement {70 70}
+    tee -variable final_route_text [list global_route -end_incremental -verbose \
+        -congestion_report_file [report_file congestion_repair_timing.rpt]]
+    estimate_parasitics -global_routing
+    report_step "timing repair"
+} else {
+    # Setup repair comes first. The lane's reset is not registered at its
+    # pin, and its tree crosses the whole partition. On global-route wires it
+    # missed setup by 174 ps. Slew repair ahead of setup repair strung
+    # buffers along it and left 262 ps, while setup repair first brought it
+    # to 33 ps.
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    report_step "setup repair"
 
-# ----------------------------------------------------------------------------
-# Timing repair
-# ----------------------------------------------------------------------------
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement -max_displacement {70 70}
-tee -variable final_route_text [list global_route -end_incremental -verbose \
-    -congestion_report_file [report_file congestion_repair_timing.rpt]]
-estimate_parasitics -global_routing
-report_step "timing repair"
+    # The slew margin brings the 160 ps limit down to about 100 ps, below
+    # the second stepping's 110 ps, so that its change order finds few nets
+    # to mend.
+    repair_design -slew_margin $slew_margin -cap_margin 20
+    global_route -start_incremental
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement -max_displacement {70 70}
+    global_route -end_incremental -congestion_report_file [report_file congestion_repair_design.rpt]
+    estimate_parasitics -global_routing
+    report_step "slew repair"
+
+    # Timing repair
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -hold -hold_margin 10
+    global_route -start_incremental
+    detailed_placement -max_displacement {70 70}
+    tee -variable final_route_text [list global_route -end_incremental -verbose \
+        -congestion_report_file [report_file congestion_repair_timing.rpt]]
+    estimate_parasitics -global_routing
+    report_step "timing repair"
+}
 
 # ----------------------------------------------------------------------------
 # Antennas

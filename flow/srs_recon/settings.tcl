@@ -63,7 +63,18 @@ set slew_margin   38
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The clock port stands on the west edge and the strip's registers span the
-# die, so clock wires are buffered every 100 um rather than every 40: at 40
-# the root alone took nine buffers (250 ps at SS) before the first branch.
-set clock_wire_length 100.0
+# Clock wires are buffered every 40 um, as in the partitions. At 100 um,
+# 341 clock pins passed 60 ps of slew at SS on the global route (worst
+# 196 ps), and at 40 um 46 did (worst 102 ps, recon_route_3). The root's
+# extra buffers are absorbed by the group balance below.
+
+# The tree is timed on a global route of the whole design, and its groups and
+# the partitions' feeds are balanced on it four times, since the placement
+# estimate read the registers 100 ps early (recon_route_2) and two passes
+# left a lane 93 ps late (recon_route_3).
+set clock_route_passes 4
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set repair_from_route_spef 1
