@@ -32,17 +32,40 @@ Iteration                 change order          lane_route_3 (full route)
 2. Diagnosis
 ============
 
-The router reads the routed wires of an opened database as a start and
-then rips up and routes every net from iteration 0, as it does in a
-first route. On the solver this cost a full route per round (1,000 s
-against 1,137 s, eco_2). On the lane, where the slew repair on the
-extracted wires added 415 buffers across the partition, the rerouted
-design converged more slowly than the first route did.
+The first reading of this run, that the router rips up every net of an
+opened database, was wrong. A probe on a copy of the routed lane (own
+build folder, 4 threads, not committed) showed the following:
+
+- The router keeps every net that has wires. After iteration 0 of this
+  run the lane's wire grew from 492,025 um to 508,166 um, mostly on M4 to
+  M6, with the old wires in place. In the probe, 202 changed nets added
+  177 um of wire at iteration 0.
+- The incremental global route at the end of the round removed the wires
+  of every net crossing a gcell that it left in overflow: 214 nets beyond
+  the changed ones in a replay of this run's first round, so 1,220 nets
+  went to the detailed router unwired. With ``-allow_congestion`` it kept
+  every wire and left an overflow of 15.
+- Each of the router's first three iterations visits the whole block
+  whatever the size of the change: 27 to 29 minutes for iteration 0 on 4
+  threads (1:47 to 1:54 h of CPU, against 1:51 h in the full route), 29
+  minutes for iteration 1 and 11 minutes for iteration 2.
+- Untouched nets carry violations from the start: 475 of the 483
+  violations after the probe's iteration 1 involve only unchanged nets,
+  most of them M1 and M2 spacing to the supply rails, and they can clear
+  only from iteration 3 on, when the router may rip up old nets. The
+  router's own check on the unchanged routed database finds 474 other
+  violations (end-of-line keep-out on M2 to M4) where the full route
+  reported none. Neither set is explained yet.
+
+The probe's route was stopped at iteration 3, so its final violation
+count is not measured.
 
 3. Consequence
 ==============
 
 The lane finishes from its detailed route (flow.mk, FINISH_FROM), as it
 did in lane_route_3, and its SE-pin slew, port-register skew and hold
-items stay open. The change order waits for a route of only the changed
-nets, with the other nets held as they are.
+items stay open. The change order's incremental global route
+needs ``-allow_congestion``, and the violations that the router finds on
+unchanged nets of a reopened database need to be understood before a
+change order at the lane can finish in reasonable time.

@@ -67,11 +67,13 @@ proc net_signature {net} {
     return [lsort $pins]
 }
 proc take_snapshot {} {
-    global block net_before inst_before
+    global block net_before inst_before wired_before
     set net_before {}
+    set wired_before {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         dict set net_before [$net getName] [net_signature $net]
+        if {[$net getWire] ne "NULL"} { dict set wired_before [$net getName] 1 }
     }
     set inst_before {}
     foreach inst [$block getInsts] {
@@ -269,11 +271,24 @@ report_step "timing repair"
 # ----------------------------------------------------------------------------
 # Placement and routing of the changes
 # ----------------------------------------------------------------------------
+# Wire length and size of every wired net, to find the nets that the
+# detailed route changed
+proc wire_prints {} {
+    global block
+    set prints {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} continue
+        dict set prints [$net getName] [list [$wire getLength] [$wire length]]
+    }
+    return $prints
+}
+
 # Cells that kept their master stay where they are. A net is routed again
 # when its pins changed, or when one of its cells changed master, place or
 # orientation.
 proc route_changes {round} {
-    global block inst_before net_before touched
+    global block inst_before net_before wired_before touched disturbed
     set unchanged {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -312,26 +327,51 @@ proc route_changes {round} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         dict set touched $name 1
     }
-    global_route -end_incremental -congestion_report_file [report_file congestion_$round.rpt]
+
+    # Without -allow_congestion an overflow left by the new nets makes the
+    # global router remove the wires of every net that crosses the overflowing
+    # gcells (214 more nets in the lane's first round), and the detailed
+    # router then routes all of them again.
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file [report_file congestion_$round.rpt]
     report_step "global route, round $round"
 
-    # The router takes every net in again, even the untouched ones, so a
-    # round that changed nothing skips it.
+    # Untouched nets keep their wires
+    foreach name [dict keys $wired_before] {
+        if {[dict exists $nets $name]} continue
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+            error "round $round: net $name lost its wires outside the change"
+        }
+    }
+
+    # The router keeps every wired net as it is in its first three iterations
+    # and routes only the unwired ones, but each of these iterations still
+    # visits the whole block, so a round that changed nothing skips it.
     if {![dict size $nets]} {
         puts "round $round: no net changed, detailed route skipped"
         return 0
     }
+    set prints [wire_prints]
     detailed_route \
         -output_drc [report_file drc_$round.rpt] \
         -drc_report_iter_step 10 \
         -verbose 1
     report_step "detailed route, round $round"
+
+    # Wired nets that the router changed while clearing violations
+    set after [wire_prints]
+    dict for {name print} $prints {
+        if {![dict exists $after $name] || [dict get $after $name] ne $print} { dict set disturbed $name 1 }
+    }
+    puts "round $round: [dict size $disturbed] untouched nets changed by the detailed route, both rounds"
     return [dict size $nets]
 }
 
 # Cells new since the routed database, over both rounds
 set first_cells [dict keys $inst_before]
 set touched {}
+set disturbed {}
 set routed_first [route_changes 1]
 
 # ----------------------------------------------------------------------------
@@ -356,6 +396,7 @@ check_antennas -report_file [report_file antenna.txt]
 set new_cells [expr {[llength [$block getInsts]] - [llength $first_cells]}]
 set file [open [report_file summary.txt] w]
 puts $file "nets routed again  [dict size $touched] ($routed_first in round 1, $routed_second in round 2)"
+puts $file "untouched rerouted [dict size $disturbed]"
 puts $file "new cells          $new_cells"
 puts $file "registers moved    [llength $moved]"
 close $file
