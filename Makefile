@@ -17,7 +17,7 @@ help:
 	@echo "vectors:  vectors (rewrites tests/cases from the reference model)"
 	@echo "checks:   model-selftest vectors-check signoff-function signoff-early"
 	@echo "          scan-flush scan-flush-LEVEL xcheck xcheck-broken"
-	@echo "          flat-timing flat-timing-placed flat-timing-broken check-targets check-targets-placed check-targets-broken"
+	@echo "          flat-timing flat-timing-routed flat-timing-placed flat-timing-broken check-targets check-targets-placed check-targets-broken"
 	@echo "          signoff (every level to GDS, the sign-off command, flat timing, targets, scan flush of the routed netlists)"
 	@echo "          signoff-LEVEL (one level to GDS and through the sign-off command)"
 	@echo "ci:       everything that continuous integration runs"
@@ -140,7 +140,7 @@ FLAT_RUNS   := func_SS func_FF shift_SS shift_FF
 FLAT_PLACED := build/flat_timing/placed
 STA         ?= sta
 
-.PHONY: flat-timing flat-timing-placed flat-timing-broken
+.PHONY: flat-timing flat-timing-placed flat-timing-broken flat-timing-routed
 flat-timing: $(foreach run,$(FLAT_RUNS),build/flat_timing/final/$(run)/passed)
 
 build/flat_timing/final/%/passed: $(foreach level,$(LEVELS),build/$(level)/final.v build/$(level)/final.spef) \
@@ -165,6 +165,30 @@ flat-timing-placed: $(foreach level,$(LEVELS),$(FLAT_PLACED)/$(level).v)
 	    FLAT_STAGE=placed FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} \
 	        $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_PLACED)/$$run.log 2>&1 || status=1; \
 	    cat $(FLAT_PLACED)/$$run/summary.txt || status=1; \
+	done; \
+	exit $$status
+
+# The partitions' final netlists with the top at its global route, on the
+# route's parasitics, until the top is routed
+FLAT_ROUTED := build/flat_timing/routed
+
+.PHONY: flat-timing-routed
+flat-timing-routed: build/srs_recon/results/7_global_route.odb \
+        $(foreach level,srs_lane srs_solver,build/$(level)/final.v build/$(level)/final.spef)
+	@mkdir -p $(FLAT_ROUTED)/logs
+	FLOW_LEVEL=srs_recon FLOW_BUILD=build/srs_recon FLAT_DB=$< FLAT_NETLIST=$(FLAT_ROUTED)/srs_recon.v \
+	    FLAT_SPEF=$(FLAT_ROUTED)/srs_recon.spef FLAT_GLOBAL_ROUTE=1 \
+	    $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(FLAT_ROUTED)/logs/netlist_srs_recon.log \
+	    scripts/flat_netlist.tcl > /dev/null 2>&1
+	for level in srs_lane srs_solver; do \
+	    ln -sfn $(CURDIR)/build/$$level/final.v $(FLAT_ROUTED)/$$level.v; \
+	    ln -sfn $(CURDIR)/build/$$level/final.spef $(FLAT_ROUTED)/$$level.spef; \
+	done
+	status=0; \
+	for run in $(FLAT_RUNS); do \
+	    FLAT_STAGE=routed FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} \
+	        $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_ROUTED)/$$run.log 2>&1 || status=1; \
+	    cat $(FLAT_ROUTED)/$$run/summary.txt || status=1; \
 	done; \
 	exit $$status
 

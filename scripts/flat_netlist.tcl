@@ -31,13 +31,19 @@ write_verilog -remove_cells [dict keys $physical] $netlist
 puts [format "flat_netlist: %s, %d instances, from %s" $netlist [llength [$block getInsts]] $database]
 
 # ----------------------------------------------------------------------------
-# Placement parasitics
+# Estimated parasitics
 # ----------------------------------------------------------------------------
-# Before routing the only parasitics are the placer's wire estimates. The kit
-# has one set of wire RC, so one file serves both corners.
+# Before detailed routing the only parasitics are the placer's wire estimates
+# or, on a globally routed database, the global route's. The kit has one set
+# of wire RC, so one file serves both corners.
 if {[info exists ::env(FLAT_SPEF)]} {
     source $kit_dir/setRC.tcl
     set_routing_layers -signal $min_layer-$top_layer -clock M4-$top_layer
-    estimate_parasitics -placement -spef_file $::env(FLAT_SPEF)
-    puts "flat_netlist: $::env(FLAT_SPEF), placement estimate"
+    if {[info exists ::env(FLAT_GLOBAL_ROUTE)]} {
+        estimate_parasitics -global_routing -spef_file $::env(FLAT_SPEF)
+        puts "flat_netlist: $::env(FLAT_SPEF), global-route estimate"
+    } else {
+        estimate_parasitics -placement -spef_file $::env(FLAT_SPEF)
+        puts "flat_netlist: $::env(FLAT_SPEF), placement estimate"
+    }
 }

@@ -17,14 +17,15 @@ proc cannot_run {text} {
 
 if {$mode ni {func shift}} { cannot_run "unknown mode $mode" }
 if {$corner ni {SS FF}} { cannot_run "unknown corner $corner" }
-if {$stage ni {final placed}} { cannot_run "unknown stage $stage" }
+if {$stage ni {final routed placed}} { cannot_run "unknown stage $stage" }
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 # The routed flow leaves build/LEVEL/final.v and final.spef. Before routing
 # the placed netlists and the placer's wire estimates stand in, written by
-# scripts/flat_netlist.tcl.
+# scripts/flat_netlist.tcl. The routed stage takes the partitions' final
+# files and the top's netlist and global-route estimate.
 set levels {srs_recon srs_lane srs_solver}
 set copies {u_lane0 srs_lane u_lane1 srs_lane u_lane2 srs_lane u_lane3 srs_lane u_solver srs_solver}
 
@@ -32,6 +33,10 @@ if {$stage eq "final"} {
     set netlist_pattern build/%LEVEL%/final.v
     set spef_pattern    build/%LEVEL%/final.spef
     set parasitics      extracted
+} elseif {$stage eq "routed"} {
+    set netlist_pattern build/flat_timing/routed/%LEVEL%.v
+    set spef_pattern    build/flat_timing/routed/%LEVEL%.spef
+    set parasitics      global_route
 } else {
     set netlist_pattern build/flat_timing/placed/%LEVEL%.v
     set spef_pattern    build/flat_timing/placed/%LEVEL%.spef
@@ -40,7 +45,7 @@ if {$stage eq "final"} {
 if {[info exists ::env(FLAT_NETLISTS)]} { set netlist_pattern $::env(FLAT_NETLISTS) }
 if {[info exists ::env(FLAT_SPEFS)]} { set spef_pattern $::env(FLAT_SPEFS) }
 if {[info exists ::env(FLAT_PARASITICS)]} { set parasitics $::env(FLAT_PARASITICS) }
-if {$parasitics ni {extracted placement none}} { cannot_run "unknown parasitics $parasitics" }
+if {$parasitics ni {extracted global_route placement none}} { cannot_run "unknown parasitics $parasitics" }
 
 # %LEVEL% and %CORNER% name a level's file; a corner may have its own SPEF.
 proc level_file {pattern level} {
@@ -138,9 +143,9 @@ foreach line [split $annotation \n] {
 # partitions' flip-flops, which the top's tree aligns with its own. The
 # placed netlists have no tree yet.
 set ::SIGNOFF_MODE $mode
-set ::clock_tree_built [expr {$stage eq "final"}]
+set ::clock_tree_built [expr {$stage ne "placed"}]
 read_sdc $sdc_file
-if {$stage eq "final"} { set_propagated_clock [all_clocks] }
+if {$stage ne "placed"} { set_propagated_clock [all_clocks] }
 
 foreach name {setup_uncertainty hold_uncertainty core_period} {
     if {![info exists ::$name]} { cannot_run "$sdc_file sets no $name" }
@@ -439,6 +444,7 @@ set lines {}
 lappend lines "Flat timing of srs_recon: mode $mode, corner $corner, $stage netlists"
 switch $parasitics {
     extracted { lappend lines "Parasitics: extracted" }
+    global_route { lappend lines "Parasitics: ESTIMATE, the top's from its global route, the partitions' extracted" }
     placement { lappend lines "Parasitics: ESTIMATE from placement wires" }
     none      { lappend lines "Parasitics: none. ESTIMATE, NO PARASITICS" }
 }
@@ -448,7 +454,7 @@ if {$parasitics ne "none"} {
         lappend failed "[expr {$unannotated + $partial}] drivers not fully annotated"
     }
 }
-lappend lines [format "Clocks: %s" [expr {$stage eq "final" ? "propagated" : "ideal (no tree yet)"}]]
+lappend lines [format "Clocks: %s" [expr {$stage ne "placed" ? "propagated" : "ideal (no tree yet)"}]]
 lappend lines ""
 lappend lines [format "%-6s %-10s %10s %12s %8s" check group "wns ps" "tns ps" failing]
 foreach label {setup hold} {
