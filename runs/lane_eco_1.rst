@@ -69,3 +69,16 @@ items stay open. The change order's incremental global route
 needs ``-allow_congestion``, and the violations that the router finds on
 unchanged nets of a reopened database need to be understood before a
 change order at the lane can finish in reasonable time.
+
+4. Second attempt
+=================
+
+The change order was run again with ``-allow_congestion`` on its
+incremental global route and a check that stops the stage if an untouched
+net loses its wires (commit 3c0e6ad, 6 router threads). Its edits matched
+the first run's (415 slew buffers, 85 hold buffers), and the global route
+of round 1 ended with an overflow warning (GRT-0115) and no untouched net
+without wires. The run was stopped about 45 minutes into its first
+detailed route, before any iteration figure was written, because it held
+24.5 GB while the top's detailed route needed the memory. Its result is
+not measured.

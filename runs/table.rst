@@ -38,6 +38,8 @@ eco_2               srs_solver  final         +5.9      0          +6.6   0     
 mutants_2           srs_lane    RTL           n/a       n/a        n/a    n/a       n/a  n/a        mutants_2.rst
 lane_eco_1          srs_lane    change order  n/m       n/m        n/m    n/m       776  n/m        lane_eco_1.rst (4)
 recon_route_2       srs_recon   clock tree    -44.9     -143.0     +7.1   n/m       n/m  7,572      recon_route_2.rst
+recon_route_3       srs_recon   global route  -168.8    -2,279.7   -7.2   0         n/m  7,910 (5)  recon_route_3.rst
+lane_eco_2          srs_lane    change order  n/m       n/m        n/m    n/m       n/m  n/m        lane_eco_1.rst (6)
 ==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -53,6 +55,11 @@ stopped in hold repair and saved no database (recon_route_1.rst).
 
 (4) Router violations in the twelfth iteration of the change order's
 first detailed route, when it was stopped (lane_eco_1.rst).
+
+(5) Cell area after the clock tree, from the tree stage's clock report.
+
+(6) Stopped in its first detailed route, before any figure was written,
+to free memory for the top's detailed route (lane_eco_1.rst, section 4).
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get
