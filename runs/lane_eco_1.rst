@@ -82,3 +82,7 @@ without wires. The run was stopped about 45 minutes into its first
 detailed route, before any iteration figure was written, because it held
 24.5 GB while the top's detailed route needed the memory. Its result is
 not measured.
+
+The solver's change-order database (eco_2), on which its sign-off passed,
+was made with the script before this change and has not been made again
+with it.

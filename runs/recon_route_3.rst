@@ -154,3 +154,42 @@ are blocked on every layer. The hot region is the strip along the north
 edge, most of all over the filter table, where the strip's registers,
 their hold buffers and the clock groups' delay buffers meet the
 partitions' port buses.
+
+6. Detailed route
+=================
+
+The detailed route (``make route-recon``, 8 threads) started from the
+global route. Its iterations, from build/srs_recon/logs/8_route.log:
+
+=========  ===========  ========  ============
+Iteration  Violations   Elapsed   Peak memory
+=========  ===========  ========  ============
+0          33,348       24 min    13.3 GB
+1          14,458       32 min    14.1 GB
+2          13,088       22 min    14.1 GB
+=========  ===========  ========  ============
+
+After iteration 2 most violations lie on M2 to M4 (end-of-line keep-out
+1,341, 1,264 and 2,467; shorts 1,088, 685 and 964; M3 spacing 1,124),
+in line with the congested strip. The route was stopped unfinished,
+so the top has no routed database, GDS or sign-off run yet.
+
+7. Probe not taken
+==================
+
+A copy of the tree stage (own build folder, not committed) split every
+group whose registers spread over more than 40 ps into its subtrees
+before delaying them. It made 199 groups and 2,351 delay buffers, and left
+hold at SS at -526.5 ps after repair (hold before repair -656.4 ps), so
+the split by spread alone is not the way to narrow the ungated registers'
+212 ps.
+
+8. Next
+=======
+
+- Finish the top's detailed route, then fill, GDS and sign-off in both
+  modes, with the strip's congestion in view: the top's 43,497 cells
+  include 6,513 hold buffers and 488 clock delay buffers.
+- Bring the top's port registers onto the mean in its change order, as
+  at the partitions, which also clears the port path that misses setup.
+- Narrow the ungated registers' spread in the tree stage.
