@@ -119,16 +119,6 @@ set sram_early        80.0
 set sram_tolerance    15.0
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 
-# The mean and the taps are taken for each clock, so that a macro is hung
-# on its own clock's tree.
-sta::worst_slack_cmd max
-set register_latency {}
-foreach pin [register_clock_pins] {
-    dict lappend register_latency [pin_clock $pin] [clock_latency $pin slow]
-}
-set tree_mean {}
-dict for {clock latencies} $register_latency { dict set tree_mean $clock [mean $latencies] }
-
 # Instances on the clock path of a pin, nearest first, up to the port
 proc clock_path {iterm} {
     set path {}
@@ -171,7 +161,32 @@ proc clock_taps {pattern} {
     }
     return $found
 }
-set taps [clock_taps $clock_buffer]
+# The mean and the taps are taken for each clock, so that a macro is hung
+# on its own clock's tree. The macros' own buffers and feeds are no taps.
+# A partition may also hang on the repeaters that wire repair put on the
+# root, since they carry the earliest arrivals across the die.
+proc measure_tree {} {
+    global tree_mean taps partition_taps partitions clock_buffer
+    sta::worst_slack_cmd max
+    set register_latency {}
+    foreach pin [register_clock_pins] {
+        dict lappend register_latency [pin_clock $pin] [clock_latency $pin slow]
+    }
+    set tree_mean {}
+    dict for {clock latencies} $register_latency { dict set tree_mean $clock [mean $latencies] }
+    set own {^(sram|partition)_clock_}
+    set taps {}
+    foreach tap [clock_taps $clock_buffer] {
+        if {![regexp $own [lindex $tap 0]]} { lappend taps $tap }
+    }
+    set partition_taps {}
+    if {[llength $partitions]} {
+        foreach tap [clock_taps BUF*] {
+            if {![regexp $own [lindex $tap 0]]} { lappend partition_taps $tap }
+        }
+    }
+}
+measure_tree
 
 # The nearest tree net of a clock whose arrival lies within the tolerance
 # of a target
@@ -262,11 +277,6 @@ proc unfeed_buffer {buffer name} {
         odb::dbNet_destroy [$block findNet ${name}_feed_$index]
     }
 }
-
-# A partition may also hang on the repeaters that wire repair put on the
-# root, since they carry the earliest arrivals across the die.
-set partition_taps {}
-if {[llength $partitions]} { set partition_taps [clock_taps BUF*] }
 
 set macro_leads {}
 foreach inst $srams { dict set macro_leads $inst $sram_early }
@@ -368,29 +378,6 @@ correct_macro_clocks
 estimate_parasitics -placement
 report_step "macro clocks"
 
-# Register mean and taps again, on the parasitics in use, without the
-# macros' own buffers and feeds
-proc measure_tree {} {
-    global tree_mean taps partition_taps partitions clock_buffer
-    sta::worst_slack_cmd max
-    set register_latency {}
-    foreach pin [register_clock_pins] {
-        dict lappend register_latency [pin_clock $pin] [clock_latency $pin slow]
-    }
-    set tree_mean {}
-    dict for {clock latencies} $register_latency { dict set tree_mean $clock [mean $latencies] }
-    set own {^(sram|partition)_clock_}
-    set taps {}
-    foreach tap [clock_taps $clock_buffer] {
-        if {![regexp $own [lindex $tap 0]]} { lappend taps $tap }
-    }
-    set partition_taps {}
-    if {[llength $partitions]} {
-        foreach tap [clock_taps BUF*] {
-            if {![regexp $own [lindex $tap 0]]} { lappend partition_taps $tap }
-        }
-    }
-}
 
 # ----------------------------------------------------------------------------
 # Macro clocks on global-route wires
