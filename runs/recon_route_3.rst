@@ -193,3 +193,19 @@ the split by spread alone is not the way to narrow the ungated registers'
 - Bring the top's port registers onto the mean in its change order, as
   at the partitions, which also clears the port path that misses setup.
 - Narrow the ungated registers' spread in the tree stage.
+
+9. Not run or not checked
+=========================
+
+- The GDS step now merges the partitions' final layouts into the top's
+  (scripts/flow_gds.py). It has not run, since the top has no routed
+  database.
+- The change order's guard on untouched nets' wires has run through one
+  global route (lane_eco_1, section 4), not through a detailed route.
+- Repair on the read-back SPEF is used at the top only. The lane and the
+  solver keep repair on global-route parasitics.
+- Two runs of the tree stage on the lane's placement with the same inputs
+  differed by one mirrored cell (12,884 against 12,885) with the same
+  figures, so the stage is not repeatable byte for byte.
+- The top's hold buffers take 6.0% of its cell area after the tree,
+  over the 5% target.
