@@ -167,12 +167,17 @@ Iteration  Violations   Elapsed   Peak memory
 0          33,348       24 min    13.3 GB
 1          14,458       32 min    14.1 GB
 2          13,088       22 min    14.1 GB
+3          4,291        19 min    14.1 GB
+4          2,512        12 min    14.1 GB
+5          1,804        9 min     14.1 GB
 =========  ===========  ========  ============
 
-After iteration 2 most violations lie on M2 to M4 (end-of-line keep-out
+After iteration 2 most violations lay on M2 to M4 (end-of-line keep-out
 1,341, 1,264 and 2,467; shorts 1,088, 685 and 964; M3 spacing 1,124),
-in line with the congested strip. The route was stopped unfinished,
-so the top has no routed database, GDS or sign-off run yet.
+in line with the congested strip, and after iteration 5 the same kinds
+remained at about a seventh of those counts. The route was stopped
+unfinished after iteration 5, about two hours in, so the top has no
+routed database, GDS or sign-off run yet.
 
 7. Probe not taken
 ==================

@@ -50,7 +50,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Die area, lane and solver | held as goals from here | lane 125.28 x 337.00 um (42,219 um2), solver 60.00 x 198.72 um (11,923 um2) | lane_route_3, solver_route_2 |
 | Hold-buffer area | under 5% of cell area | lane 2.22%, solver 1.41% on the final databases (lane before its change order, solver after the first version of it); top 6.0% after its clock tree | targets_1, recon_route_3 |
 | Top clock tree | partitions clocked within 30 ps of the top (design review B1) | timed and balanced on a global route: lanes' leads 374 to 417 ps against 408 ps (u_lane2 34 ps late), solver 217 ps against 220 ps; clock-gate groups' means 937 to 955 ps at SS; 6.0% hold buffers | recon_route_3 |
-| Top routed | statement of work, section 3 | global route: setup -168.8 ps at SS (a port path), hold -7.2 ps at FF, no overflow; detailed route not finished | recon_route_3 |
+| Top routed | statement of work, section 3 | global route: setup -168.8 ps at SS (a port path), hold -7.2 ps at FF, no overflow; detailed route stopped unfinished at 1,804 violations after six iterations | recon_route_3 |
 | Flat timing, top at global route | every mode and corner | func SS setup -129.5 ps, func FF hold -2.7 ps (the lane's own shift path); partitions' registers clocked within 35 ps of each other | recon_route_3 |
 
 The lane and the solver are routed to GDS and run through every sign-off
