@@ -200,7 +200,8 @@ build/$(2)/results/6_cts.odb: $$(call hash,build/$(2)/results/5_place.odb $$(ROU
 	$$(call openroad,$(2),cts,6_cts)
 
 build/$(2)/results/7_global_route.odb: $$(call hash,build/$(2)/results/6_cts.odb $$(ROUTE_SCRIPTS_$(1)) \
-        scripts/flow_global_route.tcl scripts/flow_route_parasitics.tcl)
+        scripts/flow_global_route.tcl scripts/flow_route_parasitics.tcl scripts/flow_port_clocks.tcl scripts/flow_clocks.tcl \
+        $$(wildcard flow/$(2)/route_settings.tcl))
 	$$(call openroad,$(2),global_route,7_global_route)
 
 build/$(2)/results/8_route.odb: $$(call hash,build/$(2)/results/7_global_route.odb $$(ROUTE_SCRIPTS_$(1)) \
@@ -210,7 +211,7 @@ build/$(2)/results/8_route.odb: $$(call hash,build/$(2)/results/7_global_route.o
 # Change order on the routed wires: scan_mode buffering, port registers onto
 # the mean clock arrival, and hold on the extracted wires
 build/$(2)/results/8_eco.odb: $$(call hash,build/$(2)/results/8_route.odb $$(ROUTE_SCRIPTS_$(1)) \
-        scripts/flow_eco.tcl scripts/flow_extract.tcl scripts/flow_clocks.tcl)
+        scripts/flow_eco.tcl scripts/flow_extract.tcl scripts/flow_port_clocks.tcl scripts/flow_clocks.tcl)
 	$$(call openroad,$(2),eco,8_eco,ROUTE_THREADS=$$(ROUTE_THREADS))
 
 build/$(2)/final.odb: $$(call hash,build/$(2)/results/$$(FINISH_FROM_$(2)).odb $$(ROUTE_SCRIPTS_$(1)) \

@@ -14,7 +14,7 @@
 
 source scripts/flow_common.tcl
 source scripts/flow_corners.tcl
-source scripts/flow_clocks.tcl
+source scripts/flow_port_clocks.tcl
 open_corners 8_route
 set_flow_dont_use
 set report_stage 8_eco
@@ -25,15 +25,8 @@ if {[info exists ::env(ROUTE_THREADS)]} {
     set_thread_count $::env(ROUTE_THREADS)
 }
 
-# Registers whose clock lies further than this from the mean at SS get a
-# clock buffer of their own; sign-off allows 5% of the period (55.6 ps).
-set port_window       45.0
-set tap_tolerance     12.0
-set cluster_radius    20.0
-set cluster_size      16
-set port_buffer_delay 20.0
+# Hold on the routed wires is repaired towards this margin.
 set hold_margin       10
-set clock_buffer    BUFx12f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Routed parasitics
@@ -84,180 +77,11 @@ take_snapshot
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# scan_mode net
+# scan_mode net and port registers (flow_port_clocks.tcl)
 # ----------------------------------------------------------------------------
-# With its constant lifted, slew repair sees the net's real load. The
-# constant is set again for the timing repair below, as the flow's SDC has it.
-set scan_mode [get_ports -quiet scan_mode]
-if {[llength $scan_mode]} {
-    unset_case_analysis $scan_mode
-    repair_design -slew_margin $slew_margin -cap_margin 20
-    set_case_analysis 0 $scan_mode
-}
+repair_scan_mode_slew
 report_step "scan_mode repair"
-
-# ----------------------------------------------------------------------------
-# Port registers on the mean arrival
-# ----------------------------------------------------------------------------
-# The tree builder balances the registers as a whole, and the registers near
-# the pin edge came out up to 62 ps after the mean (solver_route_2).
-
-# The clock gate above a clock pin, or "" for the ungated tree
-proc clock_domain {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver [$other getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
-        set input [$driver findITerm A]
-        if {$input eq "NULL"} { return [$driver getName] }
-        set net [$input getNet]
-    }
-    return ""
-}
-
-# The mean is taken for each clock, and a domain is a clock and the clock
-# gate under it.
-sta::worst_slack_cmd max
-set register_latency {}
-foreach pin [register_clock_pins] {
-    dict lappend register_latency [pin_clock $pin] [clock_latency $pin slow]
-}
-set register_mean {}
-dict for {clock latencies} $register_latency { dict set register_mean $clock [mean $latencies] }
-
-# Registers on port paths: every port but the clocks and the static test
-# controls
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-}
-set data_inputs {}
-foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name in $clock_ports || $name in {scan_en scan_mode}} continue
-    lappend data_inputs $port
-}
-set by_instance {}
-foreach pin [register_clock_pins] {
-    dict set by_instance [get_full_name [$pin instance]] $pin
-}
-set port_registers {}
-set ends [sta::find_fanout_pins [sta::get_port_pins_error from $data_inputs] 1 1 0 0 0 0]
-set starts [sta::find_fanin_pins [sta::get_port_pins_error to [all_outputs]] 1 1 0 0 0 0]
-foreach pin [concat $ends $starts] {
-    set name [get_full_name [$pin instance]]
-    if {[dict exists $by_instance $name]} { dict set port_registers $name [dict get $by_instance $name] }
-}
-
-# Tree nets that can take a register: outputs of the tree's buffers, but not
-# the SRAMs' early nets
-set taps {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_buffer} continue
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL" || [string match sram_clock_* [$net getName]] || [string match partition_clock_* [$net getName]]} continue
-    set pin [instance_pin [$inst getName] Y]
-    set latency [clock_latency $pin slow]
-    if {$latency eq ""} continue
-    lassign [$output getAvgXY] found x y
-    lappend taps [list $net $latency $x $y [pin_clock $pin]/[clock_domain [$inst findITerm A]]]
-}
-
-# Registers outside the window are gathered into clusters of one clock
-# domain, each within cluster_radius of its first register, and each
-# cluster gets a clock buffer of its own at its centre, fed from the tree
-# net whose arrival puts the cluster on the mean. Moving the registers
-# straight onto far tree nets instead left 48 clock pins over 60 ps of slew
-# (solver, build run solver_full_2).
-set outside {}
-dict for {name pin} $port_registers {
-    set clock [pin_clock $pin]
-    set offset [expr {[clock_latency $pin slow] - [dict get $register_mean $clock]}]
-    if {abs($offset) <= $port_window} continue
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set clock_pin [$inst findITerm CLK]
-    lassign [$clock_pin getAvgXY] found x y
-    lappend outside [list $name $clock_pin $clock/[clock_domain $clock_pin] $x $y $offset $clock]
-}
-set outside [lsort -integer -index 3 $outside]
-
-set file [open [report_file port_registers.txt] w]
-dict for {clock mean} $register_mean {
-    puts $file [format "register mean of %s %.1f ps at SS" $clock $mean]
-}
-puts $file [format "%d registers on port paths, window %.0f ps, %d outside" \
-    [dict size $port_registers] $port_window [llength $outside]]
-set taken {}
-set moved {}
-set clusters 0
-foreach seed $outside {
-    lassign $seed seed_name seed_pin seed_domain seed_x seed_y
-    if {[dict exists $taken $seed_name]} continue
-    set members {}
-    foreach entry $outside {
-        lassign $entry name pin domain x y
-        if {[dict exists $taken $name] || $domain ne $seed_domain} continue
-        if {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) > $cluster_radius} continue
-        if {[llength $members] >= $cluster_size} break
-        lappend members $entry
-        dict set taken $name 1
-    }
-    set xs {}
-    set ys {}
-    foreach entry $members {
-        lappend xs [lindex $entry 3]
-        lappend ys [lindex $entry 4]
-    }
-    set centre_x [expr {int([mean $xs])}]
-    set centre_y [expr {int([mean $ys])}]
-
-    # The tree net nearest the centre whose arrival, with the new buffer,
-    # meets the mean
-    set target [expr {[dict get $register_mean [lindex $seed 6]] - 3.0 - $port_buffer_delay}]
-    set best ""
-    set best_cost 1e12
-    foreach tap $taps {
-        lassign $tap net latency x y tap_domain
-        if {$tap_domain ne $seed_domain} continue
-        if {abs($latency - $target) > $tap_tolerance} continue
-        set cost [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
-        if {$cost < $best_cost} {
-            set best $tap
-            set best_cost $cost
-        }
-    }
-    if {$best eq ""} {
-        foreach entry $members {
-            puts $file [format "%-60s %+6.1f ps  no tree net within %.0f ps of the target" \
-                [lindex $entry 0] [lindex $entry 5] $tap_tolerance]
-        }
-        continue
-    }
-    lassign $best tap_net tap_latency
-    incr clusters
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] port_clock_buffer_$clusters]
-    set net [odb::dbNet_create $block port_clock_$clusters]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $tap_net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $centre_x $centre_y
-    $buffer setPlacementStatus PLACED
-    foreach entry $members {
-        lassign $entry name pin domain x y offset
-        $pin disconnect
-        $pin connect $net
-        lappend moved $name
-        puts $file [format "%-60s %+6.1f ps  onto port_clock_%d from %s (%.1f ps, %.1f um from the centre)" \
-            $name $offset $clusters [$tap_net getName] $tap_latency $best_cost]
-    }
-}
-puts $file "moved [llength $moved] registers onto $clusters new clock buffers"
-close $file
+set moved [align_port_registers [report_file port_registers.txt]]
 global_connect
 report_step "port registers"
 
@@ -288,7 +112,7 @@ proc wire_prints {} {
 # when its pins changed, or when one of its cells changed master, place or
 # orientation.
 proc route_changes {round} {
-    global block inst_before net_before wired_before touched disturbed
+    global block inst_before net_before wired_before touched disturbed lost_wires
     set unchanged {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -336,14 +160,22 @@ proc route_changes {round} {
         -congestion_report_file [report_file congestion_$round.rpt]
     report_step "global route, round $round"
 
-    # Untouched nets keep their wires
+    # Untouched nets should keep their wires. The solver's second round
+    # still lost some in the incremental route (build run solver_route_3);
+    # those nets are counted, named in the log and routed again with the
+    # change.
+    set lost 0
     foreach name [dict keys $wired_before] {
         if {[dict exists $nets $name]} continue
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] eq "NULL"} {
-            error "round $round: net $name lost its wires outside the change"
+            if {$lost < 20} { puts "round $round: net $name lost its wires outside the change" }
+            incr lost
+            dict set lost_wires $name 1
+            dict set nets $name $net
         }
     }
+    puts "round $round: $lost untouched nets lost their wires and are routed again"
 
     # The router keeps every wired net as it is in its first three iterations
     # and routes only the unwired ones, but each of these iterations still
@@ -372,6 +204,7 @@ proc route_changes {round} {
 set first_cells [dict keys $inst_before]
 set touched {}
 set disturbed {}
+set lost_wires {}
 set routed_first [route_changes 1]
 
 # ----------------------------------------------------------------------------
@@ -397,6 +230,7 @@ set new_cells [expr {[llength [$block getInsts]] - [llength $first_cells]}]
 set file [open [report_file summary.txt] w]
 puts $file "nets routed again  [dict size $touched] ($routed_first in round 1, $routed_second in round 2)"
 puts $file "untouched rerouted [dict size $disturbed]"
+puts $file "lost their wires   [dict size $lost_wires] (untouched nets whose wires the incremental route removed)"
 puts $file "new cells          $new_cells"
 puts $file "registers moved    [llength $moved]"
 close $file

@@ -5,6 +5,8 @@
 source scripts/flow_common.tcl
 source scripts/flow_corners.tcl
 source scripts/flow_route_parasitics.tcl
+source scripts/flow_port_clocks.tcl
+if {[file exists flow/$level/route_settings.tcl]} { source flow/$level/route_settings.tcl }
 open_corners 6_cts
 set_flow_dont_use
 set report_stage 7_global_route
@@ -24,6 +26,37 @@ slack_figures [report_file slack_before_repair.txt]
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > [report_file paths_before_repair.txt]
 report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 >> [report_file paths_before_repair.txt]
 report_step "global route"
+
+# ----------------------------------------------------------------------------
+# scan_mode net and port registers before detailed routing
+# ----------------------------------------------------------------------------
+# A partition whose change order on routed wires did not finish (the lane's
+# first passes of detailed routing each visit the whole block, lane_eco_1)
+# has the change order's first two mends made here instead, on the global
+# route's wires, so that one detailed route takes them: the scan_mode net
+# is buffered, and port registers outside the window get clock buffers of
+# their own. The timing repair below then sees both.
+if {![info exists mend_before_route]} { set mend_before_route 0 }
+if {$mend_before_route} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    # A level that repairs on the route's parasitics read back reads them
+    # here too.
+    if {[info exists repair_from_route_spef] && $repair_from_route_spef} { read_route_parasitics }
+    global_route -start_incremental
+    repair_scan_mode_slew
+    set moved [align_port_registers [report_file port_registers.txt] route_port_clock 1]
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement -max_displacement {70 70}
+    global_connect
+    global_route -end_incremental -congestion_report_file [report_file congestion_port_registers.rpt]
+    estimate_parasitics -global_routing
+    report_step "scan_mode and port registers ([llength $moved] registers moved)"
+}
+
+# Hold is repaired towards this margin over the uncertainty. A level may ask
+# for more where its extracted wires read hold worse than the global route.
+if {![info exists route_hold_margin]} { set route_hold_margin 10 }
 
 # ----------------------------------------------------------------------------
 # Repair on the global route's parasitics read back
@@ -51,7 +84,7 @@ if {$repair_from_route_spef} {
 
     global_route -start_incremental
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin $route_hold_margin
     detailed_placement -max_displacement {70 70}
     tee -variable final_route_text [list global_route -end_incremental -verbose \
         -congestion_report_file [report_file congestion_repair_timing.rpt]]
@@ -79,7 +112,7 @@ if {$repair_from_route_spef} {
 
     # Timing repair
     repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin $route_hold_margin
     global_route -start_incremental
     detailed_placement -max_displacement {70 70}
     tee -variable final_route_text [list global_route -end_incremental -verbose \
@@ -113,4 +146,5 @@ puts $file "overflow after repair    [route_overflow $final_route_text]"
 puts $file "nets over 110 ps (SS)    [nets_over_slew 110 slow [report_file nets_over_110.txt]]"
 puts $file "nets over 100 ps (SS)    [nets_over_slew 100 slow [report_file nets_over_100.txt]]"
 puts $file "clock pins over 60 ps    [clock_pins_over_slew 60 slow] (SS: count, worst ps)"
+puts $file "port registers over 55.6 ps from the mean  [port_register_spread 55.6] (SS: count, worst ps, port registers)"
 close $file

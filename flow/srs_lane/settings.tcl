@@ -13,13 +13,14 @@ set macro_libs [list $kit_dir/lib/NLDM/fakeram7_64x256.lib $kit_dir/lib/NLDM/fak
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The lanes stand in the top's partition row, so their height is fixed and
-# their width follows from the area. 337 um gives the top its 1.6:1 outline
-# with a strip of about 45 um (see the top's outline).
-# The cells grew 26% from synthesis to placement in run lane_place_2 (scan
-# swap and repair), and the clock tree and hold repair take about 5% more.
+# The lanes stand in the top's partition row, so their height is fixed.
+# Their width followed from the area until RTL freeze; it is now held at the
+# outline derived from the final figures (outline.tcl). The settings below
+# still give the first estimate: the cells grew 26% from synthesis to
+# placement in run lane_place_2 (scan swap and repair), and the clock tree
+# and hold repair take about 5% more.
 set target_utilisation 0.52
-set fixed_side         height
+set fixed_side         outline
 set fixed_length       337.0
 set repair_allowance   0.31
 set die_margin         1.08

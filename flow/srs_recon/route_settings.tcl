@@ -1,0 +1,11 @@
+# ============================================================================
+# route_settings.tcl : top settings that only the global-route stage reads
+# ============================================================================
+# Kept apart from settings.tcl, which every stage reads, so that a change
+# here redoes the global route and what follows it, and no earlier stage.
+
+# The top finishes from its detailed route, without a change order, so the
+# scan_mode net is buffered and the port registers are put on the mean
+# arrival here. The top's worst setup path on its global route ended on a
+# port register clocked 149 ps before the mean (recon_route_3).
+set mend_before_route 1
