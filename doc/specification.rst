@@ -636,10 +636,13 @@ srs_solver  55.1%         solver_route_2  60.00 x 198.72 um    11,923 um2
 The lane's core needs 41,908 um2 at 52%, which gives a die 127.44 um wide on
 the 0.432 um site grid, 2.16 um wider than its first outline; the solver's
 55.1% lies within one site column of 55%, so its outline stands. The top's
-outline follows once the lanes take the new width (four lanes add 8.64 um,
-624.24 to 632.88 um, aspect 1.628), and is stated when the top is routed.
-These die areas are held as goals from the freeze on; the lanes of the
-runs recorded so far still have the first outline.
+outline follows from the lanes' new width: four lanes add 8.64 um, 624.24
+to 632.88 um, and the top's outline script keeps the 1.6:1 aspect, so the
+die grows to about 632.88 x 395.28 um and the strip to about 56 um. It is
+stated when the top is routed.
+These die areas are held as goals from the freeze on. The lane is built
+on its derived outline, 127.44 x 337.00 um, from run lane_route_4 on; the
+runs recorded before it have the first outline.
 
 Inside a lane the hop buffers sit at the north, next to the beat registers,
 the MAC datapath between them and the estimate store, which fills the south.

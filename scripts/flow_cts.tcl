@@ -6,6 +6,7 @@ source scripts/flow_common.tcl
 source scripts/flow_corners.tcl
 source scripts/flow_clocks.tcl
 source scripts/flow_route_parasitics.tcl
+if {[file exists flow/$level/route_settings.tcl]} { source flow/$level/route_settings.tcl }
 open_corners 5_place 0
 set_flow_dont_use
 set report_stage 6_cts

@@ -37,6 +37,7 @@ report_step "global route"
 # is buffered, and port registers outside the window get clock buffers of
 # their own. The timing repair below then sees both.
 if {![info exists mend_before_route]} { set mend_before_route 0 }
+if {![info exists move_clock_gates]}  { set move_clock_gates 0 }
 if {$mend_before_route} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -44,12 +45,22 @@ if {$mend_before_route} {
     # here too.
     if {[info exists repair_from_route_spef] && $repair_from_route_spef} { read_route_parasitics }
     global_route -start_incremental
-    repair_scan_mode_slew
-    set moved [align_port_registers [report_file port_registers.txt] route_port_clock 1]
+    repair_scan_mode_slew 1
+    set port_buffer_stub 5.0
+    set moved [align_port_registers [report_file port_registers.txt] route_port_clock $move_clock_gates]
     set_placement_padding -global -left 1 -right 1
     detailed_placement -max_displacement {70 70}
     global_connect
     global_route -end_incremental -congestion_report_file [report_file congestion_port_registers.rpt]
+    estimate_parasitics -global_routing
+
+    # The constraints take the port budgets from the register nearest the
+    # mean arrival when they are read. Read when the database opened, with
+    # no wire parasitics yet, they chose a register that the route clocks
+    # 157 ps after the mean (lane_route_4, build 6), so they are read again
+    # on the route's parasitics, after the registers have moved.
+    read_sdc flow/sdc/$level.sdc
+    set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
     report_step "scan_mode and port registers ([llength $moved] registers moved)"
 }

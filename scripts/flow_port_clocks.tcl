@@ -22,18 +22,44 @@ set cluster_size      16
 set port_buffer_delay 20.0
 set port_clock_buffer BUFx12f_ASAP7_75t_L
 
+# Where the new clock buffer stands: 0 at the cluster's centre (the change
+# order), or the distance in um from the tap's driver towards the centre,
+# so that the tree net takes only a short stub and the new buffer drives
+# the long wire. On the lane's global route, buffers at the centres hung
+# 38 to 48 um of wire on one leaf net, which then read up to 760 ps of
+# slew, and the moved registers came out up to 289 ps late (lane_route_4).
+set port_buffer_stub 0
+
 # ----------------------------------------------------------------------------
 # scan_mode net
 # ----------------------------------------------------------------------------
 # With its constant lifted, slew repair sees the net's real load. The
 # constant is set again afterwards, as the flow's SDC has it.
-proc repair_scan_mode_slew {} {
-    global slew_margin
+#
+# With keep_clocks, every clock net is held untouched meanwhile. On the
+# lane's global route this repair, which runs over the whole design, put
+# long-wire buffers (BUFx3 to BUFx10) into the clock-gate subtrees that
+# reach the port registers under the pin edge, and the route then read 163
+# clock pins over 60 ps of slew, up to 760 ps (lane_route_4). The change
+# order on the routed solver, where this did not happen, keeps the old
+# behaviour.
+proc repair_scan_mode_slew {{keep_clocks 0}} {
+    global slew_margin block
     set scan_mode [get_ports -quiet scan_mode]
     if {[llength $scan_mode]} {
+        set held {}
+        if {$keep_clocks} {
+            foreach net [$block getNets] {
+                if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+                    $net setDoNotTouch 1
+                    lappend held $net
+                }
+            }
+        }
         unset_case_analysis $scan_mode
         repair_design -slew_margin $slew_margin -cap_margin 20
         set_case_analysis 0 $scan_mode
+        foreach net $held { $net setDoNotTouch 0 }
     }
 }
 
@@ -124,7 +150,7 @@ proc port_register_spread {window} {
 # registers are returned.
 proc align_port_registers {report_path {prefix port_clock} {move_gates 0}} {
     global block dbu port_window tap_tolerance cluster_radius cluster_size
-    global port_buffer_delay port_clock_buffer
+    global port_buffer_delay port_clock_buffer port_buffer_stub
 
     # The mean is taken for each clock, and a domain is a clock and the clock
     # gate under it.
@@ -210,14 +236,21 @@ proc align_port_registers {report_path {prefix port_clock} {move_gates 0}} {
             }
             continue
         }
-        lassign $best tap_net tap_latency
+        lassign $best tap_net tap_latency tap_x tap_y
         incr clusters
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_clock_buffer] ${prefix}_buffer_$clusters]
         set net [odb::dbNet_create $block ${prefix}_$clusters]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $tap_net
         [$buffer findITerm Y] connect $net
-        $buffer setLocation $centre_x $centre_y
+        set buffer_x $centre_x
+        set buffer_y $centre_y
+        if {$port_buffer_stub > 0 && $best_cost > $port_buffer_stub} {
+            set fraction [expr {$port_buffer_stub / $best_cost}]
+            set buffer_x [expr {int($tap_x + $fraction * ($centre_x - $tap_x))}]
+            set buffer_y [expr {int($tap_y + $fraction * ($centre_y - $tap_y))}]
+        }
+        $buffer setLocation $buffer_x $buffer_y
         $buffer setPlacementStatus PLACED
         foreach entry $members {
             lassign $entry name pin domain x y offset

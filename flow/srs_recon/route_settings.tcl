@@ -1,8 +1,9 @@
 # ============================================================================
-# route_settings.tcl : top settings that only the global-route stage reads
+# route_settings.tcl : top settings that only the tree and global-route
+#                      stages read
 # ============================================================================
 # Kept apart from settings.tcl, which every stage reads, so that a change
-# here redoes the global route and what follows it, and no earlier stage.
+# here redoes the tree and what follows it, and no earlier stage.
 
 # The top finishes from its detailed route, without a change order, so the
 # scan_mode net is buffered and the port registers are put on the mean
