@@ -1,6 +1,6 @@
-=================================================================
+==================================================================
 Run lane_route_4: srs_lane on its derived outline, to global route
-=================================================================
+==================================================================
 
 1. Run
 ======
@@ -21,7 +21,7 @@ stage (flow/srs_lane/route_settings.tcl, scripts/flow_port_clocks.tcl):
 
 The run was judged at the global route, as below, and did not reach
 detailed routing. Builds 1 to 3 were ``make views-lane`` and builds 4 to
-6 ``make global-route-lane``, on four threads; the detailed route that
+7 ``make global-route-lane``, on four threads; the detailed route that
 build 3 started was stopped at once.
 
 2. Placement and floorplan check
@@ -120,20 +120,54 @@ The worst setup path is an input port path, flt_tap[12] into
 u_taps.flt_tap_q[12] through seven hold buffers, whose external delay
 counts from 680.0 ps. That reference is stale: the constraints pick the
 register nearest the mean arrival when they are read, and the
-global-route stage reads them when the database opens, before any wire
-parasitics exist, while the register mean on the route is 522.5 ps. The
-tree stage reads its constraints again once its parasitics are in place;
-the global-route stage and the change order do not yet. This skews every
-port budget of the stage by about 157 ps, and the setup figure above is
-a flow-mode figure on that reference, not sign-off's.
+global-route stage read them when the database opened, before any wire
+parasitics existed, while the register mean on the route is 522.5 ps. The
+tree stage reads its constraints again once its parasitics are in place.
+This skews every port budget of build 6 by about 157 ps, and its setup
+figure is a flow-mode figure on that reference, not sign-off's.
 
-6. Open
+6. Global route, build 7
+========================
+
+The stage now reads the constraints again after the port-register move,
+on the route's parasitics (where mend_before_route is set). The reference
+then came out at 564.4 ps against the 522.5 ps mean. Figures after
+repair (reports/7_global_route):
+
+===================================  ===========================
+Figure                               build 7
+===================================  ===========================
+Setup WNS / TNS, SS                  -1,173.3 / -15,211.6 ps
+Setup WNS, FF                        -656.9 ps
+Hold WNS, SS / FF                    +13.4 / +10.0 ps
+Overflow                             0
+Port registers over 55.6 ps          0 (worst 43.1 ps)
+Nets over 110 ps                     104
+Clock pins over 60 ps                167 (366 ps)
+===================================  ===========================
+
+The worst setup paths are input ports into their port registers, such as
+flt_tap[2] into u_taps.flt_tap_q[2], through chains of seven hold buffers
+from hold repair (the tree stage's or this stage's; not traced). Those buffers stand ahead of the input buffer
+and are scattered over tens of um of the pin band, so the port itself and
+two of them drive 53 to 59 fF of wire, at up to 488 ps of slew. The same
+chains stood in builds 3 to 6 (est_data[244] in build 5, flt_tap[12] in
+build 6, where the stale reference hid 157 ps of the miss). The global
+route of build 7 is therefore not fit for detailed routing. The committed
+flow is that of build 7; build 6's database and reports are kept outside
+the repository.
+
+7. Open
 =======
 
-- Read the constraints again in the global-route stage once the route's
-  parasitics are in place, and after the port-register move, then judge
-  the lane's global route again; the solver's flow shares the stage and
-  its sign-off must then be run again.
+- The input ports' hold chains: why hold repair needs seven hold
+  buffers on an input whose register sits near the mean, and why
+  legalisation scatters them across the pin band; slew repair does not
+  run after the last hold repair of the global-route stage.
+- The solver's global-route stage and the change order still read their
+  constraints before any parasitics, so their port budgets count from a
+  reference chosen without wires; the solver's sign-off, which sets its
+  own, passes.
 - Trace the 170 clock pins over 60 ps of slew at SS on the global route
   (363 ps worst); lane_route_2 read 160 there (138 ps worst) and its
   sign-off read 36.2 ps at TT.
@@ -142,7 +176,7 @@ a flow-mode figure on that reference, not sign-off's.
 - Detailed route, fill, GDS, views and sign-off of the lane on its new
   outline; the top waits for its views.
 
-7. Pictures
+8. Pictures
 ===========
 
 lane_route_4_layout.png and lane_route_4_congestion.png show the lane's

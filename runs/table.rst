@@ -41,7 +41,7 @@ recon_route_2       srs_recon   clock tree    -44.9     -143.0     +7.1   n/m   
 recon_route_3       srs_recon   global route  -168.8    -2,279.7   -7.2   0         n/m  7,910 (5)  recon_route_3.rst
 lane_eco_2          srs_lane    change order  n/m       n/m        n/m    n/m       n/m  n/m        lane_eco_1.rst (6)
 solver_route_3      srs_solver  final         +5.9      0          +6.6   0         0    4,446      solver_route_3.rst
-lane_route_4        srs_lane    global route  -12.1 (7) -84.8      +9.1   0         n/m  n/m        lane_route_4.rst
+lane_route_4        srs_lane    global route  -1,173.3  -15,211.6  +10.0  0         n/m  n/m        lane_route_4.rst (7)
 ==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -63,8 +63,10 @@ first detailed route, when it was stopped (lane_eco_1.rst).
 (6) Stopped in its first detailed route, before any figure was written,
 to free memory for the top's detailed route (lane_eco_1.rst, section 4).
 
-(7) Flow mode, on port budgets that count from a stale reference pin,
-about 157 ps after the register mean (lane_route_4, section 5).
+(7) Build 7, the committed flow, in flow mode: input ports into their
+port registers through scattered hold-buffer chains. Build 6, whose port
+budgets counted from a stale reference 157 ps after the register mean,
+read -12.1 ps (lane_route_4, sections 5 and 6).
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get

@@ -45,7 +45,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Coverage, every level | 90% lines and branches | 100% lines, at least 99.6% branches | coverage_1 |
 | Solver, routed and signed off in every mode | every check | SIGNOFF PASS after the change order: setup +5.9 ps, hold +6.6 ps at FF, port skew 49.5 ps, clock slew 30.6 ps, DRC 0, IR 0.34%, 16.2 mW; rebuilt from the commits with the same figures | eco_2, solver_route_3 |
 | Solver utilisation, final | 55% | 55.2% | eco_2 |
-| Lane, routed and signed off in every mode | every check | setup +15.4 ps, hold -2.7 ps at FF (one endpoint), DRC 0, IR 0.40%, 66.7 mW; open: SE-pin slew 4.18 ns, port skew 56.4 ps; its change order was stopped twice in its detailed route, whose first passes each visit the whole block. Rebuilt on its derived outline with those mends made on the global route: port registers within 45.7 ps, setup -12.1 ps in flow mode, hold +9.1 ps at FF, no overflow; not yet routed in detail | lane_route_3, lane_eco_1, lane_route_4 |
+| Lane, routed and signed off in every mode | every check | setup +15.4 ps, hold -2.7 ps at FF (one endpoint), DRC 0, IR 0.40%, 66.7 mW; open: SE-pin slew 4.18 ns, port skew 56.4 ps; its change order was stopped twice in its detailed route, whose first passes each visit the whole block. Rebuilt on its derived outline with those mends made on the global route: port registers within 43.1 ps, hold +10.0 ps at FF, no overflow, but setup -1,173.3 ps in flow mode on input ports through scattered hold-buffer chains; not routed in detail | lane_route_3, lane_eco_1, lane_route_4 |
 | Lane utilisation, final | 52% | 52.9% | lane_route_3 |
 | Die area, lane and solver | held as goals from here | lane 127.44 x 337.00 um (42,947 um2, derived from lane_route_3's final figures and built from lane_route_4 on), solver 60.00 x 198.72 um (11,923 um2) | lane_route_4, solver_route_2 |
 | Hold-buffer area | under 5% of cell area | lane 2.22%, solver 1.41% on the final databases (lane before its change order, solver after the first version of it); top 6.0% after its clock tree | targets_1, recon_route_3 |
