@@ -12,7 +12,7 @@ detailed route on eight threads, the change order, fill, the final
 database and the timing views at SS and FF), then ``make signoff-solver``
 (GDS and every sign-off check in both modes, build/signoff/srs_solver).
 
-Two script changes of this session ran in it for the first time:
+Two script changes ran in it for the first time:
 
 - the change order's scan_mode and port-register steps now live in
   scripts/flow_port_clocks.tcl, which the global-route stage shares; the
