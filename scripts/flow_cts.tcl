@@ -6,6 +6,7 @@ source scripts/flow_common.tcl
 source scripts/flow_corners.tcl
 source scripts/flow_clocks.tcl
 source scripts/flow_route_parasitics.tcl
+source scripts/flow_hold.tcl
 if {[file exists flow/$level/route_settings.tcl]} { source flow/$level/route_settings.tcl }
 open_corners 5_place 0
 set_flow_dont_use
@@ -574,7 +575,7 @@ report_step "setup repair"
 
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
-repair_timing -hold -hold_margin 10
+repair_hold 10
 report_step "hold repair"
 
 detailed_placement -max_displacement {70 70}

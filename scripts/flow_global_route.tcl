@@ -6,6 +6,7 @@ source scripts/flow_common.tcl
 source scripts/flow_corners.tcl
 source scripts/flow_route_parasitics.tcl
 source scripts/flow_port_clocks.tcl
+source scripts/flow_hold.tcl
 if {[file exists flow/$level/route_settings.tcl]} { source flow/$level/route_settings.tcl }
 open_corners 6_cts
 set_flow_dont_use
@@ -95,7 +96,7 @@ if {$repair_from_route_spef} {
 
     global_route -start_incremental
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
-    repair_timing -hold -hold_margin $route_hold_margin
+    repair_hold $route_hold_margin
     detailed_placement -max_displacement {70 70}
     tee -variable final_route_text [list global_route -end_incremental -verbose \
         -congestion_report_file [report_file congestion_repair_timing.rpt]]
@@ -123,13 +124,27 @@ if {$repair_from_route_spef} {
 
     # Timing repair
     repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_timing -hold -hold_margin $route_hold_margin
+    repair_hold $route_hold_margin
     global_route -start_incremental
     detailed_placement -max_displacement {70 70}
     tee -variable final_route_text [list global_route -end_incremental -verbose \
         -congestion_report_file [report_file congestion_repair_timing.rpt]]
     estimate_parasitics -global_routing
     report_step "timing repair"
+
+    # Legalisation moves new hold buffers up to tens of um in the crowded
+    # pin band, and the port or buffer ahead of them then drives the long
+    # wire (lane_route_4). A level that sets slew_repair_after_hold repairs
+    # slew once more on their routes.
+    if {[info exists slew_repair_after_hold] && $slew_repair_after_hold} {
+        global_route -start_incremental
+        repair_design -slew_margin $slew_margin -cap_margin 20
+        detailed_placement -max_displacement {70 70}
+        tee -variable final_route_text [list global_route -end_incremental -verbose \
+            -congestion_report_file [report_file congestion_final.rpt]]
+        estimate_parasitics -global_routing
+        report_step "slew repair after hold repair"
+    }
 }
 
 # ----------------------------------------------------------------------------

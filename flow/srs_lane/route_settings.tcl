@@ -30,3 +30,11 @@ set move_clock_gates 0
 # back, as at the top, the incremental route after slew repair was still
 # in maze routing after 30 minutes (both lane_route_4, stopped).
 set route_hold_margin 10
+
+# Hold repair may use the kit's HB delay cells (flow_hold.tcl): with BUFx2
+# alone, seven buffers stood on each late port register's input.
+set hold_delay_cells 1
+
+# Slew is repaired once more after the last hold repair of the global-route
+# stage, on the routes of the legalised hold buffers.
+set slew_repair_after_hold 1

@@ -10,3 +10,7 @@
 # arrival here. The top's worst setup path on its global route ended on a
 # port register clocked 149 ps before the mean (recon_route_3).
 set mend_before_route 1
+
+# Hold repair may use the kit's HB delay cells (flow_hold.tcl), as in the
+# lane.
+set hold_delay_cells 1
