@@ -135,10 +135,13 @@ if {$repair_from_route_spef} {
     # Legalisation moves new hold buffers up to tens of um in the crowded
     # pin band, and the port or buffer ahead of them then drives the long
     # wire (lane_route_4). A level that sets slew_repair_after_hold repairs
-    # slew once more on their routes.
+    # slew once more on their routes. That repair sizes some delay cells up
+    # to buffers, which left one input port at -9.6 ps of hold at FF
+    # (lane_route_5), so hold is repaired again after it.
     if {[info exists slew_repair_after_hold] && $slew_repair_after_hold} {
         global_route -start_incremental
         repair_design -slew_margin $slew_margin -cap_margin 20
+        repair_hold $route_hold_margin
         detailed_placement -max_displacement {70 70}
         tee -variable final_route_text [list global_route -end_incremental -verbose \
             -congestion_report_file [report_file congestion_final.rpt]]
