@@ -42,6 +42,8 @@ recon_route_3       srs_recon   global route  -168.8    -2,279.7   -7.2   0     
 lane_eco_2          srs_lane    change order  n/m       n/m        n/m    n/m       n/m  n/m        lane_eco_1.rst (6)
 solver_route_3      srs_solver  final         +5.9      0          +6.6   0         0    4,446      solver_route_3.rst
 lane_route_4        srs_lane    global route  -1,173.3  -15,211.6  +10.0  0         n/m  n/m        lane_route_4.rst (7)
+lane_route_5        srs_lane    global route  -6.3      -9.1       +9.8   0         n/m  7,421 (8)  lane_route_5.rst
+recon_route_4       srs_recon   global route  -203.4    -2,542.2   -11.6  0         n/m  7,890 (8)  recon_route_4.rst (9)
 ==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -67,6 +69,12 @@ to free memory for the top's detailed route (lane_eco_1.rst, section 4).
 port registers through scattered hold-buffer chains. Build 6, whose port
 budgets counted from a stale reference 157 ps after the register mean,
 read -12.1 ps (lane_route_4, sections 5 and 6).
+
+(8) Area of the cells of LEF class CORE on the global route, which leaves
+out the tap cells.
+
+(9) A trial on lane views estimated from lane_route_4's global route, so
+every timing figure is an estimate; none of its databases is kept.
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get

@@ -1,0 +1,141 @@
+===========================================================
+Run lane_route_5: srs_lane with delay cells for hold repair
+===========================================================
+
+1. Run
+======
+
+In lane_route_4 the lane's global route missed setup by 1,173.3 ps in flow
+mode, on input ports whose hold repair had strung seven BUFx2 cells ahead
+of each late port register. The pin band under the north edge was close
+to full: its rows 2 to 6 um from the edge were 71% to 77% occupied, and
+about 1,750 of the lane's hold buffers stood in the 14 um under the edge
+(build 7 of lane_route_4). Legalisation then spread each chain over tens
+of um, so that the port and the first buffers drove 53 to 59 fF at up to
+488 ps of slew, and no slew repair followed the last hold repair.
+
+The platform bars every ``*xp*`` cell and with it the kit's HB delay
+cells. HB4xp67 gives about 35 ps at FF for 0.102 um2, against 14 ps for
+the 0.073 um2 of BUFx2, so hold repair now frees the HB cells for itself
+only and bars them again for every other repair (scripts/flow_hold.tcl,
+setting hold_delay_cells, set for the lane and the top). The lane's
+global-route stage also repairs slew once more after its last hold
+repair (setting slew_repair_after_hold). Placement is that of
+lane_route_4. The tree and global-route stages ran on four threads and
+the detailed route on eight.
+
+2. Clock tree
+=============
+
+The tree is unchanged (reports/6_cts/clock.txt): insertion 519.7 ps at SS,
+register skew 140.6 ps, port registers spread over 120.9 ps before the
+global-route stage puts them on the mean. Hold repair after the tree:
+
+=============================  ==============  ===============  ===============
+Figure                         lane_route_4    build 1          build 2 on
+=============================  ==============  ===============  ===============
+Hold cells                     BUFx2           HB4xp67          HB4xp67, then
+                                                                BUFx2
+Hold buffers after the tree    2,895           1,545            1,553
+Hold-buffer area               211.0 um2       157.1 um2        157.7 um2
+Share of cell area             2.83%           2.12%            2.13%
+Hold WNS after repair, SS/FF   +11.8 / +10.0   -6.6 / -21.9     +11.8 / +10.0
+=============================  ==============  ===============  ===============
+
+In build 1 two endpoints on input ports (u_taps.flt_index_q[1] the worst)
+were left at -21.9 ps at FF (RSZ-0064): their setup slack had no room for
+a whole delay cell, which costs about 70 ps at SS. From build 2 on, the
+endpoints left over are repaired with BUFx2, which took 8 buffers on 2
+endpoints. The tree stage's log of build 2 was overwritten by a rerun
+that was stopped at once; its figures are from its reports.
+
+3. Global route
+===============
+
+The builds of the global-route stage (reports/7_global_route, flow mode,
+SS unless named):
+
+===================================  ============  ============  ============  ============
+Figure                               lane_route_4  build 1       build 2       build 3
+===================================  ============  ============  ============  ============
+Setup WNS / TNS                      -1,173.3 /    -17.2 /       -5.8 /        -6.3 /
+                                     -15,211.6     -30.8         -8.2          -9.1
+Hold WNS, SS / FF                    +13.4 / +10.0 +15.7 / +7.5  +6.8 / -9.6   +15.2 / +9.8
+Overflow                             0             0             0             0
+Nets over 110 ps                     104           n/m           3             2
+Clock pins over 60 ps (worst)        167 (366 ps)  n/m           154 (105 ps)  154 (105 ps)
+Port registers, worst from mean      43.1 ps       n/m           41.4 ps       39.3 ps
+===================================  ============  ============  ============  ============
+
+Build 1 is the tree of build 1 routed with the HB cells and the new slew
+repair. Its database was saved, but the stage then stopped on its flow
+script, which had been edited during the run, so its last figures were
+not written and make removed the database. Its worst path was a
+register path in u_lags through one HB4xp67 of 112 ps at SS.
+
+Build 2 read -9.6 ps of hold at FF on one input port, flt_tap[4] into
+u_taps.flt_tap_q[4]: the new slew repair had sized delay cells on that
+path up to BUFx2. Build 3 repairs hold once more after that slew repair,
+in the same incremental route (5 buffers on 5 endpoints), and is the
+committed flow. Its hold cells on the global route are 1,679 HB4xp67,
+78 BUFx2 and 5 BUFx3, 177.5 um2 or 2.39% of the area of the cells of
+LEF class CORE, which leaves out the tap cells.
+
+The worst setup path of builds 2 and 3 runs inside u_csi, from
+u_csi.g_multiplier[0].held_rows[27] to u_csi.g_lane[2].value[15], with
+six wire buffers and a capture clock 73 ps earlier than the launch.
+
+The worst clock pin reads 105 ps at SS on the global route of build 3,
+against 366 ps in lane_route_4. There the four worst clock nets joined
+tree buffers in the clock-gate subtrees of u_lags, and their global
+routes went round the hop buffers for about 300 um between pins 40 to
+60 um apart. Which change removed those routes was not traced.
+
+4. Detailed route
+=================
+
+The detailed route of build 3 (``make route-lane``, eight threads) started
+at 10:34. Its iterations, from build/srs_lane/logs/8_route.log:
+
+=========  ==========  ========  ============
+Iteration  Violations  Elapsed   Peak memory
+=========  ==========  ========  ============
+0          17,886      34 min    21.0 GB
+1          4,321       47 min    24.1 GB
+2          3,486       29 min    24.1 GB
+3          444         24 min    24.1 GB
+4          150         9 min     24.1 GB
+5          126         8 min     24.1 GB
+6          88          7 min     24.1 GB
+7          88          18 min    24.1 GB
+8          22          35 min    24.1 GB
+9          13          16 min    24.1 GB
+=========  ==========  ========  ============
+
+After iteration 7 the 88 violations were end-of-line keep-out (30, 18 of
+them on M4), metal spacing (28, 14 on M3), shorts (17) and cut spacing on
+V3 and V4 (7). Iterations 4 to 6 kept only two to four of the eight
+threads busy (cpu time over elapsed time), and iteration 9 one, since a
+few tiles held the work. The router writes its violation report only
+every tenth iteration, so where the last violations lie was not read.
+
+The route was stopped in its tenth iteration, about 4 h 20 min in, with 13
+violations after the ninth, so that the work of this run could be
+committed. The lane therefore has no routed database, GDS, views or
+sign-off run from this build.
+
+5. Open
+=======
+
+- Finish the lane's detailed route. Iterations 4 to 9 took about two
+  hours, as long as lane_route_2's whole route (1 h 53 min), for the last
+  444 violations. The router's report should be written at every
+  iteration to locate the last violations.
+- Then fill, GDS, the views for the top and sign-off in both modes.
+- The top's problems found on estimated views are in recon_route_4.
+
+6. Pictures
+===========
+
+lane_route_5_layout.png and lane_route_5_congestion.png show the global
+route of build 3.
