@@ -7,7 +7,7 @@ srs_recon: design review table
 
 The architecture plan was reviewed before design work by reviewers who saw
 only the statement of work and the plan. A second review of the plan added
-cases C1 to C6, and the project's own work added D1 to D3.
+cases C1 to C6, and the project's own work added D1 to D4.
 Each row gives the failing case, its severity, the fix taken and the test or
 run that covers it. Runs are named as the sign-off command names them
 (test=NAME), and partition benches as tb/unit files.
@@ -174,3 +174,13 @@ run that covers it. Runs are named as the sign-off command names them
      - Serious
      - The strobes are plain wires.
      - Four-state reset check (tb/xcheck), run xcheck_1
+   * - D4
+     - The CSI counter of the status registers was incremented by
+       m_axis_csi_tready through the count's carry within one cycle: on the
+       top's global route this was the worst setup path, -203.4 ps at SS
+       into u_status.csi_count[14] (after the RTL freeze).
+     - Serious
+     - The completed response is registered once in the status counters
+       before it is counted; the count follows the response by one cycle.
+     - Run recon_route_4 (the report that calls for it); bench run
+       test=workload (CSI_COUNT polled after each response)

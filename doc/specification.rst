@@ -673,3 +673,8 @@ From the freeze on, an RTL change needs a reason from a report, a review or
 a failing test, and names it in its commit message and in the design
 review table. Coverage at the freeze is 100% of lines at every level and
 at least 99.6% of branches (run coverage_1).
+
+After the freeze, the top's global route on the lanes' derived outline
+(run recon_route_4) called for one change: the CSI counter of the status
+registers counts a registered copy of the completed response, so that the
+stream's tready no longer runs through the count's carry (design review D4).
