@@ -18,7 +18,7 @@ if {[info exists ::env(ROUTE_THREADS)]} {
 detailed_route \
     -output_drc [report_file drc.rpt] \
     -output_maze [report_file maze.log] \
-    -drc_report_iter_step 10 \
+    -drc_report_iter_step 1 \
     -verbose 1
 report_step "detailed route"
 
