@@ -102,6 +102,21 @@ if {$repair_from_route_spef} {
         -congestion_report_file [report_file congestion_repair_timing.rpt]]
     estimate_parasitics -global_routing
     report_step "timing repair"
+
+    # As in the other branch below: slew once more on the routes of the
+    # last hold buffers, and hold again after it. The top kept 334 nets
+    # over 110 ps without it (recon_route_4).
+    if {[info exists slew_repair_after_hold] && $slew_repair_after_hold} {
+        read_route_parasitics
+        global_route -start_incremental
+        repair_design -slew_margin $slew_margin -cap_margin 20
+        repair_hold $route_hold_margin
+        detailed_placement -max_displacement {70 70}
+        tee -variable final_route_text [list global_route -end_incremental -verbose \
+            -congestion_report_file [report_file congestion_final.rpt]]
+        estimate_parasitics -global_routing
+        report_step "slew repair after hold repair"
+    }
 } else {
     # Setup repair comes first. The lane's reset is not registered at its
     # pin, and its tree crosses the whole partition. On global-route wires it

@@ -14,3 +14,8 @@ set mend_before_route 1
 # Hold repair may use the kit's HB delay cells (flow_hold.tcl), as in the
 # lane.
 set hold_delay_cells 1
+
+# Slew is repaired once more after the last hold repair, and hold again
+# after that (flow_global_route.tcl): the top kept 334 nets over 110 ps on
+# its global route without it (recon_route_4).
+set slew_repair_after_hold 1

@@ -58,6 +58,9 @@ set scan_fixed_bits   {hclk {87}}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density 0.55
+# Routability-driven global placement (flow_global_place.tcl): the top's
+# cells crowded the band along the partitions' pin edges (recon_route_4).
+set place_routability 1
 set slew_margin   38
 
 # ----------------------------------------------------------------------------
