@@ -7,7 +7,7 @@ srs_recon: design review table
 
 The architecture plan was reviewed before design work by reviewers who saw
 only the statement of work and the plan. A second review of the plan added
-cases C1 to C6, and the project's own work added D1 to D4.
+cases C1 to C6, and the project's own work added D1 to D5.
 Each row gives the failing case, its severity, the fix taken and the test or
 run that covers it. Runs are named as the sign-off command names them
 (test=NAME), and partition benches as tb/unit files.
@@ -184,3 +184,14 @@ run that covers it. Runs are named as the sign-off command names them
        before it is counted; the count follows the response by one cycle.
      - Run recon_route_4 (the report that calls for it); bench run
        test=workload (CSI_COUNT polled after each response)
+   * - D5
+     - One register per stage of the strips' merge chain (chain_valid_q)
+       selected all 259 bits of the next stage, across the strip: on the
+       top's global route the path from u_strip2 into u_strip3's chain
+       data missed setup by 136.7 ps at SS, through a buffer tree over 1 ns
+       long (after the RTL freeze).
+     - Serious
+     - Each chain stage keeps eight copies of its valid register, and each
+       copy selects one 32-bit slice of the next stage.
+     - Run recon_route_5, build 1 (the report that calls for it); bench
+       run test=csi_order and every bench run that reads the CSI stream

@@ -678,3 +678,6 @@ After the freeze, the top's global route on the lanes' derived outline
 (run recon_route_4) called for one change: the CSI counter of the status
 registers counts a registered copy of the completed response, so that the
 stream's tready no longer runs through the count's carry (design review D4).
+The next trial of the top (run recon_route_5) called for a second: each
+stage of the strips' merge chain keeps eight copies of its valid register,
+each selecting one 32-bit slice of the next stage (design review D5).

@@ -426,18 +426,22 @@ module srs_recon (
     wire [55:0]  command2_field;
 
     wire         chain0_valid;
+    wire [7:0]   chain0_select;
     wire [1:0]   chain0_lane;
     wire         chain0_hop_valid;
     wire [255:0] chain0_data;
     wire         chain1_valid;
+    wire [7:0]   chain1_select;
     wire [1:0]   chain1_lane;
     wire         chain1_hop_valid;
     wire [255:0] chain1_data;
     wire         chainc_valid;
+    wire [7:0]   chainc_select;
     wire [1:0]   chainc_lane;
     wire         chainc_hop_valid;
     wire [255:0] chainc_data;
     wire         chain2_valid;
+    wire [7:0]   chain2_select;
     wire [1:0]   chain2_lane;
     wire         chain2_hop_valid;
     wire [255:0] chain2_data;
@@ -502,10 +506,12 @@ module srs_recon (
         .command_out_pulse     (),
         .command_out_field     (),
         .chain_in_valid        (1'b0),
+        .chain_in_select       (8'd0),
         .chain_in_lane         (2'd0),
         .chain_in_hop_valid    (1'b0),
         .chain_in_data         (256'd0),
         .chain_out_valid       (chain0_valid),
+        .chain_out_select      (chain0_select),
         .chain_out_lane        (chain0_lane),
         .chain_out_hop_valid   (chain0_hop_valid),
         .chain_out_data        (chain0_data),
@@ -635,10 +641,12 @@ module srs_recon (
         .command_out_pulse     (command1_pulse),
         .command_out_field     (command1_field),
         .chain_in_valid        (chain0_valid),
+        .chain_in_select       (chain0_select),
         .chain_in_lane         (chain0_lane),
         .chain_in_hop_valid    (chain0_hop_valid),
         .chain_in_data         (chain0_data),
         .chain_out_valid       (chain1_valid),
+        .chain_out_select      (chain1_select),
         .chain_out_lane        (chain1_lane),
         .chain_out_hop_valid   (chain1_hop_valid),
         .chain_out_data        (chain1_data),
@@ -768,10 +776,12 @@ module srs_recon (
         .command_out_pulse     (command2_pulse),
         .command_out_field     (command2_field),
         .chain_in_valid        (chainc_valid),
+        .chain_in_select       (chainc_select),
         .chain_in_lane         (chainc_lane),
         .chain_in_hop_valid    (chainc_hop_valid),
         .chain_in_data         (chainc_data),
         .chain_out_valid       (chain2_valid),
+        .chain_out_select      (chain2_select),
         .chain_out_lane        (chain2_lane),
         .chain_out_hop_valid   (chain2_hop_valid),
         .chain_out_data        (chain2_data),
@@ -901,10 +911,12 @@ module srs_recon (
         .command_out_pulse     (),
         .command_out_field     (),
         .chain_in_valid        (chain2_valid),
+        .chain_in_select       (chain2_select),
         .chain_in_lane         (chain2_lane),
         .chain_in_hop_valid    (chain2_hop_valid),
         .chain_in_data         (chain2_data),
         .chain_out_valid       (chain_valid),
+        .chain_out_select      (),
         .chain_out_lane        (),
         .chain_out_hop_valid   (chain_hop_valid),
         .chain_out_data        (chain_data),
@@ -1014,10 +1026,12 @@ module srs_recon (
         .beat_out_info        (beatc_info),
         .beat_out_data        (beatc_data),
         .chain_in_valid       (chain1_valid),
+        .chain_in_select      (chain1_select),
         .chain_in_lane        (chain1_lane),
         .chain_in_hop_valid   (chain1_hop_valid),
         .chain_in_data        (chain1_data),
         .chain_out_valid      (chainc_valid),
+        .chain_out_select     (chainc_select),
         .chain_out_lane       (chainc_lane),
         .chain_out_hop_valid  (chainc_hop_valid),
         .chain_out_data       (chainc_data),

@@ -16,10 +16,12 @@ module srs_strip_centre (
 
     // merge chain, one stage across the centre column
     input  wire         chain_in_valid,
+    input  wire [7:0]   chain_in_select,
     input  wire [1:0]   chain_in_lane,
     input  wire         chain_in_hop_valid,
     input  wire [255:0] chain_in_data,
     output reg          chain_out_valid,
+    output wire [7:0]   chain_out_select,
     output wire [1:0]   chain_out_lane,
     output wire         chain_out_hop_valid,
     output wire [255:0] chain_out_data,
@@ -90,6 +92,27 @@ module srs_strip_centre (
 
     always @(posedge chain_clk)
         chain_data_q <= {chain_in_lane, chain_in_hop_valid, chain_in_data};
+
+    // Copies of chain_out_valid, one for each 32-bit slice of the next
+    // stage's select (srs_strip_lane)
+    genvar slice;
+
+    generate
+        for (slice = 0; slice < 8; slice = slice + 1) begin : select_copies
+            reg select_q;
+
+            // Synthesis would merge equal registers back into one driver
+            (* keep *)
+            always @(posedge clk) begin
+                if (logic_reset)
+                    select_q <= 1'b0;
+                else if (advance)
+                    select_q <= chain_in_select[slice];
+            end
+
+            assign chain_out_select[slice] = select_q;
+        end
+    endgenerate
 
     assign chain_out_lane      = chain_data_q[258:257];
     assign chain_out_hop_valid = chain_data_q[256];

@@ -25,10 +25,12 @@ module srs_strip_lane #(
 
     // merge chain
     input  wire         chain_in_valid,
+    input  wire [7:0]   chain_in_select,
     input  wire [1:0]   chain_in_lane,
     input  wire         chain_in_hop_valid,
     input  wire [255:0] chain_in_data,
     output wire         chain_out_valid,
+    output wire [7:0]   chain_out_select,
     output wire [1:0]   chain_out_lane,
     output wire         chain_out_hop_valid,
     output wire [255:0] chain_out_data,
@@ -304,9 +306,43 @@ module srs_strip_lane #(
         .gated_clk   (chain_clk)
     );
 
+    // The next stage selects between the chain and its own head in every
+    // bit of the 259-bit stage. Eight copies of chain_valid_q, each equal to
+    // it, drive one 32-bit slice of that select each: one register drove all
+    // of them across the strip and missed setup by 136.7 ps on the top's
+    // global route (recon_route_5). The last stage's copies would have no
+    // load, so it passes chain_valid_q.
+    genvar slice;
+
+    generate
+        if (LANE == 3) begin : last_of_chain
+            assign chain_out_select = {8{chain_valid_q}};
+        end else begin : select_copies
+            for (slice = 0; slice < 8; slice = slice + 1) begin : copy
+                reg select_q;
+
+                // Synthesis would merge equal registers back into one driver
+                (* keep *)
+                always @(posedge clk) begin
+                    if (logic_reset)
+                        select_q <= 1'b0;
+                    else if (advance)
+                        select_q <= chain_in_select[slice] | insert;
+                end
+
+                assign chain_out_select[slice] = select_q;
+            end
+        end
+    endgenerate
+
+    integer bit_slice;
+
     always @(posedge chain_clk) begin
-        chain_lane_q <= chain_in_valid ? chain_in_lane : THIS_LANE;
-        chain_data_q <= chain_in_valid ? {chain_in_hop_valid, chain_in_data} : head;
+        chain_lane_q      <= chain_in_select[7] ? chain_in_lane : THIS_LANE;
+        chain_data_q[256] <= chain_in_select[7] ? chain_in_hop_valid : head[256];
+        for (bit_slice = 0; bit_slice < 8; bit_slice = bit_slice + 1)
+            chain_data_q[32*bit_slice +: 32] <= chain_in_select[bit_slice]
+                ? chain_in_data[32*bit_slice +: 32] : head[32*bit_slice +: 32];
     end
 
     assign chain_out_valid     = chain_valid_q;
