@@ -57,10 +57,14 @@ set scan_fixed_bits   {hclk {87}}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density 0.55
-# Routability-driven global placement (flow_global_place.tcl): the top's
-# cells crowded the band along the partitions' pin edges (recon_route_4).
-set place_routability 1
+# The top's cells crowded the 16 um above the partitions' pin edges, at 56%
+# to 62% of the rows 4 to 12 um above them, and left the strip above nearly
+# empty (2% to 8%), on the global route of recon_route_4 and again of
+# recon_route_5, whose routability-driven placement inflated cells by less
+# than 1% and moved little. The partitions' pins escape through that band,
+# and the top's detailed route kept most of its violations on M2 to M4 there
+# (recon_route_3). A lower target density spreads the cells further up.
+set place_density 0.40
 set slew_margin   38
 
 # ----------------------------------------------------------------------------
