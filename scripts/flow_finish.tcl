@@ -36,6 +36,24 @@ foreach net [$block getNets] {
     }
 }
 
+# Verilog keeps a module's instances and nets in one name space. The tree
+# stage's group delay buffers and the nets they drive share their names
+# (clock_group_delay_N, scripts/flow_cts.tcl), and sign-off's netlist
+# reader stopped on the first of them in the lane's final netlist
+# (lane_route_5). Such nets take the suffix _net.
+set renamed_nets 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+        append new_name _
+    }
+    $net rename $new_name
+    incr renamed_nets
+}
+puts "nets renamed apart from instances of the same name: $renamed_nets"
+
 # ----------------------------------------------------------------------------
 # Hand-off files
 # ----------------------------------------------------------------------------
