@@ -121,21 +121,87 @@ every tenth iteration, so where the last violations lie was not read.
 
 The route was stopped in its tenth iteration, about 4 h 20 min in, with 13
 violations after the ninth, so that the work of this run could be
-committed. The lane therefore has no routed database, GDS, views or
-sign-off run from this build.
+committed.
 
-5. Open
+The route was then run again from the same global route, on eight
+threads, with the router's report written after every iteration
+(scripts/flow_detail_route.tcl, -drc_report_iter_step 1; report files
+build/srs_lane/reports/8_route/drc.rpt-N.rpt). It repeated the first
+run's counts exactly (17,886, 4,321, 3,486, 444, 150, 126, 88, 88, 22,
+13). Iteration times in the second run were 35, 31, 24, 19, 8, 7, 8, 18,
+51, 17 and 16 minutes for iterations 0 to 10.
+
+The reports after iterations 9 and 10 are identical: the same 13
+violations. Twelve of them lay in one spot of about 3 x 2 um at x 80.8 to
+83.4 um, y 248.1 to 250.3 um: metal spacing and shorts on M2 to M4, one
+on M5 and one cut spacing on V4. The nets there are the root nets of the
+clock gates of u_taps (clknet_0_u_taps.g_shadow[5], [8], [19], [21] and
+clknet_0_u_taps.u_working_gate.gated_clk), which carry the tree's
+double-spacing rule, and signal nets beside them. On the global route
+the tree has put the first buffers of about ten of those gated subtrees
+(clkbuf_0_* and clkbuf_2_*_f_*, BUFx12f) within that spot. The
+thirteenth was an M3 spacing between VSS and a signal net at x 44.6,
+y 331.0 um, in the pin band.
+
+The router then went on: 8 violations after iterations 11 and 12, 2
+after 13, 1 after 14 and 15 (an M3 spacing between VDD and a signal net
+in the same spot), and none after iteration 16, at 4 h 42 min. Check of
+antennas: none (the kit has no antenna rules). So a stall of two
+iterations on one spot does not mean that the router has stopped for
+good, but the last 13 violations took 1 h 4 min of the route.
+
+5. Finish and sign-off
+======================
+
+Fill, the final database, netlist, extraction, GDS and the views at SS
+and FF (``make final-lane gds-lane views-lane``, with the routed database
+of this run) followed. The first sign-off run stopped in every check that
+reads the final netlist: the tree stage names its group delay buffers
+and the nets they drive alike (clock_group_delay_N), which Verilog does
+not allow in one module, and sign-off's netlist reader stopped on the
+first of them. The finish stage now gives such nets the suffix _net (259
+nets in the lane; scripts/flow_finish.tcl), and the finish, GDS, views
+and sign-off were run again.
+
+Sign-off (``make signoff-lane``, ``signoff run signoff/srs_lane.toml
+--out build/signoff/srs_lane -j 8``) on the routed database:
+
+- Pass: lock, size, structure, design, crossings, equiv, bench,
+  coverage (100% lines and branches), placement, lvs, rtl, parasitics,
+  corners, grid, power, exceptions, constrained, sdc, macros, routing,
+  gatesim, ir and drc (89 of the die's 442 windows drawn by the command).
+- electrical and clocks pass in full: their pending rows (the SE pins'
+  slew of 4.18 ns and the port-register skew of 56.4 ps, both from
+  lane_route_3) are closed and taken out.
+- Open, slack: setup -34.6 ps at SS in func mode on 3 of 19,644
+  endpoints (u_lags.send_select[3] to u_lags.stage1_re[12]) and hold
+  -5.4 ps at FF in func and shift modes on 48 endpoints
+  (u_hop_buffer.est_data_q[72] into the hop buffer SRAM's wd_in[72]).
+  The flow's own final report on the same extracted wires read -34.6 ps
+  and -5.7 ps (reports/final/slack.txt), against -6.3 ps and +9.8 ps on
+  the global route.
+- MUTANTS_LINE
+
+The flow's final report counts 79 nets over 110 ps at SS and 246 over
+100 ps (reports/final), against 2 over 110 ps on the global route.
+Views: SS insertion 470.9 ps, FF 284.6 ps over 8,938 registers
+(build/srs_lane/views/srs_lane_SS.txt and _FF.txt).
+
+6. Open
 =======
 
-- Finish the lane's detailed route. Iterations 4 to 9 took about two
-  hours, as long as lane_route_2's whole route (1 h 53 min), for the last
-  444 violations. The router's report should be written at every
-  iteration to locate the last violations.
-- Then fill, GDS, the views for the top and sign-off in both modes.
-- The top's problems found on estimated views are in recon_route_4.
+- The lane's setup and hold misses above, by a change order on the
+  routed database, and the 79 nets over 110 ps against the second
+  stepping's limit.
+- The top is to be built on these views (recon_route_5 is the last trial
+  on estimated views).
+- The tree stage names its group delay buffers and their nets alike; the
+  finish stage renames the nets, but the tree stage itself is unchanged,
+  since changing it would build the lane again from its tree.
 
-6. Pictures
+7. Pictures
 ===========
 
 lane_route_5_layout.png and lane_route_5_congestion.png show the global
-route of build 3.
+route of build 3; lane_route_5_routed_layout.png and
+lane_route_5_routed_congestion.png show its detailed route.
