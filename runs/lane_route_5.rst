@@ -180,7 +180,13 @@ Sign-off (``make signoff-lane``, ``signoff run signoff/srs_lane.toml
   The flow's own final report on the same extracted wires read -34.6 ps
   and -5.7 ps (reports/final/slack.txt), against -6.3 ps and +9.8 ps on
   the global route.
-- MUTANTS_LINE
+- mutants (86.7% by the design's own bench), goals and gate simulation
+  pass; power reads 68.4 mW, cell area 7,420.7 um2, die 42,947 um2.
+- The command's verdict was SIGNOFF FAIL: clocks and electrical failed
+  only because their pending rows no longer had anything to cover (the
+  rows are now removed), slack and record stay open. This run's logs are
+  in build/signoff/srs_lane, 27 minutes on eight jobs (the drc check
+  alone 27 minutes of wall time in parallel with the rest).
 
 The flow's final report counts 79 nets over 110 ps at SS and 246 over
 100 ps (reports/final), against 2 over 110 ps on the global route.

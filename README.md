@@ -45,7 +45,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Coverage, every level | 90% lines and branches | 100% lines, at least 99.6% branches | coverage_1 |
 | Solver, routed and signed off in every mode | every check | SIGNOFF PASS after the change order: setup +5.9 ps, hold +6.6 ps at FF, port skew 49.5 ps, clock slew 30.6 ps, DRC 0, IR 0.34%, 16.2 mW; rebuilt from the commits with the same figures | eco_2, solver_route_3 |
 | Solver utilisation, final | 55% | 55.2% | eco_2 |
-| Lane, routed and signed off in every mode | every check | on its derived outline with delay cells for hold repair: routed clean (0 router violations after 16 iterations, 4 h 42 min on 8 threads), electrical and clock checks pass; open: setup -34.6 ps at SS (3 endpoints) and hold -5.4 ps at FF (48 endpoints into a hop-buffer SRAM's data inputs); DRC clean (sign-off drc on its drawn windows), IR, power, LVS, equivalence and gate simulation pass | lane_route_5 |
+| Lane, routed and signed off in every mode | every check | on its derived outline with delay cells for hold repair: routed clean (0 router violations after 16 iterations, 4 h 42 min on 8 threads), electrical and clock checks pass; open: setup -34.6 ps at SS (3 endpoints) and hold -5.4 ps at FF (48 endpoints into a hop-buffer SRAM's data inputs); DRC clean (sign-off drc on its drawn windows), IR, power (68.4 mW), LVS, equivalence, gate simulation and mutants pass | lane_route_5 |
 | Lane utilisation, final | 52% | 52.9% | lane_route_3 |
 | Die area, lane and solver | held as goals from here | lane 127.44 x 337.00 um (42,947 um2, derived from lane_route_3's final figures and built from lane_route_4 on), solver 60.00 x 198.72 um (11,923 um2) | lane_route_4, solver_route_2 |
 | Hold-buffer area | under 5% of cell area | lane 2.22%, solver 1.41% on the final databases (lane before its change order, solver after the first version of it); top 6.0% after its clock tree; with delay cells for hold repair, lane 2.13% after its tree and 2.39% on its global route, top 3.95% after its tree in a trial on estimated lane views | targets_1, recon_route_3, lane_route_5, recon_route_4 |
