@@ -185,8 +185,8 @@ Sign-off (``make signoff-lane``, ``signoff run signoff/srs_lane.toml
 - The command's verdict was SIGNOFF FAIL: clocks and electrical failed
   only because their pending rows no longer had anything to cover (the
   rows are now removed), slack and record stay open. This run's logs are
-  in build/signoff/srs_lane, 27 minutes on eight jobs (the drc check
-  alone 27 minutes of wall time in parallel with the rest).
+  in build/signoff/srs_lane: 32 minutes on eight jobs, of which drc
+  ended at 27 minutes and mutants at 31.
 
 The flow's final report counts 79 nets over 110 ps at SS and 246 over
 100 ps (reports/final), against 2 over 110 ps on the global route.
