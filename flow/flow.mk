@@ -178,15 +178,23 @@ $(CMAC_TRIAL)/%/synth_stat.txt: $(call hash,$(RTL_FILES) flow/srs_lane/config.mk
 # Clock tree, routing and hand-off views of a partition
 # ----------------------------------------------------------------------------
 # Detailed routing is the one stage that scales, so it alone runs on
-# ROUTE_THREADS. Every other stage keeps THREADS.
+# ROUTE_THREADS. Every other stage keeps THREADS. The top's route took two
+# hours for six iterations on 8 threads (recon_route_3), and nothing else
+# runs beside it at the end of a build, so it takes 12. The router's result
+# depends on its thread count, so each level's count is fixed here.
 ROUTE_THREADS := 8
+ROUTE_THREADS_srs_lane   := $(ROUTE_THREADS)
+ROUTE_THREADS_srs_solver := $(ROUTE_THREADS)
+ROUTE_THREADS_srs_recon  := 12
 
 # The routed database that fill and the final views start from. The lane's
-# change order did not finish: its incremental global route took the wires
-# off 214 untouched nets in overflowing gcells, and each of the detailed
-# router's first passes visits the whole block (lane_eco_1). The lane and
-# the top therefore finish from their detailed route.
-FINISH_FROM_srs_lane   := 8_route
+# change order that reroutes did not finish: its incremental global route
+# took the wires off 214 untouched nets in overflowing gcells (lane_eco_1),
+# and each of the detailed router's first iterations visits the whole block,
+# about half an hour each (lane_eco_1, lane_eco_2). The lane therefore
+# finishes from a change order of threshold-voltage swaps alone, which leaves
+# its wires as routed (8_vt), and the top from its detailed route.
+FINISH_FROM_srs_lane   := 8_vt
 FINISH_FROM_srs_solver := 8_eco
 FINISH_FROM_srs_recon  := 8_route
 
@@ -207,13 +215,18 @@ build/$(2)/results/7_global_route.odb: $$(call hash,build/$(2)/results/6_cts.odb
 
 build/$(2)/results/8_route.odb: $$(call hash,build/$(2)/results/7_global_route.odb $$(ROUTE_SCRIPTS_$(1)) \
         scripts/flow_detail_route.tcl)
-	$$(call openroad,$(2),detail_route,8_route,ROUTE_THREADS=$$(ROUTE_THREADS))
+	$$(call openroad,$(2),detail_route,8_route,ROUTE_THREADS=$$(ROUTE_THREADS_$(2)))
 
 # Change order on the routed wires: scan_mode buffering, port registers onto
 # the mean clock arrival, and hold on the extracted wires
 build/$(2)/results/8_eco.odb: $$(call hash,build/$(2)/results/8_route.odb $$(ROUTE_SCRIPTS_$(1)) \
         scripts/flow_eco.tcl scripts/flow_extract.tcl scripts/flow_port_clocks.tcl scripts/flow_clocks.tcl)
-	$$(call openroad,$(2),eco,8_eco,ROUTE_THREADS=$$(ROUTE_THREADS))
+	$$(call openroad,$(2),eco,8_eco,ROUTE_THREADS=$$(ROUTE_THREADS_$(2)))
+
+# Change order by threshold-voltage swaps alone; no wire changes
+build/$(2)/results/8_vt.odb: $$(call hash,build/$(2)/results/8_route.odb $$(ROUTE_SCRIPTS_$(1)) \
+        scripts/flow_vt_eco.tcl scripts/flow_extract.tcl)
+	$$(call openroad,$(2),vt_eco,8_vt)
 
 build/$(2)/final.odb: $$(call hash,build/$(2)/results/$$(FINISH_FROM_$(2)).odb $$(ROUTE_SCRIPTS_$(1)) \
         scripts/flow_finish.tcl)
@@ -238,11 +251,12 @@ build/$(2)/views/$(2)_FF.lib: $$(call hash,build/$(2)/final.odb build/$(2)/final
 build/$(2)/views/$(2)_routed.lef build/$(2)/views/$(2)_SS.txt: build/$(2)/views/$(2)_SS.lib
 build/$(2)/views/$(2)_FF.txt: build/$(2)/views/$(2)_FF.lib
 
-.PHONY: cts-$(1) global-route-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1)
+.PHONY: cts-$(1) global-route-$(1) route-$(1) eco-$(1) vt-eco-$(1) final-$(1) gds-$(1) views-$(1)
 cts-$(1):          build/$(2)/results/6_cts.odb
 global-route-$(1): build/$(2)/results/7_global_route.odb
 route-$(1):        build/$(2)/results/8_route.odb
 eco-$(1):          build/$(2)/results/8_eco.odb
+vt-eco-$(1):       build/$(2)/results/8_vt.odb
 final-$(1):        build/$(2)/final.odb
 gds-$(1):          build/$(2)/final.gds
 views-$(1):        build/$(2)/views/$(2)_SS.lib build/$(2)/views/$(2)_FF.lib build/$(2)/views/$(2)_routed.lef
