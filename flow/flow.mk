@@ -191,7 +191,7 @@ ROUTE_THREADS_srs_recon  := 12
 # change order that reroutes did not finish: its incremental global route
 # took the wires off 214 untouched nets in overflowing gcells (lane_eco_1),
 # and each of the detailed router's first iterations visits the whole block,
-# about half an hour each (lane_eco_1, lane_eco_2). The lane therefore
+# about half an hour each (lane_eco_1, lane_eco_3). The lane therefore
 # finishes from a change order of threshold-voltage swaps alone, which leaves
 # its wires as routed (8_vt), and the top from its detailed route.
 FINISH_FROM_srs_lane   := 8_vt

@@ -46,6 +46,7 @@ lane_route_5        srs_lane    global route  -6.3      -9.1       +9.8   0     
 lane_route_5        srs_lane    final         -34.6     -66.8      -5.4   0         0    n/m        lane_route_5.rst
 recon_route_4       srs_recon   global route  -203.4    -2,542.2   -11.6  0         n/m  7,890 (8)  recon_route_4.rst (9)
 recon_route_5       srs_recon   global route  -66.8     -273.8     -15.3  0         n/m  7,869 (8)  recon_route_5.rst (10)
+lane_eco_3          srs_lane    change order  n/m       n/m        n/m    n/m       1,194  n/m        lane_eco_3.rst (11)
 ==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -81,6 +82,9 @@ every timing figure is an estimate; none of its databases is kept.
 (10) Build 2 of a trial on lane views estimated from lane_route_5's global
 route, so every timing figure is an estimate; none of its databases is
 kept.
+
+(11) Router violations after the second iteration of the change order's
+first detailed route, when it was stopped (lane_eco_3.rst).
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get

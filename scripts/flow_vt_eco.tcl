@@ -7,7 +7,7 @@
 # misses that the routed database leaves with such swaps alone, and routes
 # nothing. A change order that reroutes costs hours at the lane, whatever its
 # size, because each of the router's first iterations visits the whole block
-# (runs lane_eco_1 and lane_eco_2).
+# (runs lane_eco_1 and lane_eco_3).
 #
 #   setup at SS: cells on failing paths take a faster flavour where the fast
 #                corner's hold slack at their output has room;

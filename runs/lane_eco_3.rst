@@ -1,5 +1,5 @@
 =====================================================
-Run lane_eco_2: change order on lane_route_5, trial
+Run lane_eco_3: change order on lane_route_5, trial
 =====================================================
 
 1. Run
