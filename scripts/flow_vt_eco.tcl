@@ -87,57 +87,48 @@ proc worst {side} { return [sta::time_sta_ui [sta::worst_slack_cmd $side]] }
 proc ps {value} { return [format %.1f $value] }
 
 # Cells between a port and the first register, by the netlist: forward from
-# the inputs other than clock sources, backward from the outputs
+# the inputs other than clock sources, backward from the outputs. A cone is
+# walked from its start nets through the cells whose pins of one direction
+# (enter) lie on them, out through their pins of the other.
+proc cone_cells {start_nets enter} {
+    set leave [expr {$enter eq "isInputSignal" ? "isOutputSignal" : "isInputSignal"}]
+    set cells {}
+    set seen {}
+    set queue $start_nets
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm $enter]} continue
+            set inst [$iterm getInst]
+            if {[is_register_master [$inst getMaster]]} continue
+            dict set cells [$inst getName] 1
+            foreach other [$inst getITerms] {
+                if {[$other $leave] && [$other getNet] ne "NULL"} { lappend queue [$other getNet] }
+            }
+        }
+    }
+    return $cells
+}
 proc port_path_cells {} {
     set block [ord::get_db_block]
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
     }
-    set cells {}
-    set seen {}
-    set queue {}
+    set inputs {}
+    set outputs {}
     foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} continue
-        if {[$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
-    }
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_register_master [$inst getMaster]]} continue
-            dict set cells [$inst getName] 1
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-            }
+        if {[$bterm getNet] eq "NULL"} continue
+        if {[$bterm getIoType] eq "INPUT" && [lsearch -exact $clock_ports [$bterm getName]] < 0} {
+            lappend inputs [$bterm getNet]
+        } elseif {[$bterm getIoType] eq "OUTPUT"} {
+            lappend outputs [$bterm getNet]
         }
     }
-    set seen {}
-    set queue {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
-        lappend queue [$bterm getNet]
-    }
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_register_master [$inst getMaster]]} continue
-            dict set cells [$inst getName] 1
-            foreach in [$inst getITerms] {
-                if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend queue [$in getNet] }
-            }
-        }
-    }
-    return $cells
+    return [dict merge [cone_cells $inputs isInputSignal] [cone_cells $outputs isOutputSignal]]
 }
 set port_cells [port_path_cells]
 puts "cells on port paths, left alone: [dict size $port_cells]"
