@@ -1,4 +1,19 @@
 name,figure,value
+srs_lane,bench_cmacs_per_lane,1
+srs_lane,bench_cycles,335856
+srs_lane,bench_user_hop_cycles,4913
+srs_lane,cell_area_um2,7420.72
+srs_lane,core_area_um2,41943.7
+srs_lane,die_area_um2,42947.3
+srs_lane,excepted_endpoints,0
+srs_lane,exceptions,4
+srs_lane,hold_slack_ns,0.001503
+srs_lane,period_ns,1.111
+srs_lane,power_mw,68.4191
+srs_lane,setup_slack_ns,0.00377
+srs_lane,synth_cells,29947
+srs_lane,timed_endpoints,40028
+srs_lane,wire_length_um,491946
 srs_solver,bench_cmacs_per_lane,1
 srs_solver,bench_cycles,335856
 srs_solver,bench_user_hop_cycles,4913

@@ -47,6 +47,9 @@ lane_route_5        srs_lane    final         -34.6     -66.8      -5.4   0     
 recon_route_4       srs_recon   global route  -203.4    -2,542.2   -11.6  0         n/m  7,890 (8)  recon_route_4.rst (9)
 recon_route_5       srs_recon   global route  -66.8     -273.8     -15.3  0         n/m  7,869 (8)  recon_route_5.rst (10)
 lane_eco_3          srs_lane    change order  n/m       n/m        n/m    n/m       1,194  n/m        lane_eco_3.rst (11)
+lane_eco_4          srs_lane    final         +3.8      0          +1.5   0         0    7,421      lane_eco_4.rst (12)
+recon_route_6       srs_recon   global route  -26.9     -136.9     -1.7   0         n/m  7,793 (8)  recon_route_6.rst
+recon_route_6       srs_recon   final         -83.3     -1,612.8   -10.1  0         0    n/m        recon_route_6.rst (13)
 ==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -85,6 +88,15 @@ kept.
 
 (11) Router violations after the second iteration of the change order's
 first detailed route, when it was stopped (lane_eco_3.rst).
+
+(12) Sign-off figures (func mode, SS setup and FF hold) of the change
+order by threshold-voltage swaps on lane_route_5's routed database; DRC is
+the router's count, which the swaps leave as it was.
+
+(13) The finish stage's report on the extracted wires; the router ended
+with no violation. A change-order trial by threshold-voltage swaps on a
+copy reached setup +1.2 ps with hold -11.6 ps (recon_route_6.rst,
+section 6).
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get

@@ -45,13 +45,13 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Coverage, every level | 90% lines and branches | 100% lines, at least 99.6% branches | coverage_1 |
 | Solver, routed and signed off in every mode | every check | SIGNOFF PASS after the change order: setup +5.9 ps, hold +6.6 ps at FF, port skew 49.5 ps, clock slew 30.6 ps, DRC 0, IR 0.34%, 16.2 mW; rebuilt from the commits with the same figures | eco_2, solver_route_3 |
 | Solver utilisation, final | 55% | 55.2% | eco_2 |
-| Lane, routed and signed off in every mode | every check | on its derived outline with delay cells for hold repair: routed clean (0 router violations after 16 iterations, 4 h 42 min on 8 threads), electrical and clock checks pass; open: setup -34.6 ps at SS (3 endpoints) and hold -5.4 ps at FF (48 endpoints into a hop-buffer SRAM's data inputs); DRC clean (sign-off drc on its drawn windows), IR, power (68.4 mW), LVS, equivalence, gate simulation and mutants pass | lane_route_5 |
+| Lane, routed and signed off in every mode | every check | routed clean (0 router violations after 16 iterations, 4 h 42 min on 8 threads), then a change order of 101 threshold-voltage swaps with no wire changed: setup +3.8 ps at SS, hold +1.5 ps at FF, port skew 45.7 ps, clock slew 52.5 ps, DRC 0, IR 0.47%, 68.4 mW, mutants 90.0% and 95.0%; every check passes, the slack and record items only fail in the first run because their pending rows were still listed (rows removed, run again: see the closing figures in lane_eco_4) | lane_route_5, lane_eco_4 |
 | Lane utilisation, final | 52% | 52.9% | lane_route_3 |
 | Die area, lane and solver | held as goals from here | lane 127.44 x 337.00 um (42,947 um2, derived from lane_route_3's final figures and built from lane_route_4 on), solver 60.00 x 198.72 um (11,923 um2) | lane_route_4, solver_route_2 |
 | Hold-buffer area | under 5% of cell area | lane 2.22%, solver 1.41% on the final databases (lane before its change order, solver after the first version of it); top 6.0% after its clock tree; with delay cells for hold repair, lane 2.13% after its tree and 2.39% on its global route, top 3.95% after its tree in a trial on estimated lane views | targets_1, recon_route_3, lane_route_5, recon_route_4 |
 | Top clock tree | partitions clocked within 30 ps of the top (design review B1) | timed and balanced on a global route: lanes' leads 374 to 417 ps against 408 ps (u_lane2 34 ps late), solver 217 ps against 220 ps; clock-gate groups' means 937 to 955 ps at SS; 6.0% hold buffers | recon_route_3 |
-| Top routed | statement of work, section 3 | global route: setup -168.8 ps at SS (a port path), hold -7.2 ps at FF, no overflow; detailed route stopped unfinished at 1,804 violations after six iterations | recon_route_3 |
-| Flat timing, top at global route | every mode and corner | func SS setup -129.5 ps, func FF hold -2.7 ps (the lane's own shift path); partitions' registers clocked within 35 ps of each other | recon_route_3 |
+| Top routed | statement of work, section 3 | routed clean on the lane's routed views (0 router violations after 9 iterations, 2 h 3 min on 12 threads) and streamed to GDS; on the extracted wires setup -83.3 ps at SS (u_scheduler.settings_applied, the strip's select copies, the estimate skid's port paths), hold -10.1 ps at FF, 664 nets over 110 ps; a trial of the threshold-voltage change order on it reached setup +1.2 ps with 680 swaps and left hold at -11.6 ps | recon_route_6 |
+| Flat timing, top at global route | every mode and corner | func SS setup -34.6 ps and func FF hold -5.4 ps, both inside the lanes as in lane_route_5 before its change order; the top's own paths: hold -1.8 ps at SS into u_lane3; partitions' registers clocked 958.0 to 1,030.1 ps at SS | recon_route_6 |
 
 The lane and the solver are routed to GDS and run through every sign-off
 check; the solver is signed off (SIGNOFF PASS, eco_2, its row in
