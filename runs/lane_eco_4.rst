@@ -58,3 +58,20 @@ took a setup swap, so the change comes through the two clock buffers,
 which also clock the logic that launches them (not traced further).
 The views' own figures: setup +3.8 ps at SS (was -34.6), hold +1.5 ps at
 FF (was -5.4), insertion 472.5 ps at SS.
+
+4. Sign-off
+===========
+
+``signoff run signoff/srs_lane.toml`` on the lane's final database, GDS
+and netlist after this change order, build/signoff/srs_lane:
+
+- First run (``--record``, 3 jobs, 00:27 to 01:44): 27 checks passed;
+  slack and record failed only because their pending rows (the slack miss
+  of lane_route_5 and the missing record row) had nothing left to cover.
+  Setup +3.8 ps at SS and hold +1.5 ps at FF in both modes, port skew
+  45.7 ps, clock slew 52.5 ps, DRC 0, IR drop 0.47%, power 68.4 mW. Its
+  figures were written to runs/signoff.csv.
+- The two rows removed, second run (5 jobs, 01:45 to 02:34): SIGNOFF PASS
+  srs_lane, 29 checks passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults. Record within 2% of the first run's figures; mutants
+  86.7% (all) on the lane's own bench.

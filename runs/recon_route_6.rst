@@ -200,3 +200,33 @@ func mode: the solver's inputs have -34.8 ps of setup slack, u_lane2's
 and u_lane1's inputs -5.9 and -3.1 ps of hold; at FF u_lane2's inputs
 -4.4 ps and u_lane1's -1.3 ps of hold. The lanes' registers are clocked
 918.3 to 1,005.0 ps at SS, the solver's 926.5 ps.
+
+8. Sign-off
+===========
+
+First full run, ``signoff run signoff/srs_recon.toml`` on 8 jobs from
+01:25, build/signoff/srs_recon. Checks reported before it was stopped:
+
+- pass: size, design, bench, coverage, mutants; equiv, rtl, gatesim,
+  placement, grid, antenna and lvs passed their items and failed only
+  because their pending rows (from before the top was routed) had
+  nothing left to cover, so those rows are removed;
+- open: structure (13 constant outputs and 40 unread inputs not listed
+  under [[allow]]), macros (the configuration names no lef, lib or gds
+  for the hardened partitions), crossings (81 crossings in func mode and
+  220 in shift mode with no [[crossing]] entry).
+
+Its DRC had finished about 60 of the deck's 512 windows after 52 minutes,
+so the run was stopped, and the checks that it had not reported were run
+again without drc (``--only``, build/signoff/srs_recon_rest, from 02:17):
+
+- pass (only the pending row failed): parasitics, corners;
+- open: power and ir (the power corner TT has no Liberty view of the
+  partitions, which are written at SS and FF only), electrical (slew
+  over 160 ps on 187 to 192 pins, worst 2.118 ns at SS on wire38987/A),
+  slack (setup -83.3 ps at SS, hold -10.1 ps at FF, -8.6 ps at SS);
+- not reported when that run was stopped at the end of the session:
+  routing, clocks, sdc, constrained, exceptions, levels, goals, record.
+
+Every item that fails or was not judged stands in signoff/pending with
+its figure and cause. DRC of the top was not judged this session.

@@ -45,25 +45,31 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Coverage, every level | 90% lines and branches | 100% lines, at least 99.6% branches | coverage_1 |
 | Solver, routed and signed off in every mode | every check | SIGNOFF PASS after the change order: setup +5.9 ps, hold +6.6 ps at FF, port skew 49.5 ps, clock slew 30.6 ps, DRC 0, IR 0.34%, 16.2 mW; rebuilt from the commits with the same figures | eco_2, solver_route_3 |
 | Solver utilisation, final | 55% | 55.2% | eco_2 |
-| Lane, routed and signed off in every mode | every check | routed clean (0 router violations after 16 iterations, 4 h 42 min on 8 threads), then a change order of 101 threshold-voltage swaps with no wire changed: setup +3.8 ps at SS, hold +1.5 ps at FF, port skew 45.7 ps, clock slew 52.5 ps, DRC 0, IR 0.47%, 68.4 mW, mutants 90.0% and 95.0%; every check passes, the slack and record items only fail in the first run because their pending rows were still listed (rows removed, run again: see the closing figures in lane_eco_4) | lane_route_5, lane_eco_4 |
+| Lane, routed and signed off in every mode | every check | SIGNOFF PASS (29 checks) after a change order of 101 threshold-voltage swaps on the routed database, with no wire changed: setup +3.8 ps at SS, hold +1.5 ps at FF, DRC 0 (sign-off drc on its drawn windows), IR 0.47%, 68.4 mW, mutants pass (86.7% on the lane's own bench); routed clean before it (0 router violations after 16 iterations, 4 h 42 min on 8 threads); its row in runs/signoff.csv written by the sign-off command | lane_route_5, lane_eco_4 |
 | Lane utilisation, final | 52% | 52.9% | lane_route_3 |
 | Die area, lane and solver | held as goals from here | lane 127.44 x 337.00 um (42,947 um2, derived from lane_route_3's final figures and built from lane_route_4 on), solver 60.00 x 198.72 um (11,923 um2) | lane_route_4, solver_route_2 |
 | Hold-buffer area | under 5% of cell area | lane 2.22%, solver 1.41% on the final databases (lane before its change order, solver after the first version of it); top 6.0% after its clock tree; with delay cells for hold repair, lane 2.13% after its tree and 2.39% on its global route, top 3.95% after its tree in a trial on estimated lane views | targets_1, recon_route_3, lane_route_5, recon_route_4 |
 | Top clock tree | partitions clocked within 30 ps of the top (design review B1) | timed and balanced on a global route: lanes' leads 374 to 417 ps against 408 ps (u_lane2 34 ps late), solver 217 ps against 220 ps; clock-gate groups' means 937 to 955 ps at SS; 6.0% hold buffers | recon_route_3 |
-| Top routed | statement of work, section 3 | routed clean on the lane's routed views (0 router violations after 9 iterations, 2 h 3 min on 12 threads) and streamed to GDS; on the extracted wires setup -83.3 ps at SS (u_scheduler.settings_applied, the strip's select copies, the estimate skid's port paths), hold -10.1 ps at FF, 664 nets over 110 ps; a trial of the threshold-voltage change order on it reached setup +1.2 ps with 680 swaps and left hold at -11.6 ps | recon_route_6 |
+| Top routed | statement of work, section 3 | routed clean on the lane's routed views (0 router violations after 9 iterations, 2 h 3 min on 12 threads) and streamed to GDS; on the extracted wires setup -83.3 ps at SS (u_scheduler.settings_applied, the strip's select copies, the estimate skid's port paths), hold -10.1 ps at FF, 664 nets over 110 ps; a trial of the threshold-voltage change order on it reached setup +1.2 ps with 680 swaps and left hold at -11.6 ps; first sign-off run: logic, function, LVS, grid and placement checks pass; open: slack, slew (192 pins over 160 ps, worst 2.1 ns), the configuration's partition views and clock-domain crossings, power and IR (no typical-corner view of the partitions); DRC not judged yet (signoff/pending) | recon_route_6 |
 | Flat timing, top at global route | every mode and corner | func SS setup -34.6 ps and func FF hold -5.4 ps, both inside the lanes as in lane_route_5 before its change order; the top's own paths: hold -1.8 ps at SS into u_lane3; partitions' registers clocked 958.0 to 1,030.1 ps at SS | recon_route_6 |
 
 The lane and the solver are routed to GDS and run through every sign-off
 check; the solver is signed off (SIGNOFF PASS, eco_2, its row in
 runs/signoff.csv written by the sign-off command, and again on a rebuild
-from the commits, solver_route_3). The top was globally routed, but its
-detailed route did not finish (recon_route_3), so the block is not signed
-off. The lane on its derived outline is routed to GDS, and its timing
-views for the top are written (lane_route_5); sign-off leaves its setup
-and hold misses open. The top waits to be built on those views, and a trial of
-the top on lane views estimated from a global route is recorded in
-recon_route_4 and recon_route_5. Two RTL changes after the freeze came
-from those trials (design review D4 and D5).
+from the commits, solver_route_3, and on its finish rerun in
+recon_route_6). The lane finishes from a change order of threshold-voltage
+swaps on its routed database (lane_eco_4), and is signed off on it
+(SIGNOFF PASS, its figures written to runs/signoff.csv by the sign-off
+command). The top is routed clean on the lane's routed views of
+lane_route_5 and streamed to GDS (recon_route_6), and its first full
+sign-off run is recorded in signoff/pending: it misses setup by 83.3 ps at
+SS and hold by 10.1 ps at FF on its extracted wires, and its sign-off
+configuration does not yet name the partitions' views or the clock-domain
+crossings. The lane's views changed after that run read them (lane_eco_4),
+so the top's make stamps no longer match and its next build starts again
+from the floorplan. Two RTL changes after the freeze came from the top's
+trials on estimated lane views (design review D4 and D5, recon_route_4 and
+recon_route_5).
 
 ## RTL freeze
 
