@@ -230,3 +230,28 @@ again without drc (``--only``, build/signoff/srs_recon_rest, from 02:17):
 
 Every item that fails or was not judged stands in signoff/pending with
 its figure and cause. DRC of the top was not judged this session.
+
+9. Targets that sign-off does not measure
+=========================================
+
+``scripts/check_targets.py --stage final`` on the three final databases
+(build/check_targets/final_s9, 174 s), with the lane's and the solver's
+sign-off reports and the top's report of the run without drc, which was
+stopped before it wrote one:
+
+=====================  ================  ================  ================
+Target                 srs_lane          srs_solver        srs_recon
+=====================  ================  ================  ================
+Hold buffers, under    2.39% (1,762)     1.45% (886)       3.57% (2,792)
+5% of cell area
+SLVT, at most 25%      3.6%              5.4%              3.3%
+Nets over 110 ps, SS   79                4                 664
+IR drop, VDD / VSS     0.466% / 0.423%   0.262% / 0.339%   cannot run
+=====================  ================  ================  ================
+
+The check fails on three items: the top's drop and the two sums of a
+partition's drop with the top's, since the top's sign-off report does not
+exist. The constraints set no clock-path transition limit, so the
+clock-path slew item measures nothing at any level (skipped, as the
+script reports). The scan flush of the final netlists
+(``make scan-flush-final``) was not run this session.
