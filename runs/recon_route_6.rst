@@ -225,11 +225,11 @@ again without drc (``--only``, build/signoff/srs_recon_rest, from 02:17):
   partitions, which are written at SS and FF only), electrical (slew
   over 160 ps on 187 to 192 pins, worst 2.118 ns at SS on wire38987/A),
   slack (setup -83.3 ps at SS, hold -10.1 ps at FF, -8.6 ps at SS);
-- not reported when that run was stopped at the end of the session:
+- not reported when that run was stopped unfinished:
   routing, clocks, sdc, constrained, exceptions, levels, goals, record.
 
 Every item that fails or was not judged stands in signoff/pending with
-its figure and cause. DRC of the top was not judged this session.
+its figure and cause. DRC of the top has not been judged yet.
 
 9. Targets that sign-off does not measure
 =========================================
@@ -254,4 +254,4 @@ partition's drop with the top's, since the top's sign-off report does not
 exist. The constraints set no clock-path transition limit, so the
 clock-path slew item measures nothing at any level (skipped, as the
 script reports). The scan flush of the final netlists
-(``make scan-flush-final``) was not run this session.
+(``make scan-flush-final``) was not run for this record.
