@@ -191,12 +191,13 @@ ROUTE_THREADS_srs_recon  := 12
 # change order that reroutes did not finish: its incremental global route
 # took the wires off 214 untouched nets in overflowing gcells (lane_eco_1),
 # and each of the detailed router's first iterations visits the whole block,
-# about half an hour each (lane_eco_1, lane_eco_3). The lane therefore
-# finishes from a change order of threshold-voltage swaps alone, which leaves
-# its wires as routed (8_vt), and the top from its detailed route.
+# about half an hour each (lane_eco_1, lane_eco_3). The lane and the top
+# therefore finish from a change order of threshold-voltage swaps alone,
+# which leaves their wires as routed (8_vt). On the top's routed wires such
+# a change order took setup from -83.3 to +1.2 ps (recon_route_6).
 FINISH_FROM_srs_lane   := 8_vt
 FINISH_FROM_srs_solver := 8_eco
-FINISH_FROM_srs_recon  := 8_route
+FINISH_FROM_srs_recon  := 8_vt
 
 # $(1) short name (lane), $(2) design (srs_lane)
 define route_rules
@@ -248,8 +249,14 @@ build/$(2)/views/$(2)_FF.lib: $$(call hash,build/$(2)/final.odb build/$(2)/final
         scripts/flow_views.tcl)
 	$$(call openroad,$(2),views,views_FF,FLOW_CORNER=fast)
 
+# The top's power and IR are judged at TT, which reads this view
+build/$(2)/views/$(2)_TT.lib: $$(call hash,build/$(2)/final.odb build/$(2)/final.spef $$(ROUTE_SCRIPTS_$(1)) \
+        scripts/flow_views.tcl)
+	$$(call openroad,$(2),views,views_TT,FLOW_CORNER=typical)
+
 build/$(2)/views/$(2)_routed.lef build/$(2)/views/$(2)_SS.txt: build/$(2)/views/$(2)_SS.lib
 build/$(2)/views/$(2)_FF.txt: build/$(2)/views/$(2)_FF.lib
+build/$(2)/views/$(2)_TT.txt: build/$(2)/views/$(2)_TT.lib
 
 .PHONY: cts-$(1) global-route-$(1) route-$(1) eco-$(1) vt-eco-$(1) final-$(1) gds-$(1) views-$(1)
 cts-$(1):          build/$(2)/results/6_cts.odb
@@ -259,7 +266,8 @@ eco-$(1):          build/$(2)/results/8_eco.odb
 vt-eco-$(1):       build/$(2)/results/8_vt.odb
 final-$(1):        build/$(2)/final.odb
 gds-$(1):          build/$(2)/final.gds
-views-$(1):        build/$(2)/views/$(2)_SS.lib build/$(2)/views/$(2)_FF.lib build/$(2)/views/$(2)_routed.lef
+views-$(1):        build/$(2)/views/$(2)_SS.lib build/$(2)/views/$(2)_FF.lib build/$(2)/views/$(2)_TT.lib \
+                   build/$(2)/views/$(2)_routed.lef
 
 endef
 

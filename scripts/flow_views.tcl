@@ -2,7 +2,8 @@
 # flow_views.tcl : Liberty and LEF views of a routed partition
 # ============================================================================
 # One corner a session: with both loaded, the fast view would get the slow
-# clock-to-output and hide hold misses at the top. The SDC leaves out the
+# clock-to-output and hide hold misses at the top. Timing is signed off at
+# SS and FF; the typical view serves the top's power and IR corner (TT). The SDC leaves out the
 # input drivers here, because write_timing_model would count the clock
 # port's driving cell into every arc.
 
@@ -11,7 +12,7 @@ source scripts/flow_common.tcl
 source scripts/flow_corners.tcl
 
 set corner $::env(FLOW_CORNER)
-set tag [dict get $flow_corners $corner]
+set tag [dict get {slow SS fast FF typical TT} $corner]
 open_corners final 1 [list $corner $tag]
 read_spef $build_dir/final.spef
 
