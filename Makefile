@@ -111,8 +111,10 @@ scan-flush-recon: build/srs_recon/results/5_place.odb build/srs_lane/results/5_p
 # The same flush on the routed netlists that the final databases are made
 # from, which differ from them only by fill cells
 .PHONY: scan-flush-final
-scan-flush-final: $(foreach level,$(LEVELS),build/$(level)/results/$(FINISH_FROM_$(level)).odb)
-	$(foreach level,$(LEVELS),python3 scripts/scan_flush.py $(level) --stage $(FINISH_FROM_$(level)) \
+# The hand-off netlists of every level, the top's with its partitions'
+scan-flush-final: $(foreach level,$(LEVELS),build/$(level)/final.v)
+	$(foreach level,$(LEVELS),python3 scripts/scan_flush.py $(level) \
+	    $(foreach part,$(LEVELS),--netlist $(part)=build/$(part)/final.v) \
 	    --work build/scan/final_$(level) &&) true
 
 xcheck:

@@ -58,8 +58,21 @@ STARTS = [
     ("random", ["+verilator+rand+reset+2", "+verilator+seed+5", "+seed=3"]),
 ]
 
+# The tree's group delay buffers and the nets they drive share their names,
+# which Verilator refuses in one module. Such nets are renamed in memory, as
+# the finish stage does for the hand-off netlist.
 NETLIST_TCL = """\
 read_db {odb}
+set block [ord::get_db_block]
+foreach net [$block getNets] {{
+    set name [$net getName]
+    if {{[$block findInst $name] eq "NULL"}} continue
+    set new_name ${{name}}_net
+    while {{[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"}} {{
+        append new_name _
+    }}
+    $net rename $new_name
+}}
 set physical {{}}
 foreach inst [[ord::get_db_block] getInsts] {{
     set master [$inst getMaster]
