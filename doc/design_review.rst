@@ -7,7 +7,7 @@ srs_recon: design review table
 
 The architecture plan was reviewed before design work by reviewers who saw
 only the statement of work and the plan. A second review of the plan added
-cases C1 to C6, and the project's own work added D1 to D5.
+cases C1 to C6, and the project's own work added D1 to D6.
 Each row gives the failing case, its severity, the fix taken and the test or
 run that covers it. Runs are named as the sign-off command names them
 (test=NAME), and partition benches as tb/unit files.
@@ -195,3 +195,17 @@ run that covers it. Runs are named as the sign-off command names them
        copy selects one 32-bit slice of the next stage.
      - Run recon_route_5, build 1 (the report that calls for it); bench
        run test=csi_order and every bench run that reads the CSI stream
+   * - D6
+     - Synthesis merged each chain stage's valid register (chain_valid_q,
+       chain_out_valid in the centre stage) into its select copy 7, which
+       it equals, so the stage's point counter read a register that the
+       placer had put among the next stage's 32 selects: on the top's
+       global route the path from u_strip2's copy 7 into u_strip2.in_use
+       missed setup by 68.3 ps at SS, through a buffer tree that crossed
+       the strip four times (after the RTL freeze).
+     - Serious
+     - The valid register of each chain stage is kept apart from its
+       copies, as the copies are kept apart from each other.
+     - Run recon_route_7 (the report that calls for it); the sign-off
+       check equiv (the final netlist keeps every register of the
+       synthesised one); bench run test=csi_order

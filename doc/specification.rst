@@ -681,3 +681,6 @@ stream's tready no longer runs through the count's carry (design review D4).
 The next trial of the top (run recon_route_5) called for a second: each
 stage of the strips' merge chain keeps eight copies of its valid register,
 each selecting one 32-bit slice of the next stage (design review D5).
+The top's rebuild on the lanes' final views (run recon_route_7) called for
+a third: synthesis had merged each stage's valid register into one of those
+copies, and the register is now kept apart from them (design review D6).

@@ -68,14 +68,19 @@ module srs_strip_centre (
     wire        chain_clk;
 
     always @(posedge clk) begin
-        if (logic_reset) begin
-            beat_out_valid  <= 1'b0;
-            chain_out_valid <= 1'b0;
-        end else begin
+        if (logic_reset)
+            beat_out_valid <= 1'b0;
+        else
             beat_out_valid <= beat_in_valid;
-            if (advance)
-                chain_out_valid <= chain_in_valid;
-        end
+    end
+
+    // Kept apart from the select copies, which it equals
+    (* keep *)
+    always @(posedge clk) begin
+        if (logic_reset)
+            chain_out_valid <= 1'b0;
+        else if (advance)
+            chain_out_valid <= chain_in_valid;
     end
 
     always @(posedge clk) begin

@@ -292,6 +292,10 @@ module srs_strip_lane #(
         end
     endgenerate
 
+    // Synthesis merged this register into select copy 7, which it equals,
+    // so the stage's own control read a register placed among the next
+    // stage's selects (recon_route_7)
+    (* keep *)
     always @(posedge clk) begin
         if (logic_reset)
             chain_valid_q <= 1'b0;
