@@ -5,6 +5,15 @@
 # cluster's order, west to east. The west edge carries the AHB-Lite port,
 # the clocks and the resets beside the strip, where the register file and
 # the synchronisers sit, and the scan ports below them.
+#
+# Below the strip the west edge faces u_lane0, which no horizontal wire of
+# the top may cross (the partitions route up to M6), so every scan net runs
+# up the 10 um channel to the strip, on M3, where no repair buffer fits
+# along it. Spread over the whole edge, the lowest scan ports ran 330 um of
+# channel, and their nets reached 2.1 ns of slew on the routed wires
+# (recon_route_6). The scan ports therefore stand just below the strip, at
+# a pitch of four M4 tracks, which keeps the channel runs to about 100 um.
+set scan_pin_pitch 0.576
 
 set north_pins [ports_in_order {
     s_axis_est_tdata s_axis_est_tuser s_axis_est_tlast s_axis_est_tvalid s_axis_est_tready
@@ -20,5 +29,6 @@ place_edge_pins north $north_layer $north_pins 0.01 0.99
 set die [[ord::get_db_block] getDieArea]
 set core [[ord::get_db_block] getCoreArea]
 set strip_start [expr {double([$core yMin] + [lindex [macro_size srs_lane] 1] * [[ord::get_db_block] getDbUnitsPerMicron]) / [$die yMax]}]
-place_edge_pins west $west_layer $scan_pins 0.02 [expr {$strip_start - 0.02}]
+set scan_span [expr {[llength $scan_pins] * $scan_pin_pitch / ([$die yMax] / double([[ord::get_db_block] getDbUnitsPerMicron]))}]
+place_edge_pins west $west_layer $scan_pins [expr {$strip_start - 0.01 - $scan_span}] [expr {$strip_start - 0.01}]
 place_edge_pins west $west_layer $control_pins $strip_start 0.99

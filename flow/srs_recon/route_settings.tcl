@@ -19,3 +19,8 @@ set hold_delay_cells 1
 # after that (flow_global_route.tcl): the top kept 334 nets over 110 ps on
 # its global route without it (recon_route_4).
 set slew_repair_after_hold 1
+
+# Hold is repaired towards 25 ps. In recon_route_6 the repair reached its
+# 10 ps, the incremental route of its buffers brought the global route to
+# -1.7 ps at FF, and the extracted wires to -10.1 ps.
+set route_hold_margin 25
