@@ -255,3 +255,96 @@ exist. The constraints set no clock-path transition limit, so the
 clock-path slew item measures nothing at any level (skipped, as the
 script reports). The scan flush of the final netlists
 (``make scan-flush-final``) was not run for this record.
+
+10. Complete sign-off
+=====================
+
+The configuration was completed before this run: the partitions' [[macro]]
+entries name their routed LEF, final GDS and the Liberty views of each
+corner (SS, FF, and a new TT view written in its own session for the
+power corner), the top's constant outputs and unread inputs are listed
+under [[allow]] with the interface's reasons, and the clock-domain
+crossings under [[crossing]]. The top's GDS was streamed again from its
+final DEF with the lane's layout of lane_eco_4 merged in (the layout of
+section 5 held lane_route_5's). Sign-off then ran in two parts, so that
+the DRC deck had eight jobs of its own: ``--only drc`` in
+build/signoff/srs_recon_drc, and every other check on four jobs in
+build/signoff/srs_recon_rest (1 h 40 min).
+
+DRC passed (build/signoff/srs_recon_drc, 2 h 22 min on eight jobs): the
+deck ran on 512 of the die's 2,560 windows, the sign-off command's drawn
+sample, and found nothing in the rules that it judges; 189,361 markers lie
+in 15 rules that stock blocks break too, which it does not judge. The
+only failing item was the stale pending row, now removed.
+
+Results of the run without drc (report.json of srs_recon_rest):
+
+=============  =====  ======================================================
+Check          Items  Result
+=============  =====  ======================================================
+lock, size,    all    pass
+design, bench,
+coverage,
+mutants,
+gatesim,
+equiv, rtl,
+structure,
+placement,
+grid, lvs,
+corners,
+parasitics
+crossings      6/7    pass but for its stale pending row: 2 reset, 6
+                      synchroniser and 73 qualified crossings; the lane's
+                      CMAC count (a tie inside the lane, with no arc in
+                      its view) listed as static
+macros         15/16  pass but for its stale pending row
+routing        6/7    pass but for its stale pending row
+power          4/5    pass but for its stale pending row: 308.9 mW, each
+                      lane at the 68.4 mW and the solver at the 16.2 mW of
+                      its own run
+ir             2/3    pass but for its stale pending row (0.832% on VDD
+                      and on VSS, scripts/check_targets.py)
+sdc,           all    pass but for their stale pending rows
+constrained,
+exceptions,
+goals
+slack          29/36  setup -83.3 ps at SS (17 endpoints); hold -10.1 ps
+                      at FF (24), -8.6 ps at SS, -5.6 ps at TT, in both
+                      modes
+clocks         11/16  port skew: 43 of 810 port registers over 55.6 ps at
+                      SS (worst 66.4 ps), 4 at TT and FF; clock slew at TT
+                      over 60 ps on 30 register clock pins (worst 175.0 ps,
+                      on the flow's port-register clock nets)
+electrical     7/13   slew over 160 ps on 188 to 197 pins in every mode
+                      and corner, worst 2.118 ns at SS
+levels         0/2    the lane's and the solver's reports predate a change
+                      to two RTL files of the top alone, made while this
+                      run was under way (recon_route_7.rst)
+record         0/1    no row for the top in runs/signoff.csv
+=============  =====  ======================================================
+
+Of the 197 pins over 160 ps at SS, 183 lie on nets between the west edge
+and the partitions, traced by their start points: 126 from scan_in, 18
+from scan_en, and 39 from the lanes' and the solver's outputs, 35 of which
+reach the west edge, where only scan outputs leave. The
+scan ports stood along u_lane0's whole west side, and no horizontal wire
+of the top may cross a partition, so each such net ran up the 10 um
+channel to the strip, on M2 and M3. net38960, from scan_in[66] at
+y = 166 um, has 132.6 um of M2 and 331.9 um of M3 between two wire
+buffers 133 um apart, and 96 fF; repair places its buffers on the straight
+line between them, over u_lane0, and legalisation left them at the ends.
+The other 14 reach 162 to 189 ps on nets along the strip's south edge.
+recon_route_7 moves the scan ports below the strip.
+
+scripts/check_targets.py on the final databases with this run's report
+(build/check_targets/final_s10) passes every item: hold buffers 2.39%,
+1.45% and 3.57% of cell area, SLVT 3.6%, 5.4% and 3.3%, IR drop of the top
+0.832%, and the sums of a partition's drop and the top's at most 1.298%
+(lane and top, VDD). The clock-path slew item measures nothing, since no
+SDC limits it.
+
+``scripts/scan_flush.py`` on the hand-off netlists (``make
+scan-flush-final``, now reading each level's final.v): the lane's 16
+chains, the solver's 8, and the top's 88 chains of 219 to 559 flip-flops
+with the partitions' chains in place each pass from all-zero, all-one and
+random starts (build/scan/final_LEVEL).

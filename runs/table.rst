@@ -50,6 +50,8 @@ lane_eco_3          srs_lane    change order  n/m       n/m        n/m    n/m   
 lane_eco_4          srs_lane    final         +3.8      0          +1.5   0         0    7,421      lane_eco_4.rst (12)
 recon_route_6       srs_recon   global route  -26.9     -136.9     -1.7   0         n/m  7,793 (8)  recon_route_6.rst
 recon_route_6       srs_recon   final         -83.3     -1,612.8   -10.1  0         0    n/m        recon_route_6.rst (13)
+recon_route_7       srs_recon   global route  -68.3     -365.3     +16.7  0         n/m  n/r        recon_route_7.rst (14)
+recon_route_7       srs_recon   global route  -32.4     -167.9     +8.8   0         n/m  8,132 (8)  recon_route_7.rst (15)
 ==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -96,7 +98,14 @@ the router's count, which the swaps leave as it was.
 (13) The finish stage's report on the extracted wires; the router ended
 with no violation. A change-order trial by threshold-voltage swaps on a
 copy reached setup +1.2 ps with hold -11.6 ps (recon_route_6.rst,
-section 6).
+section 6). Its complete sign-off run found no DRC in the sampled windows
+(recon_route_6.rst, section 10).
+
+(14) Build 1, with the scan ports below the strip and hold repaired
+towards 25 ps. n/r: not recorded.
+
+(15) Build 2, with the merge chain's valid registers kept apart from their
+select copies (design review D6).
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get

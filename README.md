@@ -38,7 +38,6 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Top own cells | 24,000 planned (1.5x allowed) | 24,298 synthesised | recon_place_2 |
 | Lane utilisation | 52% | 51.2% placed | lane_place_3 |
 | Solver utilisation | 55% | 53.6% placed | solver_place_3 |
-| SLVT share per level | at most 25% | lane 2.4%, solver 4.3%, top 2.6% placed | lane_place_3, solver_place_3, recon_place_2 |
 | Solve time | at most 1,500 cycles | 1,062 cycles | tb/unit/srs_solver_tb.v |
 | Reciprocal square root turn | at most 8 cycles | 6 cycles to the file, proved within 8 | formal/srs_rsqrt_latency.sby |
 | Mutants, every level | 85% and 70% | pass at every level; the lane's own bench (the top bench) catches 26 of 30 (86.7%) and 19 of 20 in control logic | mutants_2 |
@@ -48,28 +47,26 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Lane, routed and signed off in every mode | every check | SIGNOFF PASS (29 checks) after a change order of 101 threshold-voltage swaps on the routed database, with no wire changed: setup +3.8 ps at SS, hold +1.5 ps at FF, DRC 0 (sign-off drc on its drawn windows), IR 0.47%, 68.4 mW, mutants pass (86.7% on the lane's own bench); routed clean before it (0 router violations after 16 iterations, 4 h 42 min on 8 threads); its row in runs/signoff.csv written by the sign-off command | lane_route_5, lane_eco_4 |
 | Lane utilisation, final | 52% | 52.9% | lane_route_3 |
 | Die area, lane and solver | held as goals from here | lane 127.44 x 337.00 um (42,947 um2, derived from lane_route_3's final figures and built from lane_route_4 on), solver 60.00 x 198.72 um (11,923 um2) | lane_route_4, solver_route_2 |
-| Hold-buffer area | under 5% of cell area | lane 2.22%, solver 1.41% on the final databases (lane before its change order, solver after the first version of it); top 6.0% after its clock tree; with delay cells for hold repair, lane 2.13% after its tree and 2.39% on its global route, top 3.95% after its tree in a trial on estimated lane views | targets_1, recon_route_3, lane_route_5, recon_route_4 |
+| Hold-buffer area, SLVT share and IR drop on the final databases | hold buffers under 5% of cell area, SLVT at most 25%, IR drop of a partition and the top together at most 3% | hold buffers lane 2.39%, solver 1.45%, top 3.57%; SLVT 3.6%, 5.4%, 3.3%; IR drop lane 0.466%, solver 0.339%, top 0.832%, largest sum 1.298% (lane and top, VDD); every item passes | recon_route_6 (check_targets final_s10) |
 | Top clock tree | partitions clocked within 30 ps of the top (design review B1) | timed and balanced on a global route: lanes' leads 374 to 417 ps against 408 ps (u_lane2 34 ps late), solver 217 ps against 220 ps; clock-gate groups' means 937 to 955 ps at SS; 6.0% hold buffers | recon_route_3 |
-| Top routed | statement of work, section 3 | routed clean on the lane's routed views (0 router violations after 9 iterations, 2 h 3 min on 12 threads) and streamed to GDS; on the extracted wires setup -83.3 ps at SS (u_scheduler.settings_applied, the strip's select copies, the estimate skid's port paths), hold -10.1 ps at FF, 664 nets over 110 ps; a trial of the threshold-voltage change order on it reached setup +1.2 ps with 680 swaps and left hold at -11.6 ps; first sign-off run: logic, function, LVS, grid and placement checks pass; open: slack, slew (192 pins over 160 ps, worst 2.1 ns), the configuration's partition views and clock-domain crossings, power and IR (no typical-corner view of the partitions); DRC not judged yet (signoff/pending) | recon_route_6 |
+| Top routed | statement of work, section 3 | routed clean on the lane's routed views (0 router violations after 9 iterations, 2 h 3 min on 12 threads) and streamed to GDS; on the extracted wires setup -83.3 ps at SS (u_scheduler.settings_applied), hold -10.1 ps at FF, 664 nets over 110 ps; complete sign-off run: DRC passes on the drawn windows, and so do LVS, the logic, function, crossings, power (308.9 mW), IR (0.832%), routing and the constraint checks; open: slack, slew (197 pins over 160 ps, 183 of them on scan nets up the west channel), port skew (43 of 810 port registers over 55.6 ps at SS) and clock slew at TT (30 pins over 60 ps, worst 175 ps), and levels (the partitions' sign-off predates a change to two top-only RTL files) (signoff/pending) | recon_route_6 |
+| Top rebuilt on the lane's final views | statement of work, section 3 | global route with the scan ports below the strip, hold repaired towards 25 ps and the merge chain's valid registers kept (design review D6): setup -32.4 ps, hold +26.0 ps at SS and +8.8 ps at FF, 176 nets over 110 ps, every port register within the window, no overflow | recon_route_7 |
 | Flat timing, top at global route | every mode and corner | func SS setup -34.6 ps and func FF hold -5.4 ps, both inside the lanes as in lane_route_5 before its change order; the top's own paths: hold -1.8 ps at SS into u_lane3; partitions' registers clocked 958.0 to 1,030.1 ps at SS | recon_route_6 |
 
 The lane and the solver are routed to GDS and run through every sign-off
-check; the solver is signed off (SIGNOFF PASS, eco_2, its row in
-runs/signoff.csv written by the sign-off command, and again on a rebuild
-from the commits, solver_route_3, and on its finish rerun in
-recon_route_6). The lane finishes from a change order of threshold-voltage
-swaps on its routed database (lane_eco_4), and is signed off on it
-(SIGNOFF PASS, its figures written to runs/signoff.csv by the sign-off
-command). The top is routed clean on the lane's routed views of
-lane_route_5 and streamed to GDS (recon_route_6), and its first full
-sign-off run is recorded in signoff/pending: it misses setup by 83.3 ps at
-SS and hold by 10.1 ps at FF on its extracted wires, and its sign-off
-configuration does not yet name the partitions' views or the clock-domain
-crossings. The lane's views changed after that run read them (lane_eco_4),
-so the top's make stamps no longer match and its next build starts again
-from the floorplan. Two RTL changes after the freeze came from the top's
-trials on estimated lane views (design review D4 and D5, recon_route_4 and
-recon_route_5).
+check; both are signed off (SIGNOFF PASS, their rows in runs/signoff.csv
+written by the sign-off command). The lane finishes from a change order of
+threshold-voltage swaps on its routed database (lane_eco_4). The top was
+routed clean on the lane's views of lane_route_5, streamed to GDS and run
+through every sign-off check (recon_route_6): DRC, LVS and most checks
+pass, and the items still open are listed in signoff/pending with their
+figures. It misses setup by 83.3 ps at SS and hold by 10.1 ps at FF, and
+its scan nets break the slew limit. The top is being rebuilt on the lane's
+final views with the fixes that run called for (recon_route_7). Three RTL
+changes after the freeze came from the top's runs (design review D4 to
+D6). The scan flush passes on the hand-off netlists of all three levels,
+and the project's target check passes at every level
+(recon_route_6.rst, section 10).
 
 ## RTL freeze
 
