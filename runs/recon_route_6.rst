@@ -336,6 +336,12 @@ line between them, over u_lane0, and legalisation left them at the ends.
 The other 14 reach 162 to 189 ps on nets along the strip's south edge.
 recon_route_7 moves the scan ports below the strip.
 
+The lane and the solver were then signed off again on the current RTL,
+each in a whole run (SIGNOFF PASS srs_lane, 29 checks, and SIGNOFF PASS
+srs_solver, 29 checks, with their figures within the rows of
+runs/signoff.csv), and the check levels of the top, run alone, passes
+(build/signoff/srs_recon_levels); its pending row is removed.
+
 scripts/check_targets.py on the final databases with this run's report
 (build/check_targets/final_s10) passes every item: hold buffers 2.39%,
 1.45% and 3.57% of cell area, SLVT 3.6%, 5.4% and 3.3%, IR drop of the top

@@ -49,7 +49,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Die area, lane and solver | held as goals from here | lane 127.44 x 337.00 um (42,947 um2, derived from lane_route_3's final figures and built from lane_route_4 on), solver 60.00 x 198.72 um (11,923 um2) | lane_route_4, solver_route_2 |
 | Hold-buffer area, SLVT share and IR drop on the final databases | hold buffers under 5% of cell area, SLVT at most 25%, IR drop of a partition and the top together at most 3% | hold buffers lane 2.39%, solver 1.45%, top 3.57%; SLVT 3.6%, 5.4%, 3.3%; IR drop lane 0.466%, solver 0.339%, top 0.832%, largest sum 1.298% (lane and top, VDD); every item passes | recon_route_6 (check_targets final_s10) |
 | Top clock tree | partitions clocked within 30 ps of the top (design review B1) | timed and balanced on a global route: lanes' leads 374 to 417 ps against 408 ps (u_lane2 34 ps late), solver 217 ps against 220 ps; clock-gate groups' means 937 to 955 ps at SS; 6.0% hold buffers | recon_route_3 |
-| Top routed | statement of work, section 3 | routed clean on the lane's routed views (0 router violations after 9 iterations, 2 h 3 min on 12 threads) and streamed to GDS; on the extracted wires setup -83.3 ps at SS (u_scheduler.settings_applied), hold -10.1 ps at FF, 664 nets over 110 ps; complete sign-off run: DRC passes on the drawn windows, and so do LVS, the logic, function, crossings, power (308.9 mW), IR (0.832%), routing and the constraint checks; open: slack, slew (197 pins over 160 ps, 183 of them on scan nets up the west channel), port skew (43 of 810 port registers over 55.6 ps at SS) and clock slew at TT (30 pins over 60 ps, worst 175 ps), and levels (the partitions' sign-off predates a change to two top-only RTL files) (signoff/pending) | recon_route_6 |
+| Top routed | statement of work, section 3 | routed clean on the lane's routed views (0 router violations after 9 iterations, 2 h 3 min on 12 threads) and streamed to GDS; on the extracted wires setup -83.3 ps at SS (u_scheduler.settings_applied), hold -10.1 ps at FF, 664 nets over 110 ps; complete sign-off run: DRC passes on the drawn windows, and so do LVS, the logic, function, crossings, power (308.9 mW), IR (0.832%), routing and the constraint checks; open: slack, slew (197 pins over 160 ps, 183 of them on scan nets up the west channel), port skew (43 of 810 port registers over 55.6 ps at SS) and clock slew at TT (30 pins over 60 ps, worst 175 ps) (signoff/pending); levels passes after the partitions' sign-off was run again on the current RTL | recon_route_6 |
 | Top rebuilt on the lane's final views | statement of work, section 3 | global route with the scan ports below the strip, hold repaired towards 25 ps and the merge chain's valid registers kept (design review D6): setup -32.4 ps, hold +26.0 ps at SS and +8.8 ps at FF, 176 nets over 110 ps, every port register within the window, no overflow | recon_route_7 |
 | Flat timing, top at global route | every mode and corner | func SS setup -34.6 ps and func FF hold -5.4 ps, both inside the lanes as in lane_route_5 before its change order; the top's own paths: hold -1.8 ps at SS into u_lane3; partitions' registers clocked 958.0 to 1,030.1 ps at SS | recon_route_6 |
 
