@@ -279,49 +279,44 @@ only failing item was the stale pending row, now removed.
 
 Results of the run without drc (report.json of srs_recon_rest):
 
-=============  =====  ======================================================
-Check          Items  Result
-=============  =====  ======================================================
-lock, size,    all    pass
-design, bench,
-coverage,
-mutants,
-gatesim,
+===================  =====  ======================================================
+Check                Items  Result
+===================  =====  ======================================================
+lock, size, design,  all    pass
+bench, coverage,
+mutants, gatesim,
 equiv, rtl,
 structure,
-placement,
-grid, lvs,
-corners,
+placement, grid,
+lvs, corners,
 parasitics
-crossings      6/7    pass but for its stale pending row: 2 reset, 6
-                      synchroniser and 73 qualified crossings; the lane's
-                      CMAC count (a tie inside the lane, with no arc in
-                      its view) listed as static
-macros         15/16  pass but for its stale pending row
-routing        6/7    pass but for its stale pending row
-power          4/5    pass but for its stale pending row: 308.9 mW, each
-                      lane at the 68.4 mW and the solver at the 16.2 mW of
-                      its own run
-ir             2/3    pass but for its stale pending row (0.832% on VDD
-                      and on VSS, scripts/check_targets.py)
-sdc,           all    pass but for their stale pending rows
-constrained,
-exceptions,
-goals
-slack          29/36  setup -83.3 ps at SS (17 endpoints); hold -10.1 ps
-                      at FF (24), -8.6 ps at SS, -5.6 ps at TT, in both
-                      modes
-clocks         11/16  port skew: 43 of 810 port registers over 55.6 ps at
-                      SS (worst 66.4 ps), 4 at TT and FF; clock slew at TT
-                      over 60 ps on 30 register clock pins (worst 175.0 ps,
-                      on the flow's port-register clock nets)
-electrical     7/13   slew over 160 ps on 188 to 197 pins in every mode
-                      and corner, worst 2.118 ns at SS
-levels         0/2    the lane's and the solver's reports predate a change
-                      to two RTL files of the top alone, made while this
-                      run was under way (recon_route_7.rst)
-record         0/1    no row for the top in runs/signoff.csv
-=============  =====  ======================================================
+crossings            6/7    pass but for its stale pending row: 2 reset, 6
+                            synchroniser and 73 qualified crossings; the lane's
+                            CMAC count (a tie inside the lane, with no arc in
+                            its view) listed as static
+macros               15/16  pass but for its stale pending row
+routing              6/7    pass but for its stale pending row
+power                4/5    pass but for its stale pending row: 308.9 mW, each
+                            lane at the 68.4 mW and the solver at the 16.2 mW of
+                            its own run
+ir                   2/3    pass but for its stale pending row (0.832% on VDD
+                            and on VSS, scripts/check_targets.py)
+sdc, constrained,    all    pass but for their stale pending rows
+exceptions, goals
+slack                29/36  setup -83.3 ps at SS (17 endpoints); hold -10.1 ps
+                            at FF (24), -8.6 ps at SS, -5.6 ps at TT, in both
+                            modes
+clocks               11/16  port skew: 43 of 810 port registers over 55.6 ps at
+                            SS (worst 66.4 ps), 4 at TT and FF; clock slew at TT
+                            over 60 ps on 30 register clock pins (worst 175.0 ps,
+                            on the flow's port-register clock nets)
+electrical           7/13   slew over 160 ps on 188 to 197 pins in every mode
+                            and corner, worst 2.118 ns at SS
+levels               0/2    the lane's and the solver's reports predate a change
+                            to two RTL files of the top alone, made while this
+                            run was under way (recon_route_7.rst)
+record               0/1    no row for the top in runs/signoff.csv
+===================  =====  ======================================================
 
 Of the 197 pins over 160 ps at SS, 183 lie on nets between the west edge
 and the partitions, traced by their start points: 126 from scan_in, 18

@@ -29,20 +29,19 @@ went into it:
 From the floorplan to the global route in 58 minutes, on the RTL of commit
 edfee3b. Reports 6_cts and 7_global_route, SS unless named:
 
-=====================================  ==============  ==============
-Figure                                 recon_route_6   build 1
-=====================================  ==============  ==============
-Setup WNS after the tree               +1.6 ps         +3.9 ps
-Hold WNS after the tree, SS / FF       n/r / +10.0 ps  +11.0 / +10.0 ps
-Setup WNS / TNS, global route          -26.9 /        -68.3 /
-                                       -136.9 ps       -365.3 ps
-Hold WNS, SS / FF                      +5.9 / -1.7 ps  +24.6 / +16.7 ps
-Overflow                               0               0
-Nets over 110 ps / over 100 ps         295 / 421       192 / 321
-Clock pins over 60 ps (worst)          82 (229.2 ps)   43 (295.1 ps)
-Port registers over 55.6 ps from the   30 (96.2 ps)    4 (119.0 ps)
+=====================================  =================  =================
+Figure                                 recon_route_6      build 1
+=====================================  =================  =================
+Setup WNS after the tree               +1.6 ps            +3.9 ps
+Hold WNS after the tree, SS / FF       n/r / +10.0 ps     +11.0 / +10.0 ps
+Setup WNS / TNS, global route          -26.9 / -136.9 ps  -68.3 / -365.3 ps
+Hold WNS, SS / FF                      +5.9 / -1.7 ps     +24.6 / +16.7 ps
+Overflow                               0                  0
+Nets over 110 ps / over 100 ps         295 / 421          192 / 321
+Clock pins over 60 ps (worst)          82 (229.2 ps)      43 (295.1 ps)
+Port registers over 55.6 ps from the   30 (96.2 ps)       4 (119.0 ps)
 mean
-=====================================  ==============  ==============
+=====================================  =================  =================
 
 Hold now ends with a margin at both corners, and the slew misses fell by
 a third. The worst setup path, -68.3 ps, ran from
@@ -75,21 +74,20 @@ Synthesis at 04:56 to the global route at 06:02 (66 minutes). The
 synthesised top has chain_valid_q in u_strip0 to u_strip3 and
 chain_out_valid in u_strip_centre, 24,599 cells in the synthesis report.
 
-=====================================  ==============  ================
-Figure                                 build 1         build 2
-=====================================  ==============  ================
-Setup WNS after the tree               +3.9 ps         +2.3 ps
-Hold WNS after the tree, SS / FF       +11.0 / +10.0   +10.6 / +10.0 ps
-Hold cells after the tree              2,391 (3.18%)   2,876 (3.78%)
-Setup WNS / TNS, global route          -68.3 /         -32.4 /
-                                       -365.3 ps       -167.9 ps
-Hold WNS, SS / FF                      +24.6 / +16.7   +26.0 / +8.8 ps
-Overflow                               0               0
-Nets over 110 ps / over 100 ps         192 / 321       176 / 315
-Clock pins over 60 ps (worst)          43 (295.1 ps)   43 (173.7 ps)
-Port registers over 55.6 ps from the   4 (119.0 ps)    0 (48.7 ps)
+=====================================  =================  =================
+Figure                                 build 1            build 2
+=====================================  =================  =================
+Setup WNS after the tree               +3.9 ps            +2.3 ps
+Hold WNS after the tree, SS / FF       +11.0 / +10.0 ps   +10.6 / +10.0 ps
+Hold cells after the tree              2,391 (3.18%)      2,876 (3.78%)
+Setup WNS / TNS, global route          -68.3 / -365.3 ps  -32.4 / -167.9 ps
+Hold WNS, SS / FF                      +24.6 / +16.7 ps   +26.0 / +8.8 ps
+Overflow                               0                  0
+Nets over 110 ps / over 100 ps         192 / 321          176 / 315
+Clock pins over 60 ps (worst)          43 (295.1 ps)      43 (173.7 ps)
+Port registers over 55.6 ps from the   4 (119.0 ps)       0 (48.7 ps)
 mean
-=====================================  ==============  ================
+=====================================  =================  =================
 
 The strips' path is gone. The worst setup path is again the one of
 recon_route_6, u_settings_cdc.rx_valid into u_scheduler.settings_applied
@@ -101,3 +99,72 @@ stage. After the tree the lanes' clock pins were fed 462.5 to 491.7 ps
 before the mean register arrival (19.2 ps early to 10.0 ps late against
 the lane's insertion of 472.5 ps) and the solver's 202.7 ps (17.3 ps late
 against 220.0 ps), all within the 30 ps of design review B1.
+
+Cell area of class CORE on the global route: 8,132 um2, against 7,793 um2
+in recon_route_6, most of the growth in hold cells (2,876 after the tree,
+3.78% of the cell area, against 1,541). The congestion map of the global
+route (recon_route_7_congestion.png, beside recon_route_6_congestion.png)
+shows the west channel free of the long scan wires below the strip, and
+the crowded band along the strip's south edge taller and denser than in
+recon_route_6: the scan nets now enter the strip at its west end and run
+east along it, and the extra hold cells sit there too.
+
+.. image:: recon_route_7_layout.png
+
+.. image:: recon_route_7_congestion.png
+
+4. Detailed route
+=================
+
+``make gds-recon`` from 06:05, twelve threads, beside the top's DRC
+(eight jobs), the partitions' sign-off runs and a CI run, so that the
+machine carried a load of up to 27 on its 15 cores for its first hour:
+
+=========  ===========  ========  ==========================
+Iteration  Violations   Elapsed   recon_route_6
+=========  ===========  ========  ==========================
+0          26,998       33.1 min  23,752 in 25.1 min
+1          8,631        48.0 min  6,709 in 33.8 min
+2          7,564        28.8 min  5,078 in 22.9 min
+3          972          16.5 min  323 in 14.5 min
+4          216          10.2 min  28 in 6.3 min
+5          40           5.9 min   25 in 2.7 min
+6          29           8.4 min   24 in 2.9 min
+7          29           5.4 min   24 in 2.9 min
+8          0            9.7 min   0 in 12.0 min
+=========  ===========  ========  ==========================
+
+The route ended clean after its ninth iteration, 2 h 46 min in all (19.1 h
+of processor time), and peaked at 23.3 GB. It left about a third more
+violations than recon_route_6's at each of its first iterations, in the
+denser band along the strip, and took 43 minutes longer, most of them in
+its first two iterations while the machine was loaded.
+
+5. Change order and finish
+==========================
+
+The same make run went on through the threshold-voltage change order, the
+finish stage and the GDS stream. Figures from reports/8_vt and
+reports/final, on the extracted wires:
+
+=================================  ===================  =================
+Figure                             routed, before the   final
+                                   change order
+=================================  ===================  =================
+Setup WNS / TNS, SS                -86.8 / -474.0 ps    -20.3 / -53.2 ps
+Hold WNS, SS                       +12.4 ps             +11.2 ps
+Hold WNS / TNS, FF                 -10.8 / -188.1 ps    -11.3 / -220.0 ps
+Nets over 110 ps / over 100 ps     n/r                  604 / 1,092
+Worst slew pin, SS                 n/r                  871 ps (wire42762/A)
+=================================  ===================  =================
+
+The change order made 85 swaps (71, 13 and 1 in three setup passes) and
+took setup from -86.8 to -16.4 ps on its own extraction. The path of
+u_settings_cdc.rx_valid into u_scheduler.settings_applied stays the worst
+(-20.3 ps at final). The stage found no cell to slow for hold, and hold at
+FF missed by 10.8 ps on 53 endpoints, the worst on the m_axis_csi_tdata
+outputs (-11.0 ps at final): the 25 ps margin of the global route was used
+up by the slew repair after it (+8.8 ps) and by the routed wires. The
+worst slew fell from 2.1 ns to 871 ps, and the nets over 110 ps from 664
+to 604. This final database has not been through sign-off; the rows of
+signoff/pending stand for recon_route_6, whose complete run they record.

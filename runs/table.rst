@@ -7,52 +7,53 @@ last. Setup figures are at the SS corner and hold is the worst slack at FF.
 Hold, DRC and routed figures are not measured before routing, and the table
 says so with "n/m". Area is the standard-cell area without macros.
 
-==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
-Run                 Level       Stage         WNS (ps)  TNS (ps)   Hold   Overflow  DRC  Area um2   Record
-==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
-synth_cmac          srs_lane    synthesis     n/m       n/m        n/m    n/m       n/m  4,383      synthesis_cells.rst
-synth_solver_1      srs_solver  synthesis     n/m       n/m        n/m    n/m       n/m  5,140 (1)  this table
-synth_recon_1       srs_recon   synthesis     n/m       n/m        n/m    n/m       n/m  5,260 (1)  this table
-lane_place_1        srs_lane    placement     -31.0     -1,051.8   n/m    0         n/m  6,592      lane_place_1.rst
-lane_place_2        srs_lane    placement     -2.4      -5.7       n/m    0         n/m  6,562      lane_place_2.rst
-solver_place_1      srs_solver  placement     -4.9      -19.2      n/m    0         n/m  4,258      this table
-solver_place_2      srs_solver  placement     -7.2      -34.6      n/m    0         n/m  4,264      solver_place_2.rst
-mutants_1           all         RTL           n/a       n/a        n/a    n/a       n/a  n/a        mutants_1.rst
-recon_place_1       srs_recon   placement     -184.7    -4,214.5   n/m    0         n/m  6,419      recon_place_1.rst
-lane_place_3        srs_lane    placement     -20.6     -87.7      n/m    0         n/m  6,563      lane_place_3.rst
-solver_place_3      srs_solver  placement     -4.7      -21.9      n/m    0         n/m  4,261      solver_place_3.rst
-recon_place_2       srs_recon   placement     +2.6 (2)  0 (2)      n/m    0         n/m  6,487      recon_place_2.rst
-coverage_1          all         RTL           n/a       n/a        n/a    n/a       n/a  n/a        coverage_1.rst
-xcheck_1            srs_recon   RTL           n/a       n/a        n/a    n/a       n/a  n/a        xcheck_1.rst
-scan_flush_1        all         placement     n/a       n/a        n/a    n/a       n/a  n/a        scan_flush_1.rst
-recon_place_3       srs_recon   placement     +5.2      0          n/m    0         n/m  6,482      recon_place_3.rst
-solver_route_1      srs_solver  final         +9.4      0          +2.2   0         0    n/m        solver_route_1.rst
-lane_route_1        srs_lane    global route  -187.6    -10,299.9  n/m    0         n/m  n/m        lane_route_1.rst
-solver_route_2      srs_solver  final         +6.1      0          +5.8   0         0    4,434      solver_route_2.rst
-lane_route_2        srs_lane    global route  +7.3      0          +10.0  0         n/m  n/m        lane_route_2.rst
-lane_route_3        srs_lane    final         +15.4     0          -2.7   0         0    7,257      lane_route_3.rst
-recon_route_1       srs_recon   clock tree    -511.5    -95,531.1  -152   n/m       n/m  n/m        recon_route_1.rst (3)
-eco_1               srs_solver  final         +5.9      0          -2.3   0         0    4,444      eco_1.rst
-targets_1           partitions  final         n/a       n/a        n/a    n/a       n/a  n/a        targets_1.rst
-eco_2               srs_solver  final         +5.9      0          +6.6   0         0    4,446      eco_2.rst
-mutants_2           srs_lane    RTL           n/a       n/a        n/a    n/a       n/a  n/a        mutants_2.rst
-lane_eco_1          srs_lane    change order  n/m       n/m        n/m    n/m       776  n/m        lane_eco_1.rst (4)
-recon_route_2       srs_recon   clock tree    -44.9     -143.0     +7.1   n/m       n/m  7,572      recon_route_2.rst
-recon_route_3       srs_recon   global route  -168.8    -2,279.7   -7.2   0         n/m  7,910 (5)  recon_route_3.rst
-lane_eco_2          srs_lane    change order  n/m       n/m        n/m    n/m       n/m  n/m        lane_eco_1.rst (6)
-solver_route_3      srs_solver  final         +5.9      0          +6.6   0         0    4,446      solver_route_3.rst
-lane_route_4        srs_lane    global route  -1,173.3  -15,211.6  +10.0  0         n/m  n/m        lane_route_4.rst (7)
-lane_route_5        srs_lane    global route  -6.3      -9.1       +9.8   0         n/m  7,421 (8)  lane_route_5.rst
-lane_route_5        srs_lane    final         -34.6     -66.8      -5.4   0         0    n/m        lane_route_5.rst
-recon_route_4       srs_recon   global route  -203.4    -2,542.2   -11.6  0         n/m  7,890 (8)  recon_route_4.rst (9)
-recon_route_5       srs_recon   global route  -66.8     -273.8     -15.3  0         n/m  7,869 (8)  recon_route_5.rst (10)
-lane_eco_3          srs_lane    change order  n/m       n/m        n/m    n/m       1,194  n/m        lane_eco_3.rst (11)
-lane_eco_4          srs_lane    final         +3.8      0          +1.5   0         0    7,421      lane_eco_4.rst (12)
-recon_route_6       srs_recon   global route  -26.9     -136.9     -1.7   0         n/m  7,793 (8)  recon_route_6.rst
-recon_route_6       srs_recon   final         -83.3     -1,612.8   -10.1  0         0    n/m        recon_route_6.rst (13)
-recon_route_7       srs_recon   global route  -68.3     -365.3     +16.7  0         n/m  n/r        recon_route_7.rst (14)
-recon_route_7       srs_recon   global route  -32.4     -167.9     +8.8   0         n/m  8,132 (8)  recon_route_7.rst (15)
-==================  ==========  ============  ========  =========  =====  ========  ===  =========  ================================
+==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
+Run                 Level       Stage         WNS (ps)  TNS (ps)   Hold   Overflow  DRC     Area um2   Record
+==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
+synth_cmac          srs_lane    synthesis     n/m       n/m        n/m    n/m       n/m     4,383      synthesis_cells.rst
+synth_solver_1      srs_solver  synthesis     n/m       n/m        n/m    n/m       n/m     5,140 (1)  this table
+synth_recon_1       srs_recon   synthesis     n/m       n/m        n/m    n/m       n/m     5,260 (1)  this table
+lane_place_1        srs_lane    placement     -31.0     -1,051.8   n/m    0         n/m     6,592      lane_place_1.rst
+lane_place_2        srs_lane    placement     -2.4      -5.7       n/m    0         n/m     6,562      lane_place_2.rst
+solver_place_1      srs_solver  placement     -4.9      -19.2      n/m    0         n/m     4,258      this table
+solver_place_2      srs_solver  placement     -7.2      -34.6      n/m    0         n/m     4,264      solver_place_2.rst
+mutants_1           all         RTL           n/a       n/a        n/a    n/a       n/a     n/a        mutants_1.rst
+recon_place_1       srs_recon   placement     -184.7    -4,214.5   n/m    0         n/m     6,419      recon_place_1.rst
+lane_place_3        srs_lane    placement     -20.6     -87.7      n/m    0         n/m     6,563      lane_place_3.rst
+solver_place_3      srs_solver  placement     -4.7      -21.9      n/m    0         n/m     4,261      solver_place_3.rst
+recon_place_2       srs_recon   placement     +2.6 (2)  0 (2)      n/m    0         n/m     6,487      recon_place_2.rst
+coverage_1          all         RTL           n/a       n/a        n/a    n/a       n/a     n/a        coverage_1.rst
+xcheck_1            srs_recon   RTL           n/a       n/a        n/a    n/a       n/a     n/a        xcheck_1.rst
+scan_flush_1        all         placement     n/a       n/a        n/a    n/a       n/a     n/a        scan_flush_1.rst
+recon_place_3       srs_recon   placement     +5.2      0          n/m    0         n/m     6,482      recon_place_3.rst
+solver_route_1      srs_solver  final         +9.4      0          +2.2   0         0       n/m        solver_route_1.rst
+lane_route_1        srs_lane    global route  -187.6    -10,299.9  n/m    0         n/m     n/m        lane_route_1.rst
+solver_route_2      srs_solver  final         +6.1      0          +5.8   0         0       4,434      solver_route_2.rst
+lane_route_2        srs_lane    global route  +7.3      0          +10.0  0         n/m     n/m        lane_route_2.rst
+lane_route_3        srs_lane    final         +15.4     0          -2.7   0         0       7,257      lane_route_3.rst
+recon_route_1       srs_recon   clock tree    -511.5    -95,531.1  -152   n/m       n/m     n/m        recon_route_1.rst (3)
+eco_1               srs_solver  final         +5.9      0          -2.3   0         0       4,444      eco_1.rst
+targets_1           partitions  final         n/a       n/a        n/a    n/a       n/a     n/a        targets_1.rst
+eco_2               srs_solver  final         +5.9      0          +6.6   0         0       4,446      eco_2.rst
+mutants_2           srs_lane    RTL           n/a       n/a        n/a    n/a       n/a     n/a        mutants_2.rst
+lane_eco_1          srs_lane    change order  n/m       n/m        n/m    n/m       776     n/m        lane_eco_1.rst (4)
+recon_route_2       srs_recon   clock tree    -44.9     -143.0     +7.1   n/m       n/m     7,572      recon_route_2.rst
+recon_route_3       srs_recon   global route  -168.8    -2,279.7   -7.2   0         n/m     7,910 (5)  recon_route_3.rst
+lane_eco_2          srs_lane    change order  n/m       n/m        n/m    n/m       n/m     n/m        lane_eco_1.rst (6)
+solver_route_3      srs_solver  final         +5.9      0          +6.6   0         0       4,446      solver_route_3.rst
+lane_route_4        srs_lane    global route  -1,173.3  -15,211.6  +10.0  0         n/m     n/m        lane_route_4.rst (7)
+lane_route_5        srs_lane    global route  -6.3      -9.1       +9.8   0         n/m     7,421 (8)  lane_route_5.rst
+lane_route_5        srs_lane    final         -34.6     -66.8      -5.4   0         0       n/m        lane_route_5.rst
+recon_route_4       srs_recon   global route  -203.4    -2,542.2   -11.6  0         n/m     7,890 (8)  recon_route_4.rst (9)
+recon_route_5       srs_recon   global route  -66.8     -273.8     -15.3  0         n/m     7,869 (8)  recon_route_5.rst (10)
+lane_eco_3          srs_lane    change order  n/m       n/m        n/m    n/m       1,194   n/m        lane_eco_3.rst (11)
+lane_eco_4          srs_lane    final         +3.8      0          +1.5   0         0       7,421      lane_eco_4.rst (12)
+recon_route_6       srs_recon   global route  -26.9     -136.9     -1.7   0         n/m     7,793 (8)  recon_route_6.rst
+recon_route_6       srs_recon   final         -83.3     -1,612.8   -10.1  0         0       n/m        recon_route_6.rst (13)
+recon_route_7       srs_recon   global route  -68.3     -365.3     +16.7  0         n/m     n/r        recon_route_7.rst (14)
+recon_route_7       srs_recon   global route  -32.4     -167.9     +8.8   0         n/m     8,132 (8)  recon_route_7.rst (15)
+recon_route_7       srs_recon   final         -20.3     -53.2      -11.3  0         0       n/m        recon_route_7.rst (16)
+==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
 (the solver's two, 1,755 um2) or, at the top, only the filter table, since
@@ -106,6 +107,10 @@ towards 25 ps. n/r: not recorded.
 
 (15) Build 2, with the merge chain's valid registers kept apart from their
 select copies (design review D6).
+
+(16) Build 2 routed clean in 9 iterations (2 h 46 min on 12 threads) and
+finished from 85 threshold-voltage swaps; the finish stage's report on the
+extracted wires. Not yet through sign-off (recon_route_7.rst, section 5).
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get

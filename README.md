@@ -50,7 +50,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Hold-buffer area, SLVT share and IR drop on the final databases | hold buffers under 5% of cell area, SLVT at most 25%, IR drop of a partition and the top together at most 3% | hold buffers lane 2.39%, solver 1.45%, top 3.57%; SLVT 3.6%, 5.4%, 3.3%; IR drop lane 0.466%, solver 0.339%, top 0.832%, largest sum 1.298% (lane and top, VDD); every item passes | recon_route_6 (check_targets final_s10) |
 | Top clock tree | partitions clocked within 30 ps of the top (design review B1) | timed and balanced on a global route: lanes' leads 374 to 417 ps against 408 ps (u_lane2 34 ps late), solver 217 ps against 220 ps; clock-gate groups' means 937 to 955 ps at SS; 6.0% hold buffers | recon_route_3 |
 | Top routed | statement of work, section 3 | routed clean on the lane's routed views (0 router violations after 9 iterations, 2 h 3 min on 12 threads) and streamed to GDS; on the extracted wires setup -83.3 ps at SS (u_scheduler.settings_applied), hold -10.1 ps at FF, 664 nets over 110 ps; complete sign-off run: DRC passes on the drawn windows, and so do LVS, the logic, function, crossings, power (308.9 mW), IR (0.832%), routing and the constraint checks; open: slack, slew (197 pins over 160 ps, 183 of them on scan nets up the west channel), port skew (43 of 810 port registers over 55.6 ps at SS) and clock slew at TT (30 pins over 60 ps, worst 175 ps) (signoff/pending); levels passes after the partitions' sign-off was run again on the current RTL | recon_route_6 |
-| Top rebuilt on the lane's final views | statement of work, section 3 | global route with the scan ports below the strip, hold repaired towards 25 ps and the merge chain's valid registers kept (design review D6): setup -32.4 ps, hold +26.0 ps at SS and +8.8 ps at FF, 176 nets over 110 ps, every port register within the window, no overflow | recon_route_7 |
+| Top rebuilt on the lane's final views | statement of work, section 3 | global route with the scan ports below the strip, hold repaired towards 25 ps and the merge chain's valid registers kept (design review D6): setup -32.4 ps, hold +26.0 ps at SS and +8.8 ps at FF, 176 nets over 110 ps, every port register within the window, no overflow; routed clean (0 router violations after 9 iterations, 2 h 46 min on 12 threads), finished from 85 threshold-voltage swaps and streamed to GDS: setup -20.3 ps at SS, hold -11.3 ps at FF (53 endpoints, the worst on m_axis_csi_tdata outputs), worst slew 871 ps (2.1 ns before), 604 nets over 110 ps; not yet through sign-off | recon_route_7 |
 | Flat timing, top at global route | every mode and corner | func SS setup -34.6 ps and func FF hold -5.4 ps, both inside the lanes as in lane_route_5 before its change order; the top's own paths: hold -1.8 ps at SS into u_lane3; partitions' registers clocked 958.0 to 1,030.1 ps at SS | recon_route_6 |
 
 The lane and the solver are routed to GDS and run through every sign-off
@@ -61,8 +61,9 @@ routed clean on the lane's views of lane_route_5, streamed to GDS and run
 through every sign-off check (recon_route_6): DRC, LVS and most checks
 pass, and the items still open are listed in signoff/pending with their
 figures. It misses setup by 83.3 ps at SS and hold by 10.1 ps at FF, and
-its scan nets break the slew limit. The top is being rebuilt on the lane's
-final views with the fixes that run called for (recon_route_7). Three RTL
+its scan nets break the slew limit. The top has been rebuilt on the lane's
+final views with the fixes that run called for and routed clean
+(recon_route_7), and is not yet through sign-off. Three RTL
 changes after the freeze came from the top's runs (design review D4 to
 D6). The scan flush passes on the hand-off netlists of all three levels,
 and the project's target check passes at every level
