@@ -38,3 +38,9 @@ fakeram_256x128 = 3.0
 figure = "macro_area_um2"
 min    = 14347.0
 max    = 14349.0
+
+# outline at the 52% utilisation of the statement of work: 127.44 x 337.00 um
+[[goal]]
+figure = "die_area_um2"
+min    = 42300.0
+max    = 43600.0

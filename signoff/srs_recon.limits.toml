@@ -72,3 +72,9 @@ max    = 1.65
 figure = "user_hop_mac_cycles"
 value  = "bench_user_hop_cycles * bench_cmacs_per_lane"
 max    = 5200
+
+# outline from the partitions in one row, channels of at most 12 um and the north strip: 632.88 x 395.28 um
+[[goal]]
+figure = "die_area_um2"
+min    = 246400.0
+max    = 253900.0

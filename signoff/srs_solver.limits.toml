@@ -38,3 +38,9 @@ fakeram_256x128 = 3.0
 figure = "macro_area_um2"
 min    = 1754.6
 max    = 1756.6
+
+# outline at the 55% utilisation of the statement of work: 60.00 x 198.72 um
+[[goal]]
+figure = "die_area_um2"
+min    = 11750.0
+max    = 12100.0
