@@ -495,6 +495,23 @@ logic uses it, once per unit in the lane and once in the solver.
 Datapath registers and the memories are not reset. The valid bits of section
 5.4 and 6.2 keep every unwritten word from reaching an output.
 
+The top's clock tree is drawn for the strip. A trunk of BUFx12f buffers,
+one every 35 um, runs east from the clk port just above the partitions'
+clock pins, and each partition's clock pin is fed from it early by the
+partition's insertion delay (section 14). From the trunk's middle a delay
+line and a binary tree of equal branches, with a repeater every 35 um at
+most, reach 16 leaves spaced evenly along the strip. Every register and
+clock gate hangs on the leaf above which it stands, and the tree builder
+only clusters the sinks under each leaf. A clock gate whose registers lie
+under several leaves is cloned once for each further leaf. On the global
+route, the mean arrival of each group of registers (those below one clock
+gate, or below one branch of a leaf) is delayed onto a common target, and
+the delay line at the root is lengthened until every partition's feed can
+lead that target by the partition's insertion delay. On the routed top the
+arrivals of the ungated registers, and of the registers below each clock
+gate with its clones, must lie within 50 ps of each other at SS. The hclk
+registers have a tree of their own.
+
 The two modes are func and shift. In shift mode scan_en and scan_mode are 1
 and both clocks run at 100 MHz. scan_mode bypasses the reset synchronisers
 and enables every clock gate through its test input. Each scan chain holds
@@ -646,6 +663,14 @@ stated when the top is routed.
 These die areas are held as goals from the freeze on. The lane is built
 on its derived outline, 127.44 x 337.00 um, from run lane_route_4 on; the
 runs recorded before it have the first outline.
+
+The top's registers that face a partition, with the inverters on their
+scan flip-flops' outputs, stand in a band of the strip 20 um high directly
+above that partition (for the solver, in the centre column above it),
+since the top's side of each partition port has only 40% of the period
+(section 14). They are moved there after global placement, and later
+legalisation moves them by a few um at most. A register that faces two
+partitions is left free.
 
 Inside a lane the hop buffers sit at the north, next to the beat registers,
 the MAC datapath between them and the estimate store, which fills the south.

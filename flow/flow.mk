@@ -68,7 +68,8 @@ build/$(2)/results/3_pdn.odb: $$(call hash,build/$(2)/results/2_floorplan.odb $$
 	$$(call openroad,$(2),pdn,3_pdn)
 
 build/$(2)/results/4_global_place.odb: $$(call hash,build/$(2)/results/3_pdn.odb $$(SCRIPTS_$(1)) \
-        scripts/flow_global_place.tcl scripts/flow_scan_stitch.tcl scripts/flow_scan_common.tcl)
+        scripts/flow_global_place.tcl scripts/flow_scan_stitch.tcl scripts/flow_scan_common.tcl \
+        $$(wildcard flow/$(2)/slices.tcl))
 	$$(call openroad,$(2),global_place,4_global_place)
 
 build/$(2)/results/5_place.odb: $$(call hash,build/$(2)/results/4_global_place.odb $$(SCRIPTS_$(1)) scripts/flow_place.tcl)
@@ -205,7 +206,8 @@ define route_rules
 ROUTE_SCRIPTS_$(1) := $$(SCRIPTS_$(1)) scripts/flow_corners.tcl
 
 build/$(2)/results/6_cts.odb: $$(call hash,build/$(2)/results/5_place.odb $$(ROUTE_SCRIPTS_$(1)) scripts/flow_cts.tcl \
-        scripts/flow_clocks.tcl scripts/flow_route_parasitics.tcl scripts/flow_hold.tcl $$(wildcard flow/$(2)/route_settings.tcl))
+        scripts/flow_clocks.tcl scripts/flow_route_parasitics.tcl scripts/flow_hold.tcl $$(wildcard flow/$(2)/route_settings.tcl) \
+        $$(wildcard flow/$(2)/clock_tree.tcl))
 	$$(call openroad,$(2),cts,6_cts)
 
 build/$(2)/results/7_global_route.odb: $$(call hash,build/$(2)/results/6_cts.odb $$(ROUTE_SCRIPTS_$(1)) \

@@ -69,8 +69,15 @@ proc partition_insertion {master_name} {
 set_wire_rc -clock -layer M5
 set clock_buffer BUFx12f_ASAP7_75t_L
 
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-    -sink_clustering_enable -repair_clock_nets
+# A level may draw its upper tree itself and leave the builder the leaves.
+set fixed_clock_insts {}
+if {[file exists flow/$level/clock_tree.tcl]} {
+    source flow/$level/clock_tree.tcl
+} else {
+    clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+        -sink_clustering_enable -repair_clock_nets
+}
+set fixed_clock [dict create {*}[concat {*}[lmap name $fixed_clock_insts {list $name 1}]]]
 report_step "clock tree"
 
 # Branch buffers whose spot fell on an SRAM are moved off it by the
@@ -79,6 +86,7 @@ report_step "clock tree"
 # halves any clock wire that is still long.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_buffer} continue
+    if {[dict exists $fixed_clock [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} continue
     set xs {}
@@ -422,6 +430,7 @@ proc clock_groups {clock} {
         if {![regexp {^(sram|partition)_clock_buffer_} [$inst getName]]} continue
         foreach above [clock_path [$inst findITerm A]] { dict set shared [$above getName] 1 }
     }
+    dict for {name flag} $::fixed_clock { dict set shared $name 1 }
     set groups {}
     foreach entry $paths {
         lassign $entry pin path
@@ -478,7 +487,9 @@ proc partition_floor {clock} {
     return $floor
 }
 
-# Buffers between an instance's clock input and the net that feeds it
+# Buffers between an instance's clock input and the net that feeds it. A
+# net must not share its driver's name: the parasitics read back as SPEF
+# then take its nodes (name:1) for pins of the instance and drop them.
 set group_buffers 0
 proc delay_clock_input {inst count} {
     global block sram_clock_buffer group_buffers
@@ -490,7 +501,7 @@ proc delay_clock_input {inst count} {
     for {set added 0} {$added < $count} {incr added} {
         incr group_buffers
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clock_group_delay_$group_buffers]
-        set next [odb::dbNet_create $block clock_group_delay_$group_buffers]
+        set next [odb::dbNet_create $block clock_group_delay_${group_buffers}_net]
         $next setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $next
@@ -508,10 +519,23 @@ proc balance_groups {} {
         set clock [get_name $clock]
         set groups [clock_groups $clock]
         if {![dict size $groups]} continue
-        set target [expr {max([late_arrival $groups], [partition_floor $clock])}]
+        set late [late_arrival $groups]
+        set target [expr {max($late, [partition_floor $clock])}]
+
+        # Where the level draws its own tree, the delay that the partitions
+        # need goes in once at its root rather than at every group.
+        set shift 0.0
+        if {[info exists ::clock_tree_root] && $clock eq $::clock_tree_root_clock} {
+            set count [expr {int(($target - $late) / $group_stage_delay)}]
+            if {$count > 0} {
+                delay_clock_input [[ord::get_db_block] findInst $::clock_tree_root] $count
+                set shift [expr {$count * $group_stage_delay}]
+                puts $file [format "%s: root delayed by %d buffers" $clock $count]
+            }
+        }
         puts $file [format "%s: target %.1f ps at SS, %d groups" $clock $target [dict size $groups]]
         dict for {head latencies} $groups {
-            set count [expr {int(round(($target - [mean $latencies]) / $group_stage_delay))}]
+            set count [expr {int(round(($target - $shift - [mean $latencies]) / $group_stage_delay))}]
             puts $file [format "  %-50s %5d registers  mean %6.1f ps  spread %5.1f ps  delay buffers %d" \
                 [$head getName] [llength $latencies] [mean $latencies] \
                 [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}] [expr {max($count, 0)}]]
@@ -578,8 +602,9 @@ foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
 repair_hold 10
 report_step "hold repair"
 
+# optimize_mirroring is left out: it broke ties between equal orientations
+# differently from run to run, and the global route followed.
 detailed_placement -max_displacement {70 70}
-optimize_mirroring
 check_placement -verbose
 global_connect
 if {!$clock_route_passes} { estimate_parasitics -placement }

@@ -17,6 +17,12 @@ global_placement -timing_driven -keep_resize_below_overflow 0 \
     -density $place_density -pad_left 1 -pad_right 1
 report_step "global placement"
 
+# Level placement constraints that the global placer is not given
+if {[file exists flow/$level/slices.tcl]} {
+    source flow/$level/slices.tcl
+    report_step "strip slices"
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
