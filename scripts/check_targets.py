@@ -22,6 +22,7 @@ TOP = "srs_recon"
 # ----------------------------------------------------------------------------
 HOLD_AREA_PCT = 5.0       # hold buffers, share of standard-cell area per level
 SLVT_PCT = 25.0           # SLVT cells, share of cells per level
+CLOCK_SPREAD_PS = 50.0    # top clock arrivals, ungated and per clock gate, at SS
 IR_RAIL_PCT = 3.0         # static drop of a partition and the top together
 SLEW_REPORT_PS = 110.0    # max transition of the second stepping, counted only
 
@@ -209,6 +210,21 @@ def main():
         report.item(f"slvt_share/{level}", "pass" if slvt_ok else "FAIL",
                     f"{share:.1f}% of {cells} cells (at most {SLVT_PCT:g}%): LVT {figures['cells_lvt']}, "
                     f"RVT {figures['cells_rvt']}, SLVT {slvt}{estimate}")
+
+        spreads = {key[len("clock_spread_"):-len("_ps")]: float(value) for key, value in figures.items()
+                   if key.startswith("clock_spread_") and key.endswith("_ps")}
+        if args.stage != "final":
+            report.item(f"clock_spread/{level}", "skip", "no clock tree before routing")
+        elif not spreads:
+            report.item(f"clock_spread/{level}", "FAIL", "cannot run: no clock arrivals were measured")
+        else:
+            judged = level == TOP
+            for name, spread in sorted(spreads.items()):
+                what = (f"{figures['clock_spread_gates']} clock gates, worst {figures['clock_spread_gate']}"
+                        if name == "gate" else f"ungated registers of {name}")
+                status = ("pass" if spread <= CLOCK_SPREAD_PS else "FAIL") if judged else "info"
+                report.item(f"clock_spread/{level}/{name}", status,
+                            f"{spread:.1f} ps at SS over {what}" + (f" (at most {CLOCK_SPREAD_PS:g} ps)" if judged else ""))
 
         report.item(f"nets_over_110/{level}", "info",
                     f"{figures['nets_over_110']} signal nets over {SLEW_REPORT_PS:g} ps at SS, func, "

@@ -103,6 +103,59 @@ if {$spef ne ""} {
 figure mode   $mode
 figure corner $corner
 
+# ----------------------------------------------------------------------------
+# Clock arrival spread
+# ----------------------------------------------------------------------------
+# On a routed database: the spread of the registers' clock arrivals, for the
+# ungated registers of each clock and for the registers below each clock
+# gate, a gate's clones counted with it.
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [regsub {_leaf[0-9]+$} [$driver getName] ""]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+if {$spef ne ""} {
+    source scripts/flow_corners.tcl
+    source scripts/flow_clocks.tcl
+    sta::worst_slack_cmd max
+    set scene [sta::cmd_scene]
+    set arrivals {}
+    foreach pin [register_clock_pins] {
+        set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
+        set group [expr {$gate eq "" ? "ungated/[pin_clock $pin]" : $gate}]
+        set latency [clock_latency $pin $scene]
+        if {$latency eq ""} { utl::error FLOW 904 "target figures: no clock arrival at [get_full_name $pin]" }
+        dict lappend arrivals $group $latency
+    }
+    set worst_gate ""
+    set worst_gate_spread 0.0
+    dict for {group latencies} $arrivals {
+        set spread [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]
+        if {[string match ungated/* $group]} {
+            figure clock_spread_[string range $group 8 end]_ps [format %.1f $spread]
+        } elseif {$spread >= $worst_gate_spread} {
+            set worst_gate $group
+            set worst_gate_spread $spread
+        }
+    }
+    figure clock_spread_gates    [llength [lsearch -all -not [dict keys $arrivals] ungated/*]]
+    figure clock_spread_gate_ps  [format %.1f $worst_gate_spread]
+    figure clock_spread_gate     [expr {$worst_gate eq "" ? "none" : $worst_gate}]
+}
+
 # Pins over a slew limit at this corner, as clock or signal pins. The limit
 # replaces the design's max transition, so this runs last.
 proc pins_over_slew {limit} {
