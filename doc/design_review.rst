@@ -143,8 +143,13 @@ run that covers it. Runs are named as the sign-off command names them
      - The top's IR analysis has no load for the partitions.
      - Serious
      - The top's analysis loads the M7-to-M6 landing points with each
-       partition's workload power (not built yet).
-     - IR run of the top (not run yet)
+       partition's workload power.
+     - Sign-off IR run of the top (recon_route_7): the command sets the
+       power of each partition instance to the partition's own workload
+       power (u_lane0 to u_lane3 68.4 mW each, u_solver 16.2 mW, the
+       figures of their own sign-off runs) and draws it through the
+       instance's supply pins, the M6 straps on which the top's M7 straps
+       land. Worst drop 0.832% with that load.
    * - C6
      - A 150-cycle overhead misses the user-hop limit at three MACs.
      - Serious
