@@ -12,11 +12,12 @@ help:
 	@echo "flow:     synth-LEVEL floorplan-LEVEL pdn-LEVEL global-place-LEVEL place-LEVEL"
 	@echo "          report-LEVEL check-floorplan-LEVEL images-LEVEL abstract-LEVEL ci-flow synth-lane-cmac"
 	@echo "          cts-LEVEL global-route-LEVEL route-LEVEL eco-LEVEL final-LEVEL gds-LEVEL views-LEVEL"
+	@echo "          check-floorplan-global-lane (the floorplan check on the lane's global placement)"
 	@echo "          check-floorplan-broken (the floorplan check on a faulty lane database)"
 	@echo "          LEVEL is lane, solver or recon"
 	@echo "vectors:  vectors (rewrites tests/cases from the reference model)"
 	@echo "checks:   model-selftest vectors-check signoff-function signoff-early"
-	@echo "          scan-flush scan-flush-LEVEL xcheck xcheck-broken"
+	@echo "          scan-flush scan-flush-LEVEL scan-flush-global-lane xcheck xcheck-broken"
 	@echo "          flat-timing flat-timing-routed flat-timing-placed flat-timing-broken check-targets check-targets-placed check-targets-broken"
 	@echo "          signoff (every level to GDS, the sign-off command, flat timing, targets, scan flush of the routed netlists)"
 	@echo "          signoff-LEVEL (one level to GDS and through the sign-off command)"
@@ -66,26 +67,47 @@ signoff-early-recon: build/srs_recon/results/1_synth.v
 	signoff run signoff/srs_recon.toml --early $< --out build/signoff/ci_srs_recon.early
 
 # ----------------------------------------------------------------------------
+# Floorplan check on the lane's global placement
+# ----------------------------------------------------------------------------
+# CI takes the lane through global placement only. The check then judges the
+# keep-outs by the rows and the utilisation before repair (FLOW_CHECK_STAGE).
+CI_FLOORPLAN := build/flow/ci_floorplan_lane
+
+.PHONY: check-floorplan-global-lane
+check-floorplan-global-lane: build/srs_lane/results/4_global_place.odb
+	rm -rf $(CI_FLOORPLAN)
+	mkdir -p $(CI_FLOORPLAN)
+	FLOW_LEVEL=srs_lane FLOW_BUILD=$(CI_FLOORPLAN) FLOW_CHECK_DB=$< FLOW_CHECK_STAGE=global \
+	    $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(CI_FLOORPLAN)/check.log \
+	    scripts/flow_check_floorplan.tcl > /dev/null 2>&1 \
+	    || (grep -E "ERROR|Error" $(CI_FLOORPLAN)/check.log | tail -20; \
+	        cat $(CI_FLOORPLAN)/reports/check_floorplan.txt; exit 1)
+	cat $(CI_FLOORPLAN)/reports/check_floorplan.txt
+
+# ----------------------------------------------------------------------------
 # Floorplan check on a faulty database
 # ----------------------------------------------------------------------------
-# The check must fail on the lane's placement with one SRAM turned by 90
-# degrees and one port moved to the south edge, and name both faults.
+# The check must fail on the lane's global placement with one SRAM turned by
+# 90 degrees, one port moved to the south edge, a row in a keep-out and
+# buffers worth 12% of the core, and name every fault.
 BROKEN_LANE := build/flow/broken_lane
 
 .PHONY: check-floorplan-broken
-check-floorplan-broken: build/srs_lane/results/5_place.odb
+check-floorplan-broken: build/srs_lane/results/4_global_place.odb
 	rm -rf $(BROKEN_LANE)
 	mkdir -p $(BROKEN_LANE)
-	FLOW_LEVEL=srs_lane FLOW_BUILD=$(BROKEN_LANE) FLOW_BREAK_IN=$< FLOW_BREAK_OUT=$(BROKEN_LANE)/5_place.odb \
+	FLOW_LEVEL=srs_lane FLOW_BUILD=$(BROKEN_LANE) FLOW_BREAK_IN=$< FLOW_BREAK_OUT=$(BROKEN_LANE)/4_global_place.odb \
 	    $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(BROKEN_LANE)/break.log \
 	    scripts/flow_break_floorplan.tcl > /dev/null 2>&1
-	if FLOW_LEVEL=srs_lane FLOW_BUILD=$(BROKEN_LANE) FLOW_CHECK_DB=$(BROKEN_LANE)/5_place.odb \
-	    $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(BROKEN_LANE)/check.log \
+	if FLOW_LEVEL=srs_lane FLOW_BUILD=$(BROKEN_LANE) FLOW_CHECK_DB=$(BROKEN_LANE)/4_global_place.odb \
+	    FLOW_CHECK_STAGE=global $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(BROKEN_LANE)/check.log \
 	    scripts/flow_check_floorplan.tcl > /dev/null 2>&1; then \
 	    echo "check-floorplan-broken: the check passed a faulty database"; exit 1; \
 	fi
 	grep -E "^macro_orientation +FAIL .*rotated" $(BROKEN_LANE)/reports/check_floorplan.txt
 	grep -E "^pin_sides +FAIL" $(BROKEN_LANE)/reports/check_floorplan.txt
+	grep -E "^macro_keepout +FAIL [1-9][0-9]* rows" $(BROKEN_LANE)/reports/check_floorplan.txt
+	grep -E "^utilisation +FAIL .* before repair" $(BROKEN_LANE)/reports/check_floorplan.txt
 
 # ----------------------------------------------------------------------------
 # Scan chain flush and four-state reset check
@@ -107,6 +129,12 @@ scan-flush-solver: build/srs_solver/results/5_place.odb
 scan-flush-recon: build/srs_recon/results/5_place.odb build/srs_lane/results/5_place.odb \
         build/srs_solver/results/5_place.odb
 	python3 scripts/scan_flush.py srs_recon
+
+# The chains are stitched in global placement, and detailed placement only
+# adds and resizes buffers, so CI flushes the lane's global placement.
+.PHONY: scan-flush-global-lane
+scan-flush-global-lane: build/srs_lane/results/4_global_place.odb
+	python3 scripts/scan_flush.py srs_lane --stage 4_global_place --work build/scan/ci_srs_lane
 
 # The same flush on the routed netlists that the final databases are made
 # from, which differ from them only by fill cells
@@ -220,19 +248,19 @@ check-targets: $(foreach level,$(LEVELS),build/$(level)/final.odb build/$(level)
 check-targets-placed: $(foreach level,$(LEVELS),build/$(level)/results/5_place.odb)
 	python3 scripts/check_targets.py --stage placed --threads $(THREADS)
 
-# The check must fail on the lane's placement with hold buffers worth 6% of
-# its area and 35% SLVT cells, on constraints that limit clock slew to 60 ps,
-# and on IR reports whose lane and top drops add up to 3.3%.
+# The check must fail on the lane's global placement with hold buffers worth
+# 6% of its area and 35% SLVT cells, on constraints that limit clock slew to
+# 60 ps, and on IR reports whose lane and top drops add up to 3.3%.
 BROKEN_TARGETS := build/check_targets/broken
 
-check-targets-broken: build/srs_lane/results/5_place.odb
+check-targets-broken: build/srs_lane/results/4_global_place.odb
 	rm -rf $(BROKEN_TARGETS)
 	mkdir -p $(BROKEN_TARGETS)
-	FLOW_LEVEL=srs_lane FLOW_BUILD=$(BROKEN_TARGETS) FLOW_BREAK_IN=$< FLOW_BREAK_OUT=$(BROKEN_TARGETS)/5_place.odb \
+	FLOW_LEVEL=srs_lane FLOW_BUILD=$(BROKEN_TARGETS) FLOW_BREAK_IN=$< FLOW_BREAK_OUT=$(BROKEN_TARGETS)/4_global_place.odb \
 	    $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(BROKEN_TARGETS)/break.log \
 	    scripts/check_targets_break.tcl > /dev/null 2>&1
-	if python3 scripts/check_targets.py --stage placed --levels srs_lane --threads $(THREADS) \
-	    --db srs_lane=$(BROKEN_TARGETS)/5_place.odb --sdc srs_lane=$(BROKEN_TARGETS)/srs_lane.sdc \
+	if python3 scripts/check_targets.py --stage placed --levels srs_lane --threads $(THREADS) --sessions 5 \
+	    --db srs_lane=$(BROKEN_TARGETS)/4_global_place.odb --sdc srs_lane=$(BROKEN_TARGETS)/srs_lane.sdc \
 	    $(foreach level,$(LEVELS),--signoff $(level)=$(BROKEN_TARGETS)/signoff/$(level)/report.json) \
 	    --out $(BROKEN_TARGETS)/run > $(BROKEN_TARGETS)/run.txt; then \
 	    echo "check-targets-broken: the check passed faulty inputs"; exit 1; \

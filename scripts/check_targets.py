@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import json
 import os
 import re
@@ -161,6 +162,7 @@ def main():
     parser.add_argument("--signoff", action="append", metavar="LEVEL=PATH", help="sign-off report.json of a level")
     parser.add_argument("--out", default=None, help="folder of figures and logs")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--sessions", type=int, default=1, help="openroad sessions run at once")
     args = parser.parse_args()
 
     os.chdir(ROOT)
@@ -183,10 +185,32 @@ def main():
 
     estimate = "" if args.stage == "final" else " (ESTIMATE: database before routing)"
 
+    # Clock-path slew is measured only where a constraint limits it.
+    limits = {}
+    for level in args.levels:
+        try:
+            limits[level] = clock_slew_limit(sdcs[level])
+        except (OSError, ValueError) as error:
+            limits[level] = error
+
+    # Every openroad session first, side by side when --sessions allows;
+    # the items below read their figures in a fixed order.
+    sessions = {}
+    for level in args.levels:
+        sessions[level] = dict(level=level, database=databases[level], spef=spefs.get(level), out_dir=out_dir,
+                               sdc=sdcs[level], threads=args.threads)
+        if isinstance(limits[level], float):
+            for mode in MODES:
+                for corner in CORNERS:
+                    sessions[(level, mode, corner)] = dict(sessions[level], mode=mode, corner=corner,
+                                                           clock_slew=limits[level])
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.sessions)) as pool:
+        futures = {key: pool.submit(run_figures, **options) for key, options in sessions.items()}
+        results = {key: future.result() for key, future in futures.items()}
+
     # Hold buffers, SLVT share and slew, one session a level
     for level in args.levels:
-        figures, reason = run_figures(level, databases[level], spefs.get(level), out_dir, sdc=sdcs[level],
-                                      threads=args.threads)
+        figures, reason = results[level]
         if figures is None:
             for name in ("hold_buffers", "slvt_share", "nets_over_110"):
                 report.item(f"{name}/{level}", "FAIL", f"cannot run: {reason}")
@@ -238,12 +262,11 @@ def main():
                         f"{total:.3f}% ({partition} {drops[partition][rail]:.3f}% + {TOP} "
                         f"{drops[TOP][rail]:.3f}%, at most {IR_RAIL_PCT:g}%)")
 
-    # Clock-path slew, measured only where a constraint limits it
+    # Clock-path slew
     for level in args.levels:
-        try:
-            limit = clock_slew_limit(sdcs[level])
-        except (OSError, ValueError) as error:
-            report.item(f"clock_slew/{level}", "FAIL", f"cannot run: {error}")
+        limit = limits[level]
+        if isinstance(limit, Exception):
+            report.item(f"clock_slew/{level}", "FAIL", f"cannot run: {limit}")
             continue
         if limit is None:
             report.item(f"clock_slew/{level}", "skip",
@@ -251,9 +274,7 @@ def main():
             continue
         for mode in MODES:
             for corner in CORNERS:
-                figures, reason = run_figures(level, databases[level], spefs.get(level), out_dir, mode=mode,
-                                              corner=corner, sdc=sdcs[level], clock_slew=limit,
-                                              threads=args.threads)
+                figures, reason = results[(level, mode, corner)]
                 name = f"clock_slew/{level}/{mode}/{corner}"
                 if figures is None:
                     report.item(name, "FAIL", f"cannot run: {reason}")

@@ -13,6 +13,18 @@ if {[info exists ::env(FLOW_CHECK_DB)]} {
 } else {
     set check_db $build_dir/results/5_place.odb
 }
+
+# CI stops at global placement, before repair and legalisation, and passes
+# FLOW_CHECK_STAGE=global; utilisation and keep-outs are then judged as
+# described below.
+set check_stage detailed
+if {[info exists ::env(FLOW_CHECK_STAGE)]} {
+    set check_stage $::env(FLOW_CHECK_STAGE)
+}
+if {$check_stage ni {detailed global}} {
+    utl::error FLOW 3 "check_floorplan: FLOW_CHECK_STAGE is $check_stage, not detailed or global"
+}
+
 read_kit_views 0
 read_db $check_db
 
@@ -26,7 +38,7 @@ proc um {value} {
 
 set failures {}
 set report [open [report_file check_floorplan.txt] w]
-puts $report "database $check_db"
+puts $report "database $check_db ($check_stage placement)"
 
 proc verdict {name ok detail} {
     global report failures
@@ -74,7 +86,18 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} { set macro_used [expr {$macro_used + $area}] }
 }
 set utilisation [expr {100.0 * $used / $core_area}]
-if {[dict exists $spec_utilisation $level]} {
+if {[dict exists $spec_utilisation $level] && $check_stage eq "global"} {
+    # Before repair only the upper bound can be judged on the cells as they
+    # stand, since repair only adds area. The whole band is judged on the
+    # area projected with the flow's own repair allowance, as the floorplan
+    # sizes the core.
+    set wanted [dict get $spec_utilisation $level]
+    set projected [expr {100.0 * ($macro_used + ($used - $macro_used) * (1.0 + $repair_allowance)) / $core_area}]
+    set ok [expr {$utilisation <= $wanted + $utilisation_tolerance
+                  && abs($projected - $wanted) <= $utilisation_tolerance}]
+    verdict utilisation $ok [format "%.1f%% before repair, %.1f%% projected with %.0f%% repair allowance (estimate), target %.0f%% within %.0f points" \
+        $utilisation $projected [expr {100.0 * $repair_allowance}] $wanted $utilisation_tolerance]
+} elseif {[dict exists $spec_utilisation $level]} {
     set wanted [dict get $spec_utilisation $level]
     verdict utilisation [expr {abs($utilisation - $wanted) <= $utilisation_tolerance}] \
         [format "%.1f%% placed, target %.0f%% within %.0f points" $utilisation $wanted $utilisation_tolerance]
@@ -187,10 +210,24 @@ foreach inst $macros {
 verdict macro_orientation [expr {![llength $orientation_faults]}] [join $orientation_faults {; }]
 verdict macro_pin_channels [expr {![llength $channel_faults]}] [join $channel_faults {; }]
 
-# No standard cell inside a macro's keep-out
+# No standard cell inside a macro's keep-out. Global placement has not yet
+# put the cells on rows, so there the rows are judged instead: legalisation
+# can place a cell only on a row.
 set halo [expr {round($macro_halo * $dbu)}]
 set intruders 0
 set grid_faults {}
+if {$check_stage eq "global"} {
+    set shapes [lmap row [$block getRows] {$row getBBox}]
+    set shape_kind rows
+} else {
+    set shapes {}
+    foreach cell [$block getInsts] {
+        if {[[$cell getMaster] isBlock] || [[$cell getMaster] getType] eq "CORE_WELLTAP"} continue
+        if {[string match ENDCAP* [[$cell getMaster] getType]]} continue
+        lappend shapes [$cell getBBox]
+    }
+    set shape_kind cells
+}
 foreach inst $macros {
     set box [$inst getBBox]
     if {([$box xMin] % 4) || ([$box yMin] % 4)} { lappend grid_faults [$inst getName] }
@@ -198,14 +235,11 @@ foreach inst $macros {
     set y0 [expr {[$box yMin] - $halo}]
     set x1 [expr {[$box xMax] + $halo}]
     set y1 [expr {[$box yMax] + $halo}]
-    foreach cell [$block getInsts] {
-        if {[[$cell getMaster] isBlock] || [[$cell getMaster] getType] eq "CORE_WELLTAP"} continue
-        if {[string match ENDCAP* [[$cell getMaster] getType]]} continue
-        set b [$cell getBBox]
+    foreach b $shapes {
         if {[$b xMin] < $x1 && [$b xMax] > $x0 && [$b yMin] < $y1 && [$b yMax] > $y0} { incr intruders }
     }
 }
-verdict macro_keepout [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+verdict macro_keepout [expr {$intruders == 0}] "$intruders $shape_kind within $macro_halo um of a macro"
 verdict macro_grid [expr {![llength $grid_faults]}] [join $grid_faults {, }]
 
 # ----------------------------------------------------------------------------
