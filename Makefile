@@ -37,19 +37,39 @@ vectors:
 	python3 scripts/gen_lane_vectors.py
 	python3 scripts/gen_solver_vectors.py
 
-# The committed vectors must be what the generators write today.
-vectors-check: vectors
-	git diff --stat --exit-code -- tests/cases
+# The committed vectors must be what the generators write today. They are
+# written into a copy, so that benches running beside the check never read
+# a half-written file.
+VECTORS_CHECK := build/vectors_check
+
+vectors-check:
+	rm -rf $(VECTORS_CHECK)
+	mkdir -p $(VECTORS_CHECK)/scripts
+	cp -r model tests $(VECTORS_CHECK)/
+	cp scripts/gen_lane_vectors.py scripts/gen_solver_vectors.py $(VECTORS_CHECK)/scripts/
+	python3 $(VECTORS_CHECK)/model/gen_vectors.py > $(VECTORS_CHECK)/gen_vectors.log
+	python3 $(VECTORS_CHECK)/scripts/gen_lane_vectors.py > $(VECTORS_CHECK)/gen_lane_vectors.log
+	python3 $(VECTORS_CHECK)/scripts/gen_solver_vectors.py > $(VECTORS_CHECK)/gen_solver_vectors.log
+	diff -r -q tests/cases $(VECTORS_CHECK)/tests/cases
 
 # ----------------------------------------------------------------------------
 # Sign-off: function checks of every level
 # ----------------------------------------------------------------------------
+# Coverage is judged from the RTL freeze on. CI gives each level its own
+# core count, because the mutant runs of the top and the lane take longest,
+# and a lower priority (SIGNOFF_NICE), so that they never hold up the lane's
+# flow beside them.
+SIGNOFF_JOBS_srs_lane   ?= $(SIGNOFF_JOBS)
+SIGNOFF_JOBS_srs_solver ?= $(SIGNOFF_JOBS)
+SIGNOFF_JOBS_srs_recon  ?= $(SIGNOFF_JOBS)
+SIGNOFF_NICE            ?= 0
+
 .PHONY: signoff-function $(addprefix signoff-function-,$(LEVELS))
 signoff-function: $(addprefix signoff-function-,$(LEVELS))
 
 $(addprefix signoff-function-,$(LEVELS)): signoff-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants \
-	    --out build/signoff/ci_$* -j $(SIGNOFF_JOBS)
+	nice -n $(SIGNOFF_NICE) signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci_$* -j $(SIGNOFF_JOBS_$*)
 
 # ----------------------------------------------------------------------------
 # Sign-off: constraints and taps before routing, every level
@@ -134,7 +154,7 @@ scan-flush-recon: build/srs_recon/results/5_place.odb build/srs_lane/results/5_p
 # adds and resizes buffers, so CI flushes the lane's global placement.
 .PHONY: scan-flush-global-lane
 scan-flush-global-lane: build/srs_lane/results/4_global_place.odb
-	python3 scripts/scan_flush.py srs_lane --stage 4_global_place --work build/scan/ci_srs_lane
+	python3 scripts/scan_flush.py srs_lane --stage 4_global_place --work build/scan/ci_srs_lane --jobs 6
 
 # The same flush on the routed netlists that the final databases are made
 # from, which differ from them only by fill cells
@@ -299,11 +319,18 @@ signoff:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci
-ci: model-selftest vectors-check xcheck xcheck-broken
-	$(MAKE) -j 4 --output-sync=target signoff-function ci-flow synth-solver synth-recon
-	$(MAKE) check-floorplan-lane
-	$(MAKE) check-floorplan-broken
-	$(MAKE) scan-flush-lane
-	$(MAKE) check-targets-broken
-	$(MAKE) signoff-early
+# Every check is one job of a single parallel make on the 15 cores that CI
+# runs on. The lane's synthesis, floorplan, grid and global placement, which
+# runs on one core for most of its time, and the lane's checks after it form
+# the longest chain. The function checks of the three levels fill the other
+# cores at a lower priority. Their cores add up to more than 15 on purpose,
+# so that no core idles once the shorter jobs have ended.
+CI_JOBS := 12
+
+.PHONY: ci ci-jobs
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-jobs SIGNOFF_NICE=10 \
+	    SIGNOFF_JOBS_srs_recon=7 SIGNOFF_JOBS_srs_lane=6 SIGNOFF_JOBS_srs_solver=4
+
+ci-jobs: model-selftest vectors-check xcheck xcheck-broken signoff-function signoff-early \
+    ci-flow check-floorplan-global-lane check-floorplan-broken scan-flush-global-lane check-targets-broken

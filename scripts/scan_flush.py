@@ -229,9 +229,9 @@ def content_stamp(command, files):
     return digest.hexdigest()
 
 
-def build(level, work, sources):
+def build(level, work, sources, jobs):
     objects = os.path.join(work, "obj")
-    command = ["verilator", "--binary", "--timing", "-j", "3", "--x-initial", "unique", "--x-assign", "unique",
+    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--x-initial", "unique", "--x-assign", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "--top-module", LEVELS[level]["bench"], "--Mdir", objects, "-o", "sim"] + sources
@@ -274,6 +274,7 @@ def main():
                         help="stitch report of LEVEL (default build/LEVEL/reports/scan_chains.txt)")
     parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for every run")
     parser.add_argument("--work", help="work folder (default build/scan/LEVEL)")
+    parser.add_argument("--jobs", type=int, default=3, help="Verilator build jobs")
     args = parser.parse_args()
 
     level = args.level
@@ -335,7 +336,7 @@ def main():
     sources = [os.path.join(ROOT, path) for path in [LEVELS[level].get("config")] + BENCH_FILES if path]
     sources += [os.path.join(ROOT, "tb", "scan", LEVELS[level]["bench"] + ".v"), cells] + memory_models
     sources += list(netlists.values())
-    simulator, build_seconds = build(level, work, sources)
+    simulator, build_seconds = build(level, work, sources, args.jobs)
     print(f"setup {setup_seconds:.1f} s, build {build_seconds:.1f} s" + (" (unchanged)" if build_seconds == 0 else ""))
 
     verdict = True
