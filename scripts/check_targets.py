@@ -193,8 +193,8 @@ def main():
         except (OSError, ValueError) as error:
             limits[level] = error
 
-    # Every openroad session first, side by side when --sessions allows;
-    # the items below read their figures in a fixed order.
+    # Every openroad session first, side by side when --sessions allows.
+    # The items below then read their figures in a fixed order.
     sessions = {}
     for level in args.levels:
         sessions[level] = dict(level=level, database=databases[level], spef=spefs.get(level), out_dir=out_dir,

@@ -15,7 +15,7 @@ if {[info exists ::env(FLOW_CHECK_DB)]} {
 }
 
 # CI stops at global placement, before repair and legalisation, and passes
-# FLOW_CHECK_STAGE=global; utilisation and keep-outs are then judged as
+# FLOW_CHECK_STAGE=global. Utilisation and keep-outs are then judged as
 # described below.
 set check_stage detailed
 if {[info exists ::env(FLOW_CHECK_STAGE)]} {

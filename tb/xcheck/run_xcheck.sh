@@ -38,8 +38,10 @@ if ! iverilog -g2005 -s srs_recon_xcheck_tb -o "$out/xcheck.vvp" tb/xcheck/srs_r
     exit 1
 fi
 
-# The run is short, so a minute means it hangs
-timeout 60 vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1
+# The run takes about 15 s of CPU, so two CPU minutes mean it hangs. The limit
+# is on CPU time because CI runs the check beside heavy jobs. The wall-clock
+# limit only catches a run that stops making progress.
+(ulimit -t 120; exec timeout 600 vvp -n "$out/xcheck.vvp") > "$out/run.log" 2>&1
 status=$?
 seconds=$SECONDS
 
