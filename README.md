@@ -102,3 +102,39 @@ pictures only).
 ## Test
 
     bash .ci/run
+
+`.ci/run` calls `make ci`, which runs every check of continuous integration
+as one job of a single parallel make (`make -j 12`). The jobs are listed in
+the following table.
+
+| Job | Input | Cores |
+|---|---|---|
+| Lane synthesis, floorplan, power grid and global placement, with the flow's checks on it (`ci-flow`) | RTL | 1 to 4 |
+| Floorplan check and its faulty case, scan flush, faulty case of the target check, `signoff run --early` of the lane | lane global placement | 1 to 6 each |
+| Synthesis of the solver and the top, with their `signoff run --early` | RTL | 1 to 4 each |
+| `signoff run --only lock,design,bench,coverage,mutants`, one job a level | RTL and benches | top 7, lane 6, solver 4, at nice 10 |
+| Model self-test, vectors check, four-state check and its faulty case | model and RTL | 1 each |
+
+The lane's global placement alone takes 20 to 23 minutes (runs below),
+which makes the lane's chain the longest, so the function checks run beside
+it at a lower priority. CI takes the lane no further than global placement.
+The floorplan check then judges the keep-outs by the rows that legalisation
+may use, and the utilisation by its upper bound before repair and by a
+projection with the flow's repair allowance (an estimate). The detailed
+placement is still checked by `make check-floorplan-lane`.
+
+The following table gives the measured times of CI on commit 740f012. Both
+runs were confined to 8 of the 15 cores while other jobs loaded the
+machine, so an idle machine will be faster. The earlier layout, which ran
+the three syntheses in one slot and then the lane's detailed placement and
+its checks one after another, took 68 min 53 s under the same conditions
+(load average 17 to 36).
+
+| Run | Time | Lane's global placement | Lane's chain ended | Load average of the machine | Result |
+|---|---|---|---|---|---|
+| 1 | 39 min 44 s | 22 min 37 s | 31 min 22 s | 18 to 41 | pass |
+| 2 | 33 min 55 s | 20 min 2 s | 25 min 56 s | 9 to 40 | pass |
+
+In both runs the function checks ended last, because at the lower priority
+they got the least of the shared cores. The lane's chain, which sets the
+time when the cores are free, ended after 25 min 56 s in run 2.
