@@ -17,6 +17,7 @@ help:
 	@echo "vectors:  vectors (rewrites tests/cases from the reference model)"
 	@echo "checks:   model-selftest vectors-check signoff-function signoff-early"
 	@echo "          scan-flush scan-flush-LEVEL xcheck xcheck-broken"
+	@echo "          formal-mutants formal-mutants-broken (proofs of the top's mutant survivors)"
 	@echo "          flat-timing flat-timing-routed flat-timing-placed flat-timing-broken check-targets check-targets-placed check-targets-broken"
 	@echo "          signoff (every level to GDS, the sign-off command, flat timing, targets, scan flush of the routed netlists)"
 	@echo "          signoff-LEVEL (one level to GDS and through the sign-off command)"
@@ -132,6 +133,47 @@ xcheck-broken:
 	    echo "xcheck-broken: the check passed an RTL with a lost reset"; exit 1; \
 	fi
 	grep -E "^XCHECK FAIL: csi_req_ready is X or Z" $(XCHECK_BROKEN)/run.txt | head -1
+
+# ----------------------------------------------------------------------------
+# Formal proofs of the top's mutant survivors
+# ----------------------------------------------------------------------------
+# Each proof compares the RTL with one sign-off mutant, made by a patch in
+# formal/mutants, under the documented input rules. An undecided proof or a
+# time-out fails like a counterexample. The broken tasks drop one rule each
+# and must fail with a trace.
+FORMAL_BUILD   := build/formal
+MUTANT_SOURCES := $(FORMAL_BUILD)/mutants/srs_lag_adder_mutant.v \
+                  $(FORMAL_BUILD)/mutants/srs_lane_pass_user_mutant.v \
+                  $(FORMAL_BUILD)/mutants/srs_lane_pass_lags_mutant.v
+MUTANT_PROOFS  := srs_lag_adder_streaming srs_lane_command srs_lane_pass_user srs_lane_pass_lags
+
+$(FORMAL_BUILD)/mutants/srs_lag_adder_mutant.v: rtl/srs_lag_adder.v formal/mutants/srs_lag_adder_streaming.patch
+	mkdir -p $(@D)
+	patch -s -o - $^ > $@.new
+	mv $@.new $@
+
+$(FORMAL_BUILD)/mutants/srs_lane_pass_user_mutant.v: rtl/srs_lane_pass.v formal/mutants/srs_lane_pass_user.patch
+	mkdir -p $(@D)
+	patch -s -o - $^ > $@.new
+	mv $@.new $@
+
+$(FORMAL_BUILD)/mutants/srs_lane_pass_lags_mutant.v: rtl/srs_lane_pass.v formal/mutants/srs_lane_pass_lags_seen.patch
+	mkdir -p $(@D)
+	patch -s -o - $^ > $@.new
+	mv $@.new $@
+
+.PHONY: formal-mutants formal-mutants-broken
+formal-mutants: $(addprefix formal-proof-,$(MUTANT_PROOFS))
+formal-mutants-broken: $(addprefix formal-broken-,$(MUTANT_PROOFS))
+
+formal-proof-%: $(MUTANT_SOURCES)
+	cd formal && sby -f $*.sby -d ../$(FORMAL_BUILD)/$*_proof proof > /dev/null
+	grep -q "^PASS" $(FORMAL_BUILD)/$*_proof/status
+
+formal-broken-%: $(MUTANT_SOURCES)
+	cd formal && sby -f $*.sby -d ../$(FORMAL_BUILD)/$*_broken broken > /dev/null
+	grep -q "^FAIL" $(FORMAL_BUILD)/$*_broken/status
+	ls $(FORMAL_BUILD)/$*_broken/engine_0/trace.vcd
 
 # ----------------------------------------------------------------------------
 # Flat timing across the levels
