@@ -139,13 +139,16 @@ xcheck-broken:
 # ----------------------------------------------------------------------------
 # Each proof compares the RTL with one sign-off mutant, made by a patch in
 # formal/mutants, under the documented input rules. An undecided proof or a
-# time-out fails like a counterexample. The broken tasks drop one rule each
-# and must fail with a trace.
+# time-out fails like a counterexample, so the target fails on the readout
+# launch proof until it is decided (signoff/pending). The broken tasks drop
+# one rule each and must fail with a trace.
 FORMAL_BUILD   := build/formal
 MUTANT_SOURCES := $(FORMAL_BUILD)/mutants/srs_lag_adder_mutant.v \
                   $(FORMAL_BUILD)/mutants/srs_lane_pass_user_mutant.v \
-                  $(FORMAL_BUILD)/mutants/srs_lane_pass_lags_mutant.v
-MUTANT_PROOFS  := srs_lag_adder_streaming srs_lane_command srs_lane_pass_user srs_lane_pass_lags
+                  $(FORMAL_BUILD)/mutants/srs_lane_pass_lags_mutant.v \
+                  $(FORMAL_BUILD)/mutants/srs_readout_mutant.v
+MUTANT_PROOFS  := srs_lag_adder_streaming srs_lane_command srs_lane_pass_user srs_lane_pass_lags \
+                  srs_readout_launch
 
 $(FORMAL_BUILD)/mutants/srs_lag_adder_mutant.v: rtl/srs_lag_adder.v formal/mutants/srs_lag_adder_streaming.patch
 	mkdir -p $(@D)
@@ -158,6 +161,11 @@ $(FORMAL_BUILD)/mutants/srs_lane_pass_user_mutant.v: rtl/srs_lane_pass.v formal/
 	mv $@.new $@
 
 $(FORMAL_BUILD)/mutants/srs_lane_pass_lags_mutant.v: rtl/srs_lane_pass.v formal/mutants/srs_lane_pass_lags_seen.patch
+	mkdir -p $(@D)
+	patch -s -o - $^ > $@.new
+	mv $@.new $@
+
+$(FORMAL_BUILD)/mutants/srs_readout_mutant.v: rtl/srs_readout.v formal/mutants/srs_readout_launch.patch
 	mkdir -p $(@D)
 	patch -s -o - $^ > $@.new
 	mv $@.new $@
