@@ -23,8 +23,8 @@ undecided. The bench was not changed.
    survivor 107 (control): rtl/srs_lane_pass.v:255: bit 0 of a constant inverted in 'if (start_q | finish) begin', in the logic of u_lane1.u_pass.lags_seen
 
 The mutants of the lanes are drawn in one lane instance each. The lanes are
-one module with the same inputs in every instance, so each lane proof is
-made on srs_lane and holds for all four.
+one module, and each lane proof leaves free every lane input that differs
+between instances, so a proof made on srs_lane holds for all four.
 
 2. Method
 =========
