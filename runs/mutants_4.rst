@@ -170,7 +170,10 @@ The proof is undecided. abc pdr reached frame 57 in its 20 minutes with 7
 of its 18 assertions proved, and k-induction fails at once on unreachable
 states, so the check needs relational lemmas across the four lanes'
 request counts, reads in flight, merge chain and the readout's progress,
-as the lane proofs have for one lane. Those were not written, and survivor 94 stays open.
+as the lane proofs have for one lane. A first set of them was tried with
+k-induction and covered the resets, the readout starts and the merge
+chain, but not yet the lanes' request and read order, so it is not part
+of the check. Survivor 94 stays open.
 
 The check itself can fail. Its broken task gives lane 0 pass writes of its
 own, and abc bmc3 finds lanes 1 to 3 holding the first point while lane 0
@@ -206,6 +209,7 @@ Survivors open                             4                     1 (94)
 Mutant check                               1,470 s, two jobs     1,146 s, three jobs
 Proofs of 17, 104 and 107                  n/a                   4 min 53 s, four jobs
 make formal-mutants with 94                n/a                   21 min, fails on 94
+Broken tasks, all five                     n/a                   2 min 12 s, all fail
 =========================================  ====================  ====================
 
 The commands were these. The proofs of survivors 17, 104 and 107 passed
