@@ -3,9 +3,9 @@
 # ============================================================================
 # Beats enter at the north edge, so the hop buffers stand there beside the
 # beat registers. The estimate store fills the south, and the MAC datapath
-# lies between them. Every SRAM has its pins on its west edge (M4), so each
-# pair stands back to back, the east one mirrored, with its pins facing a
-# logic channel.
+# lies between them. Every SRAM has its pins on its west edge (M4) and faces
+# a logic channel with them. Estimate-store pairs stand back to back, the
+# east one mirrored.
 
 set hop_buffers [macros_of fakeram7_64x256]
 set stores      [macros_of fakeram_256x128]
@@ -21,11 +21,19 @@ set centre     [expr {$core_x0 + $core_width / 2.0}]
 # ----------------------------------------------------------------------------
 # Hop buffers, north
 # ----------------------------------------------------------------------------
-# A band of rows along the north edge keeps the port buffers and the beat
-# registers between the pins and the hop buffers.
-set hop_y [expr {$core_y1 - $port_band - $hop_height}]
-set x [put_macro [lindex $hop_buffers 0] [expr {$centre - $hop_width}] $hop_y R0]
-put_macro [lindex $hop_buffers 1] [expr {$x + $hop_width}] $hop_y MY up
+# A band of rows along the north edge keeps the port buffers between the
+# pins and the hop buffers.
+#
+# The two halves take the same write data and feed one read select, so they
+# face each other across one channel, the west one mirrored. A bit's write
+# and read pins then lie at the same height on both sides of the channel.
+# Back to back with the pins outwards (lane_route_5), every write bit ran
+# over the pair to the far edge and every read bit back, and the detailed
+# router's markers gathered in the pin band and under the west half.
+set hop_y   [expr {$core_y1 - $port_band - $hop_height}]
+set hop_gap [expr {2 * ($macro_pin_channel + $macro_halo)}]
+put_macro [lindex $hop_buffers 0] [expr {$centre - $hop_gap / 2.0 - $hop_width}] $hop_y MY
+put_macro [lindex $hop_buffers 1] [expr {$centre + $hop_gap / 2.0}] $hop_y R0 up
 
 # ----------------------------------------------------------------------------
 # Estimate store, south

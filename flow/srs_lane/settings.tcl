@@ -55,5 +55,10 @@ set scan_fixed_bits   {}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density 0.55
+# The placer packs the datapath to its target, and the tree, the scan-enable
+# buffers and hold repair then add a fifth to a third more in the same
+# spots. At 0.55 the u_taps registers stood at 0.74 on the global route,
+# against 0.27 over the whole core, and held most of the detailed router's
+# markers (lane_route_6).
+set place_density 0.45
 set slew_margin   38
