@@ -647,13 +647,16 @@ These die areas are held as goals from the freeze on. The lane is built
 on its derived outline, 127.44 x 337.00 um, from run lane_route_4 on; the
 runs recorded before it have the first outline.
 
-Inside a lane the hop buffers sit at the north, next to the beat registers,
-the MAC datapath between them and the estimate store, which fills the south.
-SRAM pins are on the macros' west edge on M4, so every macro faces a logic
-channel, and back-to-back pairs are mirrored. The solver places both SRAMs
-against its north edge, next to the filter table. Macros stand on a grid of
-0.432 um across and 2.16 um up, which keeps the rows and the M4 and M5
-tracks that their pins use.
+Inside a lane the hop buffers sit at the north, under a 12 um band of rows
+that holds the port buffers and the beat registers. The MAC datapath lies
+between them and the estimate store, which fills the south. SRAM pins are on
+the macros' west edge on M4, so every macro faces a logic channel, and
+back-to-back pairs are mirrored. The two hop buffer halves face each other
+across one 24 um channel, the west one mirrored, because they share the
+write data and feed one read select, so both pins of a bit lie at one height
+(run lane_route_6). The solver places both SRAMs against its north edge,
+next to the filter table. Macros stand on a grid of 0.432 um across and 2.16
+um up, which keeps the rows and the M4 and M5 tracks that their pins use.
 
 The partitions route up to M6 and the top to M7, whose vertical wires may
 cross the partitions. Partition pins are on M5 on the north edge. Each

@@ -58,6 +58,7 @@ recon_route_7       srs_recon   sign-off      -20.3     -53.2      -3.2   0     
 recon_route_8       srs_recon   global route  -11.6     -23.9      +10.5  0         n/m     7,868 (8)  recon_route_8.rst (18)
 recon_route_8       srs_recon   global route  -35.3     -1,631.1   -20.7  0         n/m     n/r        recon_route_8.rst (19)
 recon_route_8       srs_recon   global route  -66.9     -628.8     +1.8   0         n/m     7,326 (8)  recon_route_8.rst (20)
+lane_route_6        srs_lane    global route  +0.7      0          +9.5   0         n/m     7,415 (8)  lane_route_6.rst
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
