@@ -47,9 +47,11 @@ only by type and layer from the log:
    Short                0      1   1817    104    967      9    532     29    202      4     55
    eolKeepOut           0      0   3663      0   1167      0   1169      0    213      0     15
 
-The markers of iterations 1 to 3 were counted in 5 um bins
-(scripts/drc_density.tcl). They gather in three places, against which the
-candidates named before this run were also counted. The boxes are in um.
+The markers of iterations 1 to 3 were counted in 5 um bins by
+scripts/drc_density.tcl, run in OpenROAD on lane_route_5's database with
+the reports in DRC_REPORTS and the boxes below in DRC_REGIONS. They gather
+in three places, against which the other suspects were also counted. The
+boxes are in um.
 
 =================================  =====================  =======  =======  =======
 Place                              Box (x, y)             Iter. 1  Iter. 2  Iter. 3

@@ -1,9 +1,6 @@
 # ============================================================================
 # drc_density.tcl : router markers binned over a level's layout
 # ============================================================================
-# Writes DRC_IMAGE (PNG) with one panel per router report in DRC_REPORTS,
-# and prints the bin counts, the fullest bins and the markers by type and
-# layer. DRC_REGIONS may name boxes to total: "name x0 x1 y0 y1 ...".
 
 source scripts/flow_common.tcl
 read_db $build_dir/results/$::env(DRC_STAGE).odb
@@ -13,6 +10,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set reports $::env(DRC_REPORTS)
 set image   $::env(DRC_IMAGE)
 set bin     [expr {[info exists ::env(DRC_BIN)] ? $::env(DRC_BIN) : 5.0}]
+# Boxes to total, as "name x0 x1 y0 y1 ..." in um
 set regions [expr {[info exists ::env(DRC_REGIONS)] ? $::env(DRC_REGIONS) : {}}]
 set scale   3
 
