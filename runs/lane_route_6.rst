@@ -133,8 +133,9 @@ Two settings of the lane's floorplan changed:
 - The hop buffers face each other across one channel of 24 um (twice the
   pin channel and the keep-out), the west half mirrored, so that the write
   and read pins of a bit lie at one height on both sides of the channel
-  (flow/srs_lane/macros.tcl). The estimate store, the pins and the outline
-  are unchanged, and the floorplan check passes on the new placement
+  (flow/srs_lane/macros.tcl). The estimate store and the outline are
+  unchanged, the 840 pin shapes of the global route are identical to
+  lane_route_5's, and the floorplan check passes on the new placement
   (``make check-floorplan-lane``: macro orientation, pin channels,
   keep-outs, pin sides and order, 50.6% utilisation, 16 chains).
 - The placement's target density is 0.45 in place of 0.55
