@@ -195,9 +195,20 @@ u_csi.g_multiplier[0].held_rows[5] (+0.7 ps), as in lane_route_5.
 6. Detailed route
 =================
 
-The detailed route of this global route was queued behind the machine's
-one lane-route slot, which another lane route held from before this
-global route ended. It has not started yet.
+The detailed route was not run. It was queued at 16:07 for the machine's
+one lane-route slot, which another lane route had held since 15:25, and
+that route still held it at 16:49, with 6 to 8 GB of memory free against
+the 26 GB that the lane's route needs. A route started after that could
+not have ended in this session, since lane_route_5 took 4 h 43 min, so
+the queued route was withdrawn. The router's time on this floorplan is
+therefore not known.
+
+What the global route lets one expect is stated here as expectation
+only. The pin band and the band under the hop buffers, which held a
+quarter of the markers of iterations 1 and 2 and a third of iteration 3,
+lost their horizontal demand. The u_taps column, which held 27% to 58% of
+them, kept its hottest bins, and the crowd of u_taps tree buffers that
+held the last 13 markers is still there.
 
 7. Not checked and open
 =======================
