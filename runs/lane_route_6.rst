@@ -199,8 +199,8 @@ The detailed route was not run. It was queued at 16:07 for the machine's
 one lane-route slot, which another lane route had held since 15:25, and
 that route still held it at 16:49, with 6 to 8 GB of memory free against
 the 26 GB that the lane's route needs. A route started after that could
-not have ended in this session, since lane_route_5 took 4 h 43 min, so
-the queued route was withdrawn. The router's time on this floorplan is
+not have ended within the time set for this run (lane_route_5 took 4 h 43
+min), so the queued route was withdrawn. The router's time on this floorplan is
 therefore not known.
 
 What the global route lets one expect is stated here as expectation
