@@ -105,14 +105,14 @@ The placement put the logic at its target density of 0.55 (0.64 with the
 placement repair in the u_taps box), and the tree, hold repair and the
 global-route repair then added their cells into the same spots.
 
-The u_taps box holds the filter taps' 1,536 registers, 24 shadow banks of
-32 and the working copy, with the 25 clock gates and their trees. Every
-bank is spread over the whole column, x 70 to 92 and y 196 to 270, so each
-gated tree spans the column, and the scan-enable tree does too. Of the
-2,292 net names in the box's markers of iteration 1 (a net counts once
-for each marker), 557 name nets of the scan-enable buffer tree (555 BUFx24, 243 um2 over the lane, made by
-the placement's gain buffering), 297 nets of other gain buffers, 359 clock
-nets and 178 supply nets.
+The u_taps box holds the filter taps' 1,536 registers, 24 shadow banks of 32
+and the working copy, with the 25 clock gates and their trees. Every bank is
+spread over the whole column, x 70 to 92 and y 196 to 270, so each gated
+tree spans the column, and the scan-enable tree does too. Of the 2,292 net
+names in the box's markers of iteration 1 (a net counts once for each
+marker), 557 name nets of the scan-enable buffer tree (555 BUFx24, 243 um2
+over the lane, made by the placement's gain buffering), 297 nets of other
+gain buffers, 359 clock nets and 178 supply nets.
 
 The pin band and the band under the hop buffers carry the beat data
 across the hop buffer pair. The two halves stood back to back with their
@@ -163,7 +163,7 @@ Wire length                            569,893 um      531,467 um
 Layer usage M2 / M3 / M4 / M5 / M6     20.5 / 31.9 /   20.8 / 33.1 /
                                        13.0 / 12.0 /   11.1 / 9.4 /
                                        10.0%           6.2%
-Guide demand, pin band M4 / M6         0.45 / 0.24     0.15 / 0.00
+Guide demand, whole pin band M4 / M6   0.45 / 0.24     0.15 / 0.00
 Guide demand, under hop buffers M4/M6  0.39 / 0.24     0.14 / 0.00
 Guide demand, datapath band M3         0.43            0.43
 5 um squares over 0.8 of M3 tracks     68              54
@@ -185,9 +185,11 @@ runs/lane_route_6_congestion.png) show the same: the demand in the pin
 band and around the hop buffers is gone, and one spot is left over the
 u_taps and u_window registers. The ten fullest 5 um bins, all there, still
 read 0.86 to 0.93, with gain buffers up to 0.62 of a bin, and 12 of the
-u_taps tree buffers still stand within 4 x 3 um. The tree stage
-read the port registers within 37.1 ps of each other (120.9 ps before)
-with 376 group delay buffers (259 before).
+u_taps tree buffers still stand within 4 x 3 um. The tree stage read the
+port registers within 37.1 ps of each other (120.9 ps before) with 376
+group delay buffers (259 before). The u_taps groups now arrive earlier
+against the common target, so 87 of those buffers (BUFx12f) stand in the
+u_taps spot, beside the clock gates that they feed, where 39 stood before.
 
 The worst setup path runs inside u_csi, from u_csi.multiply_count[0] to
 u_csi.g_multiplier[0].held_rows[5] (+0.7 ps), as in lane_route_5.
@@ -223,7 +225,8 @@ held the last 13 markers is still there.
   before), and hold on the extracted wires was not read.
 - The u_taps column keeps its crowd of registers, scan-enable buffers and
   gated trees, and the clock-gate roots that held the route's last markers
-  are unchanged. The scan-enable tree's 555 BUFx24 come from the
+  are unchanged. The group delay buffers at those gates grew from 39 to
+  87, which may lengthen the route's last iterations. The scan-enable tree's 555 BUFx24 come from the
   placement's gain buffering, which every level shares. It was not changed
   here.
 - Iteration 0's marker positions were not written by the router.
