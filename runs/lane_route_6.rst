@@ -194,6 +194,28 @@ u_taps spot, beside the clock gates that they feed, where 39 stood before.
 The worst setup path runs inside u_csi, from u_csi.multiply_count[0] to
 u_csi.g_multiplier[0].held_rows[5] (+0.7 ps), as in lane_route_5.
 
+To tell the two changes apart, a scratch build of the facing hop buffers
+at the old density of 0.55 was taken to the global route as well (its
+database was not kept). Its figures are set beside the others in the
+following table.
+
+=====================================  ============  ============  ============
+Figure                                 lane_route_5  Facing, 0.55  Facing, 0.45
+=====================================  ============  ============  ============
+Guide demand, whole pin band M4 / M6   0.45 / 0.24   0.18 / 0.00   0.15 / 0.00
+5 um bins over 0.7 / 0.6 cell density  83 / 156      71 / 164      45 / 89
+5 um squares over 0.8 of M3 tracks     68            71            54
+Wire length                            569,893 um    510,912 um    531,467 um
+Setup WNS, SS                          -6.3 ps       -0.7 ps       +0.7 ps
+Hold WNS, SS / FF                      +15.2 / +9.8  +20.0 / +8.0  +11.9 / +9.5
+Nets over 110 ps                       2             2             0
+Port registers over 55.6 ps            0 (39.3 ps)   2 (78.3 ps)   0 (21.1 ps)
+=====================================  ============  ============  ============
+
+The facing hop buffers alone clear the pin band, and the lower density is
+what thins the crowded bins. At 0.55 the port registers also left their
+window, so both changes are kept.
+
 6. Detailed route
 =================
 
