@@ -142,6 +142,13 @@ Two settings of the lane's floorplan changed:
   (flow/srs_lane/settings.tcl), so that what the later stages add lands in
   less crowded rows.
 
+On the new placement the lane's share of continuous integration passes:
+the checks of the global placement (``make ci-flow``: constraints, macros,
+supply pins, power grid, SLVT share 13.9%), the floorplan check and its
+run on a faulty database, the scan flush (16 chains of 558 to 559
+flip-flops), the target check on a faulty database and the early sign-off
+run (placement, exceptions, constrained and sdc).
+
 Nothing was changed for the clock-gate roots of u_taps. Their crowd comes
 from the banks being spread over one column, and no setting of the lane's
 tree moves the gated trees' first buffers apart.
