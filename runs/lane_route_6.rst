@@ -226,20 +226,51 @@ window, so both changes are kept.
 6. Detailed route
 =================
 
-The detailed route was not run. It was queued at 16:07 for the machine's
-one lane-route slot, which another lane route had held since 15:25, and
-that route still held it at 16:49, with 6 to 8 GB of memory free against
-the 26 GB that the lane's route needs. A route started after that could
-not have ended within the time set for this run (lane_route_5 took 4 h 43
-min), so the queued route was withdrawn. The router's time on this floorplan is
-therefore not known.
+The route was first queued at 16:07 behind another lane route, which held
+the machine's single lane-route slot until after 16:49, with 6 to 8 GB of
+memory free against the 26 GB that the route needs, and was withdrawn
+then. The slot was free at 17:44 with 29 GB free, and the route
+(``make route-lane``, eight threads) was started to compare its first
+iterations, since the whole route could not end within the time set for
+this run. It was stopped at 18:19, 35 minutes in, during iteration 1. The
+machine's load average was 11 to 12 throughout. Its figures against
+lane_route_5 (logs/8_route.log) are given in the following table.
 
-What the global route lets one expect is stated here as expectation
-only. The pin band and the band under the hop buffers, which held a
-quarter of the markers of iterations 1 and 2 and a third of iteration 3,
-lost their horizontal demand. The u_taps column, which held 27% to 58% of
-them, kept its hottest bins, and the crowd of u_taps tree buffers that
-held the last 13 markers is still there.
+=============================  ==============  ==============
+Figure                         lane_route_5    lane_route_6
+=============================  ==============  ==============
+Iteration 0, violations        17,886          16,428
+Iteration 0, elapsed / CPU     26:45 / 3:24:23 24:29 / 3:05:46
+Peak memory                    21.2 GB         21.1 GB
+Iteration 1 at 30%             14,240 at 9:42  13,147 at 9:04
+=============================  ==============  ==============
+
+The router's table after iteration 0:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Corner Spacing       0      1      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    335      0    313      0     44      0
+   EOL                  0    620      0    312      0    175      0     41      0      3
+   Metal Spacing      149    392      0   1594      0    564      0    188      0     16
+   Recheck              3   1146      0    712      0    240      0     62      0      4
+   Short                0   1645     73    844     19    700     54    317      2     10
+   eolKeepOut           0   3195      0   1027      0   1076      0    543      0      9
+
+Iteration 0 came out 8% lower in markers and 8% shorter, which is not
+clearly ahead of lane_route_5, so the route was not run further. The
+markers on M2 and M3 fell by 14% and 12%, while shorts on M4 and M5 and
+end-of-line keep-out on M5 rose (532 to 700, 202 to 317 and 213 to 543).
+Where those lie is not known, since the router writes no marker report
+for iteration 0 and the route was stopped before iteration 1 ended.
+
+So the floorplan change takes the beat bus out of the pin band on the
+global route and keeps timing, but it shortens the router's first
+iterations only a little. In lane_route_5, 17,886 markers after iteration
+0 fell to 4,321 after iteration 1, so most of them clear in one pass, and
+the places of section 2 are what is left. Whether the later iterations
+and the tail are shorter on this floorplan is not known.
 
 7. Not checked and open
 =======================
@@ -252,6 +283,8 @@ held the last 13 markers is still there.
 - The hop buffers' write registers now reach the SRAMs over 25 to 50 um
   of channel. The tree stage put hold buffers on 2 SRAM inputs (none
   before), and hold on the extracted wires was not read.
+- The detailed route on this floorplan was stopped in iteration 1, so its
+  time, its later iterations and where its markers lie are not known.
 - The u_taps column keeps its crowd of registers, scan-enable buffers and
   gated trees, and the clock-gate roots that held the route's last markers
   are unchanged. The group delay buffers at those gates grew from 39 to

@@ -59,6 +59,7 @@ recon_route_8       srs_recon   global route  -11.6     -23.9      +10.5  0     
 recon_route_8       srs_recon   global route  -35.3     -1,631.1   -20.7  0         n/m     n/r        recon_route_8.rst (19)
 recon_route_8       srs_recon   global route  -66.9     -628.8     +1.8   0         n/m     7,326 (8)  recon_route_8.rst (20)
 lane_route_6        srs_lane    global route  +0.7      0          +9.5   0         n/m     7,415 (8)  lane_route_6.rst
+lane_route_6        srs_lane    routing       n/m       n/m        n/m    n/m       16,428  n/m        lane_route_6.rst (21)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -133,6 +134,9 @@ two M4 tracks, port registers aligned to 30 ps and hold repaired towards
 10 ps and the flow's 45 ps port window. Not routed: setup misses by
 66.9 ps on a path whose clocks lie 144 ps apart within the tree's
 ungated registers (recon_route_8.rst, section 5).
+
+(21) Router violations after iteration 0 of the detailed route, which was
+stopped in iteration 1 (lane_route_6.rst, section 6).
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get
