@@ -62,9 +62,9 @@ written by the sign-off command), and both were signed off again, 29
 checks each, on the RTL of design review D7. The lane finishes from a change order of
 threshold-voltage swaps on its routed database (lane_eco_4). Its floorplan
 has changed since that sign-off: the hop buffers face each other across one
-channel and the placement density is 0.45, which run lane_route_6 judged at
-the global route only, so the lane's route, change order, views and
-sign-off are to be run again. The top was
+channel and the placement density is 0.45. Run lane_route_6 judged it at
+the global route and stopped its detailed route in iteration 1, so the
+lane's route, change order, views and sign-off are to be run again. The top was
 rebuilt on the lane's final views, routed clean, streamed to GDS and run
 through every sign-off check (recon_route_7): DRC, LVS and most checks
 pass, and the items still open are listed in signoff/pending with their
