@@ -287,8 +287,8 @@ and the tail are shorter on this floorplan is not known.
   time, its later iterations and where its markers lie are not known.
 - The u_taps column keeps its crowd of registers, scan-enable buffers and
   gated trees, and the clock-gate roots that held the route's last markers
-  are unchanged. The group delay buffers at those gates grew from 39 to
-  87, which may lengthen the route's last iterations. The scan-enable tree's 555 BUFx24 come from the
-  placement's gain buffering, which every level shares. It was not changed
-  here.
+  are unchanged. The group delay buffers at those gates grew from 39 to 87,
+  which may lengthen the route's last iterations. The scan-enable tree's 555
+  BUFx24 come from the placement's gain buffering, which every level shares.
+  It was not changed here.
 - Iteration 0's marker positions were not written by the router.
