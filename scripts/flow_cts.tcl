@@ -442,6 +442,7 @@ proc clock_groups {clock} {
             }
             if {[dict exists $shared [$inst getName]]} break
             set head $inst
+            if {$::fine_groups} break
         }
         if {$head ne ""} { dict lappend groups $head [clock_latency $pin slow] }
     }
@@ -486,6 +487,8 @@ proc partition_floor {clock} {
     }
     return $floor
 }
+
+set fine_groups 0
 
 # Buffers between an instance's clock input and the net that feeds it. A
 # net must not share its driver's name: the parasitics read back as SPEF
@@ -559,6 +562,10 @@ if {$clock_route_passes} {
         measure_tree
         measure_feeds
         global_route -start_incremental
+        # Below a drawn tree the builder's own leaf trees spread by up to
+        # 56 ps inside one group (recon_route_9). The later passes therefore
+        # balance each register's own clock driver.
+        set fine_groups [expr {[dict size $fixed_clock] && $pass > $clock_route_passes / 2}]
         balance_groups
         set_placement_padding -global -left 1 -right 1
         detailed_placement -max_displacement {70 70}
