@@ -61,6 +61,8 @@ recon_route_8       srs_recon   global route  -66.9     -628.8     +1.8   0     
 mutants_4           srs_recon   RTL           n/a       n/a        n/a    n/a       n/a     n/a        mutants_4.rst
 lane_route_6        srs_lane    global route  +0.7      0          +9.5   0         n/m     7,415 (8)  lane_route_6.rst
 lane_route_6        srs_lane    routing       n/m       n/m        n/m    n/m       16,428  n/m        lane_route_6.rst (21)
+recon_route_9       srs_recon   global route  -52.2     -120.6     +4.6   0         n/m     n/r        recon_route_9.rst (22)
+recon_route_9       srs_recon   global route  -40.6     -81.1      +8.5   0         n/m     7,804 (8)  recon_route_9.rst (23)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -138,6 +140,14 @@ ungated registers (recon_route_8.rst, section 5).
 
 (21) Router violations after iteration 0 of the detailed route, which was
 stopped in iteration 1 (lane_route_6.rst, section 6).
+
+(22) Build 1, with the upper clock tree drawn for the strip and the
+partition-facing registers moved into bands above their partitions. The
+ungated registers spread by 63.7 ps at SS on the global route.
+
+(23) Build 2, with the last two balance passes on each register's own
+clock driver: every clk register within 36.7 ps at SS on the global
+route. Not routed (recon_route_9.rst, section 7).
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get
