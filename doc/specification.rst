@@ -419,7 +419,9 @@ scan_out            out   16          scan chain outputs
 ==================  ====  ==========  ======================================================
 
 csi_valid answers each csi_next in order, within 16 cycles. A point for
-q = 4j + m uses word 16u + 4h + j of every estimate store macro.
+q = 4j + m uses word 16u + 4h + j of every estimate store macro. ctl_user
+and ctl_hop change only in the cycle of ctl_start or within two cycles
+after rst_n rises, so they hold for the whole pass.
 
 11.2 srs_solver
 ---------------
