@@ -220,9 +220,11 @@ check-targets: $(foreach level,$(LEVELS),build/$(level)/final.odb build/$(level)
 check-targets-placed: $(foreach level,$(LEVELS),build/$(level)/results/5_place.odb)
 	python3 scripts/check_targets.py --stage placed --threads $(THREADS)
 
-# The check must fail on the lane's placement with hold buffers worth 6% of
-# its area and 35% SLVT cells, on constraints that limit clock slew to 60 ps,
-# and on IR reports whose lane and top drops add up to 3.3%.
+# The check must fail on the lane's placement with hold buffers worth 11% of
+# its area, 35% SLVT cells and one wide net on a BUFx2, on constraints that
+# limit clock slew to 60 ps, and on IR reports whose lane and top drops add
+# up to 3.3%. The same database, taken as a change order of the placement,
+# must fail the change order's targets.
 BROKEN_TARGETS := build/check_targets/broken
 
 check-targets-broken: build/srs_lane/results/5_place.odb
@@ -241,6 +243,16 @@ check-targets-broken: build/srs_lane/results/5_place.odb
 	grep -E "^slvt_share/srs_lane +FAIL" $(BROKEN_TARGETS)/run.txt
 	grep -E "^ir_sum/srs_lane\+top/VDD +FAIL" $(BROKEN_TARGETS)/run.txt
 	grep -E "^clock_slew/srs_lane/func/SS +FAIL" $(BROKEN_TARGETS)/run.txt
+	if python3 scripts/check_targets.py --stage placed --change-order --levels srs_lane --threads $(THREADS) \
+	    --db srs_lane=$(BROKEN_TARGETS)/5_place.odb --base srs_lane=$< \
+	    $(foreach level,$(LEVELS),--signoff $(level)=$(BROKEN_TARGETS)/signoff/$(level)/report.json) \
+	    --out $(BROKEN_TARGETS)/eco > $(BROKEN_TARGETS)/eco.txt; then \
+	    echo "check-targets-broken: the change order's check passed a faulty database"; exit 1; \
+	fi
+	grep -E "^change_share/srs_lane +FAIL" $(BROKEN_TARGETS)/eco.txt
+	grep -E "^hold_buffers/srs_lane +FAIL .*under 10%" $(BROKEN_TARGETS)/eco.txt
+	grep -E "^slvt_share/srs_lane +FAIL" $(BROKEN_TARGETS)/eco.txt
+	grep -E "^nets_over_110/srs_lane +FAIL" $(BROKEN_TARGETS)/eco.txt
 
 # ----------------------------------------------------------------------------
 # Full sign-off

@@ -25,6 +25,11 @@ SLVT_PCT = 25.0           # SLVT cells, share of cells per level
 IR_RAIL_PCT = 3.0         # static drop of a partition and the top together
 SLEW_REPORT_PS = 110.0    # max transition of the second stepping, counted only
 
+# Change order of the second stepping
+ECO_HOLD_AREA_PCT = 10.0  # hold buffers, share of standard-cell area per level
+ECO_CHANGE_PCT = 4.0      # cells added or resized, share of the base's cells
+ECO_SDC = "flow/sdc/change_order.sdc"
+
 MODES = ["func", "shift"]
 CORNERS = ["SS", "FF"]
 
@@ -61,7 +66,8 @@ class Report:
 # ----------------------------------------------------------------------------
 # Layout figures
 # ----------------------------------------------------------------------------
-def run_figures(level, database, spef, out_dir, mode="func", corner="SS", sdc=None, clock_slew=None, threads=2):
+def run_figures(level, database, spef, out_dir, mode="func", corner="SS", sdc=None, clock_slew=None, threads=2,
+                base=None):
     """One openroad session of scripts/target_figures.tcl; its figures, or the reason it failed."""
     tag = f"{level}_{mode}_{corner}" + ("_clock" if clock_slew is not None else "")
     figures = os.path.join(out_dir, f"{tag}.txt")
@@ -74,6 +80,8 @@ def run_figures(level, database, spef, out_dir, mode="func", corner="SS", sdc=No
         env["TARGET_SPEF"] = spef
     if sdc:
         env["TARGET_SDC"] = sdc
+    if base:
+        env["TARGET_BASE_DB"] = base
     if clock_slew is not None:
         env["TARGET_CLOCK_SLEW"] = f"{clock_slew:g}"
     command = ["openroad", "-threads", str(threads), "-no_splash", "-exit", "-log", log,
@@ -134,15 +142,17 @@ def rail_drops(path, level):
 # Clock-path slew limit in the constraints
 # ----------------------------------------------------------------------------
 def clock_slew_limit(sdc):
-    """The tightest set_max_transition -clock_path value in an SDC, or None."""
+    """The tightest set_max_transition -clock_path value in comma-separated SDC files, or None."""
     limits = []
-    with open(sdc) as stream:
-        for line in stream:
+    for path in sdc.split(","):
+        with open(path) as stream:
+            lines = stream.readlines()
+        for line in lines:
             line = line.split("#", 1)[0]
             if "set_max_transition" in line and "-clock_path" in line:
                 numbers = [word for word in line.split()[1:] if re.fullmatch(r"[0-9.]+", word)]
                 if not numbers:
-                    raise ValueError(f"{sdc}: the clock-path limit is not a plain number: {line.strip()}")
+                    raise ValueError(f"{path}: the clock-path limit is not a plain number: {line.strip()}")
                 limits.append(float(numbers[0]))
     return min(limits) if limits else None
 
@@ -157,46 +167,67 @@ def main():
     parser.add_argument("--levels", nargs="+", choices=LEVELS, default=LEVELS)
     parser.add_argument("--db", action="append", metavar="LEVEL=PATH", help="database of a level")
     parser.add_argument("--spef", action="append", metavar="LEVEL=PATH", help="parasitics of a level's final database")
-    parser.add_argument("--sdc", action="append", metavar="LEVEL=PATH", help="constraints of a level")
+    parser.add_argument("--sdc", action="append", metavar="LEVEL=PATH",
+                        help="constraints of a level, several files separated by commas")
+    parser.add_argument("--change-order", action="store_true",
+                        help="the second stepping's change order: build/LEVEL_eco, held to its own targets")
+    parser.add_argument("--base", action="append", metavar="LEVEL=PATH",
+                        help="database that a level's change order started from")
     parser.add_argument("--signoff", action="append", metavar="LEVEL=PATH", help="sign-off report.json of a level")
     parser.add_argument("--out", default=None, help="folder of figures and logs")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
 
     os.chdir(ROOT)
-    out_dir = args.out or os.path.join("build", "check_targets", args.stage)
+    out_dir = args.out or os.path.join("build", "check_targets", args.stage + ("_eco" if args.change_order else ""))
     os.makedirs(out_dir, exist_ok=True)
     databases = parse_pairs(args.db, "db")
     spefs = parse_pairs(args.spef, "spef")
     sdcs = parse_pairs(args.sdc, "sdc")
     reports = parse_pairs(args.signoff, "signoff")
+    bases = parse_pairs(args.base, "base")
     report = Report(os.path.join(out_dir, "targets.txt"))
     started = time.time()
 
+    eco = args.change_order
+    build = "{}_eco" if eco else "{}"
     for level in LEVELS:
-        databases.setdefault(level, f"build/{level}/final.odb" if args.stage == "final"
-                             else f"build/{level}/results/5_place.odb")
+        folder = build.format(level)
+        databases.setdefault(level, f"build/{folder}/final.odb" if args.stage == "final"
+                             else f"build/{folder}/results/5_place.odb")
         if args.stage == "final":
-            spefs.setdefault(level, f"build/{level}/final.spef")
-        sdcs.setdefault(level, f"flow/sdc/{level}.sdc")
-        reports.setdefault(level, f"build/signoff/{level}/report.json")
+            spefs.setdefault(level, f"build/{folder}/final.spef")
+        sdcs.setdefault(level, f"flow/sdc/{level}.sdc" + (f",{ECO_SDC}" if eco else ""))
+        reports.setdefault(level, f"build/signoff/{folder}/report.json")
+        if eco:
+            bases.setdefault(level, f"build/{level}/final.odb")
 
     estimate = "" if args.stage == "final" else " (ESTIMATE: database before routing)"
+    hold_cap = ECO_HOLD_AREA_PCT if eco else HOLD_AREA_PCT
 
     # Hold buffers, SLVT share and slew, one session a level
     for level in args.levels:
         figures, reason = run_figures(level, databases[level], spefs.get(level), out_dir, sdc=sdcs[level],
-                                      threads=args.threads)
+                                      threads=args.threads, base=bases.get(level))
         if figures is None:
-            for name in ("hold_buffers", "slvt_share", "nets_over_110"):
+            for name in ("hold_buffers", "slvt_share", "nets_over_110") + (("change_share",) if eco else ()):
                 report.item(f"{name}/{level}", "FAIL", f"cannot run: {reason}")
             continue
+
+        if eco:
+            base_cells = int(figures["base_cells"])
+            changed = int(figures["cells_added"]) + int(figures["cells_resized"])
+            share = 100.0 * changed / base_cells if base_cells else float("nan")
+            report.item(f"change_share/{level}", "pass" if base_cells and share <= ECO_CHANGE_PCT else "FAIL",
+                        f"{share:.2f}% of {base_cells} base cells added or resized (at most {ECO_CHANGE_PCT:g}%): "
+                        f"{figures['cells_added']} added, {figures['cells_resized']} resized, "
+                        f"{figures['cells_removed']} removed, against {figures['base_database']}{estimate}")
 
         cell_area = float(figures["cell_area_um2"])
         hold_area = float(figures["hold_area_um2"])
         share = 100.0 * hold_area / cell_area if cell_area > 0 else float("nan")
-        hold_ok = cell_area > 0 and share < HOLD_AREA_PCT
-        text = (f"{share:.2f}% of {cell_area:.0f} um2 standard-cell area (under {HOLD_AREA_PCT:g}%), "
+        hold_ok = cell_area > 0 and share < hold_cap
+        text = (f"{share:.2f}% of {cell_area:.0f} um2 standard-cell area (under {hold_cap:g}%), "
                 f"{figures['hold_buffers']} hold buffers, {hold_area:.1f} um2{estimate}")
         if figures["hold_not_buffers"] != "none":
             text += f"; hold* instances of other masters left out: {figures['hold_not_buffers']}"
@@ -210,8 +241,11 @@ def main():
                     f"{share:.1f}% of {cells} cells (at most {SLVT_PCT:g}%): LVT {figures['cells_lvt']}, "
                     f"RVT {figures['cells_rvt']}, SLVT {slvt}{estimate}")
 
-        report.item(f"nets_over_110/{level}", "info",
-                    f"{figures['nets_over_110']} signal nets over {SLEW_REPORT_PS:g} ps at SS, func, "
+        # A limit of the change order only; the base revision counts them.
+        over = int(figures["nets_over_110"])
+        status = ("pass" if over == 0 else "FAIL") if eco else "info"
+        report.item(f"nets_over_110/{level}", status,
+                    f"{over} signal nets over {SLEW_REPORT_PS:g} ps at SS, func, "
                     f"{figures['parasitics']} parasitics (listed in {level}_func_SS_nets_over_110.txt){estimate}")
 
     # IR drop of a partition and the top on each rail

@@ -1,10 +1,11 @@
 # ============================================================================
 # check_targets_break.tcl : faulty inputs for the target check
 # ============================================================================
-# Writes the input database with hold buffers worth 6% of its cell area and
-# 35% of its cells swapped to SLVT, the level's constraints with a clock-path
-# slew limit of 60 ps, and IR reports of all three levels whose lane and top
-# drops add up to 3.3% on VDD.
+# Writes the input database with hold buffers worth 11% of its cell area,
+# 35% of its cells, hold buffers included, swapped to SLVT and one wide
+# net's driver shrunk to BUFx2, the level's constraints with a clock-path slew limit of 60 ps, and
+# IR reports of all three levels whose lane and top drops add up to 3.3% on
+# VDD. Against its input, the database is also a faulty change order.
 
 source scripts/flow_common.tcl
 read_kit_views 0
@@ -29,6 +30,25 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+# The buffers stand unconnected at the core's corner; only their names,
+# masters and area are read.
+set buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+set added 0
+set hold_area 0.0
+while {$hold_area < 0.11 * ($cell_area + $hold_area)} {
+    set inst [odb::dbInst_create $block $buffer hold[expr {900000 + $added}]]
+    $inst setLocation [$core xMin] [$core yMin]
+    $inst setPlacementStatus PLACED
+    set hold_area [expr {$hold_area + [master_area $buffer]}]
+    lappend cells $inst
+    incr added
+}
+puts [format "break: %d hold buffers, %.1f um2 over %.1f um2 of cells" $added $hold_area $cell_area]
+
+# ----------------------------------------------------------------------------
 # Threshold voltages
 # ----------------------------------------------------------------------------
 set target [expr {int(0.35 * [llength $cells]) + 1}]
@@ -48,22 +68,36 @@ foreach inst $cells {
 puts [format "break: %d of %d cells are SLVT" $slvt [llength $cells]]
 
 # ----------------------------------------------------------------------------
-# Hold buffers
+# Weak driver
 # ----------------------------------------------------------------------------
-# The buffers stand unconnected at the core's corner; only their names,
-# masters and area are read.
-set buffer [$db findMaster BUFx2_ASAP7_75t_R]
-set core [$block getCoreArea]
-set added 0
-set hold_area 0.0
-while {$hold_area < 0.06 * ($cell_area + $hold_area)} {
-    set inst [odb::dbInst_create $block $buffer hold[expr {900000 + $added}]]
-    $inst setLocation [$core xMin] [$core yMin]
-    $inst setPlacementStatus PLACED
-    set hold_area [expr {$hold_area + [master_area $buffer]}]
-    incr added
+# The buffered data net with the most loads gets the smallest buffer. Nets
+# into clock pins and scan nets are left out, since the check reads slew on
+# data pins in functional mode.
+set widest ""
+set loads 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match *scan* [$net getName]]} continue
+    set driver ""
+    set count 0
+    set clocked 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set clocked 1
+        } else {
+            incr count
+        }
+    }
+    if {$clocked || $driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
+    if {$count > $loads} {
+        set widest $driver
+        set loads $count
+    }
 }
-puts [format "break: %d hold buffers, %.1f um2 over %.1f um2 of cells" $added $hold_area $cell_area]
+if {$widest eq ""} { utl::error FLOW 910 "break: no buffered signal net found" }
+$widest swapMaster [$db findMaster BUFx2_ASAP7_75t_R]
+puts [format "break: %s drives %d loads as BUFx2" [$widest getName] $loads]
 
 write_db $::env(FLOW_BREAK_OUT)
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# target_figures.tcl : hold buffers, threshold voltages and slew of a level
+# target_figures.tcl : hold buffers, threshold voltages, slew and change
 # ============================================================================
 # Run by scripts/check_targets.py in openroad, one session a level, and a
 # session a mode and corner for the clock-path slew.
@@ -11,7 +11,7 @@ set database $::env(TARGET_DB)
 set figures  $::env(TARGET_FIGURES)
 set mode     [expr {[info exists ::env(TARGET_MODE)] ? $::env(TARGET_MODE) : "func"}]
 set corner   [expr {[info exists ::env(TARGET_CORNER)] ? $::env(TARGET_CORNER) : "SS"}]
-set sdc_file [expr {[info exists ::env(TARGET_SDC)] ? $::env(TARGET_SDC) : "flow/sdc/$level.sdc"}]
+set sdc_files [expr {[info exists ::env(TARGET_SDC)] ? [split $::env(TARGET_SDC) ,] : "flow/sdc/$level.sdc"}]
 
 file mkdir [file dirname $figures]
 set out [open $figures w]
@@ -81,6 +81,44 @@ figure cells_rvt         [dict get $counts R]
 figure cells_slvt        [dict get $counts SL]
 
 # ----------------------------------------------------------------------------
+# Change against the base database
+# ----------------------------------------------------------------------------
+# A change order's cells are compared by name with the database it started
+# from, in a database object of its own. A swap of threshold voltage counts
+# as a resize.
+if {[info exists ::env(TARGET_BASE_DB)]} {
+    set base_path $::env(TARGET_BASE_DB)
+    if {![file readable $base_path]} { utl::error FLOW 904 "target figures: $base_path is missing" }
+    set base_db [odb::dbDatabase_create]
+    odb::read_db $base_db $base_path
+    set base_masters {}
+    foreach inst [[[$base_db getChip] getBlock] getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} continue
+        dict set base_masters [$inst getName] $master_name
+    }
+    set added 0
+    set resized 0
+    set kept 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} continue
+        set name [$inst getName]
+        if {![dict exists $base_masters $name]} {
+            incr added
+        } else {
+            incr kept
+            if {[dict get $base_masters $name] ne $master_name} { incr resized }
+        }
+    }
+    figure base_database  $base_path
+    figure base_cells     [dict size $base_masters]
+    figure cells_added    $added
+    figure cells_resized  $resized
+    figure cells_removed  [expr {[dict size $base_masters] - $kept}]
+}
+
+# ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
 # The final database reads its extracted parasitics; a placed one takes the
@@ -88,7 +126,7 @@ figure cells_slvt        [dict get $counts SL]
 set ::SIGNOFF_MODE $mode
 set spef [expr {[info exists ::env(TARGET_SPEF)] ? $::env(TARGET_SPEF) : ""}]
 set ::clock_tree_built [expr {$spef ne ""}]
-read_sdc $sdc_file
+foreach sdc_file $sdc_files { read_sdc $sdc_file }
 source $kit_dir/setRC.tcl
 set_routing_layers -signal $min_layer-$top_layer -clock M4-$top_layer
 if {$spef ne ""} {
