@@ -13,6 +13,7 @@ help:
 	@echo "          report-LEVEL check-floorplan-LEVEL images-LEVEL abstract-LEVEL ci-flow synth-lane-cmac"
 	@echo "          cts-LEVEL global-route-LEVEL route-LEVEL eco-LEVEL final-LEVEL gds-LEVEL views-LEVEL"
 	@echo "          check-floorplan-broken (the floorplan check on a faulty lane database)"
+	@echo "          eco-order-LEVEL (the second stepping's change order on the final database)"
 	@echo "          LEVEL is lane, solver or recon"
 	@echo "vectors:  vectors (rewrites tests/cases from the reference model)"
 	@echo "checks:   model-selftest vectors-check signoff-function signoff-early"
@@ -20,6 +21,8 @@ help:
 	@echo "          flat-timing flat-timing-routed flat-timing-placed flat-timing-broken check-targets check-targets-placed check-targets-broken"
 	@echo "          signoff (every level to GDS, the sign-off command, flat timing, targets, scan flush of the routed netlists)"
 	@echo "          signoff-LEVEL (one level to GDS and through the sign-off command)"
+	@echo "          signoff-eco-LEVEL (one level's change order and its sign-off)"
+	@echo "          check-targets-eco (targets of the change orders)"
 	@echo "ci:       everything that continuous integration runs"
 
 include flow/flow.mk
@@ -213,9 +216,12 @@ flat-timing-broken: $(foreach level,$(LEVELS),$(FLAT_PLACED)/$(level).v)
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
 # ----------------------------------------------------------------------------
-.PHONY: check-targets check-targets-placed check-targets-broken
+.PHONY: check-targets check-targets-placed check-targets-broken check-targets-eco
 check-targets: $(foreach level,$(LEVELS),build/$(level)/final.odb build/$(level)/final.spef)
 	python3 scripts/check_targets.py --stage final --threads $(THREADS)
+
+check-targets-eco: $(foreach level,$(LEVELS),build/$(level)_eco/final.odb build/$(level)_eco/final.spef)
+	python3 scripts/check_targets.py --stage final --change-order --threads $(THREADS)
 
 check-targets-placed: $(foreach level,$(LEVELS),build/$(level)/results/5_place.odb)
 	python3 scripts/check_targets.py --stage placed --threads $(THREADS)
@@ -259,7 +265,8 @@ check-targets-broken: build/srs_lane/results/5_place.odb
 # ----------------------------------------------------------------------------
 # Every level from the committed files to GDS, the sign-off command on each in
 # both modes (build/signoff/LEVEL, where the target check reads it), then the
-# flat timing, the target check and the scan flush of the final netlists.
+# flat timing, the target check and the scan flush of the final netlists,
+# and after them each level's change order, its sign-off and its targets.
 # Every step runs; the target fails at the end if one of them failed.
 SIGNOFF_FULL_JOBS ?= 8
 
@@ -273,9 +280,53 @@ signoff-solver: build/srs_solver/final.gds
 signoff-recon: build/srs_recon/final.gds
 	signoff run signoff/srs_recon.toml --out build/signoff/srs_recon -j $(SIGNOFF_FULL_JOBS)
 
+# ----------------------------------------------------------------------------
+# Second-stepping change order
+# ----------------------------------------------------------------------------
+# The change order starts from a level's signed-off final database and writes
+# build/LEVEL_eco. The lane's detailed route holds up to 24 GB, so the lane's
+# stage runs under the machine's lane route lock, and its route waits until
+# 26 GB are available.
+CHANGE_ORDER_THREADS := 4
+ROUTE_LOCK_srs_lane  := flock /var/cache/lane_drt.lock
+MEMORY_srs_lane      := 26
+
+# $(1) short name (lane), $(2) design (srs_lane)
+define change_order_rules
+
+build/$(2)_eco/final.odb: $$(call hash,build/$(2)/final.odb build/$(2)/final.spef scripts/flow_common.tcl \
+        scripts/flow_corners.tcl flow/$(2)/settings.tcl flow/sdc/$(2).sdc flow/sdc/change_order.sdc \
+        scripts/flow_change_order.tcl)
+	@mkdir -p build/$(2)_eco/logs
+	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco FLOW_BASE_DB=build/$(2)/final.odb FLOW_BASE_SPEF=build/$(2)/final.spef \
+	    ROUTE_THREADS=$$(CHANGE_ORDER_THREADS) $$(if $$(MEMORY_$(2)),FLOW_ROUTE_MEMORY_GB=$$(MEMORY_$(2))) \
+	    $$(ROUTE_LOCK_$(2)) $$(OPENROAD) -threads $$(THREADS) -no_splash -exit \
+	    -log build/$(2)_eco/logs/change_order.log scripts/flow_change_order.tcl > /dev/null 2>&1 \
+    || (grep -E "ERROR|Error" build/$(2)_eco/logs/change_order.log | tail -20; exit 1)
+
+build/$(2)_eco/final.def build/$(2)_eco/final.v build/$(2)_eco/final.spef: build/$(2)_eco/final.odb
+
+build/$(2)_eco/final.gds: $$(call hash,build/$(2)_eco/final.def scripts/flow_gds.py $$(GDS_$(1)))
+	@mkdir -p build/$(2)_eco/logs
+	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco python3 scripts/flow_gds.py
+
+.PHONY: eco-order-$(1) signoff-eco-$(1)
+eco-order-$(1): build/$(2)_eco/final.gds
+
+signoff-eco-$(1): build/$(2)_eco/final.gds
+	signoff run signoff/$(2)_eco.toml --out build/signoff/$(2)_eco -j $$(SIGNOFF_JOBS)
+
+endef
+
+$(eval $(call change_order_rules,lane,srs_lane))
+$(eval $(call change_order_rules,solver,srs_solver))
+$(eval $(call change_order_rules,recon,srs_recon))
+
+# The base of every level first, then each level's change order
 signoff:
 	status=0; \
-	for step in signoff-lane signoff-solver signoff-recon flat-timing check-targets scan-flush-final; do \
+	for step in signoff-lane signoff-solver signoff-recon flat-timing check-targets scan-flush-final \
+	        signoff-eco-lane signoff-eco-solver signoff-eco-recon check-targets-eco; do \
 	    $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
