@@ -91,7 +91,15 @@ global_route -start_incremental
 # the cells refused the slew repair's buffers at their inputs (RSZ-3006).
 set_opt_config -sizing_area_limit 1.0
 
+# The area limit also keeps a new buffer at the size it is inserted with,
+# so the small buffers are barred during slew repair. With BUFx2 allowed,
+# the solver's first change order left BUFx2 repeaters driving up to 18
+# loads at 178 ps on their routed wires (run eco_3).
+set small_buffers {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}
+set_dont_use $small_buffers
 repair_design -slew_margin $slew_margin
+unset_dont_use $small_buffers
+set_flow_dont_use
 report_step "slew repair"
 
 repair_timing -hold -hold_margin $hold_margin

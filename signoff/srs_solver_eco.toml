@@ -13,8 +13,8 @@ gds   = "build/srs_solver_eco/final.gds"
 
 [frozen]
 start  = "build/srs_solver/final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
-reason = "the change order adds and resizes cells on the routed database only"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+reason = "the change order adds buffers and resizes cells in place on the routed database"
 
 # ----------------------------------------------------------------------------
 # Second-stepping targets
