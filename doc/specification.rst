@@ -691,3 +691,63 @@ The sign-off runs of the routed top (runs recon_route_6 and recon_route_7)
 called for a fourth: the scheduler registers the settings image's valid
 flag, which comes from the far end of the strip, before it gates the start
 of a pass or readout (design review D7).
+
+20. Second-stepping change order
+================================
+
+The second stepping raises hold uncertainty from 5 to 10 ps and lowers max
+transition on signal nets from 160 to 110 ps. The first stepping keeps the
+base figures, and both revisions are delivered. The change order is a
+stage that starts from a level's signed-off final database
+(build/LEVEL/final.odb) and writes its own build folder (build/LEVEL_eco).
+The RTL, the base constraints and the base flow are unchanged, so the base
+is rebuilt as before. The new figures stand in flow/sdc/change_order.sdc,
+which is read after the level's own constraints and only by the change
+order and its sign-off.
+
+The stage (scripts/flow_change_order.tcl, make eco-order-LEVEL) works as
+follows:
+
+1. The base database is read with the parasitics that its finish stage
+   extracted, and timed with the new constraints in the flow mode, which
+   leaves scan_en free so that shift paths are repaired too.
+2. Fill is removed. Slew is repaired towards 99 ps (110 ps less 10%), and
+   hold at SS and FF towards 2 ps above the new uncertainty. A base cell
+   may be resized only into a master of no larger area, so it never has to
+   move.
+3. Every base cell is locked while the new buffers are legalised.
+4. The nets whose pins changed lose their wires and are routed again, by
+   an incremental global route and then a detailed route. The stage stops
+   after the global route if more than 4% of the cells were added or
+   resized. A detailed route that ends with DRT-1231 (a pin without access
+   point) has the wires of the named nets destroyed too and runs again.
+5. Fill is placed again, and the final database, DEF, netlist and
+   parasitics are written. The GDS is streamed as for the base.
+
+The limits of each level follow from its base database, as given in the
+following table. The cell count leaves out fill and tap cells and includes
+the SRAMs.
+
+==========  ==========  ==================  ============  ==================
+Level       Base cells  Added or resized,   Cell area     Hold buffers,
+                        at most (4%)                      under (10%)
+==========  ==========  ==================  ============  ==================
+srs_lane    37,437      1,497               7,420.7 um2   742.1 um2
+srs_solver  30,376      1,215               4,445.5 um2   444.6 um2
+==========  ==========  ==================  ============  ==================
+
+Each level's change order has its own sign-off configuration
+(signoff/LEVEL_eco.toml). It includes the same locked limits, binds the
+10 ps hold uncertainty by a named clock entry, and reads the new
+constraints in both modes. Its frozen table holds ports, pins, pin order,
+outline, clock tree, logic and placement against the base's final
+database, fill aside, so the macros stay where they are. The power grid is
+not compared there, because the frozen table has no kind for it. The
+stage leaves every supply wire as it is. Equivalence is proved
+against the base's final netlist, scan chains included.
+
+The share of changed cells, the hold-buffer area, the SLVT share and the
+nets over 110 ps are measured on each change order by make
+check-targets-eco. The top's change order has a first configuration only
+(signoff/srs_recon_eco.toml). It places the partitions' change-order
+views, which the flow does not write yet.

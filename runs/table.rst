@@ -58,6 +58,8 @@ recon_route_7       srs_recon   sign-off      -20.3     -53.2      -3.2   0     
 recon_route_8       srs_recon   global route  -11.6     -23.9      +10.5  0         n/m     7,868 (8)  recon_route_8.rst (18)
 recon_route_8       srs_recon   global route  -35.3     -1,631.1   -20.7  0         n/m     n/r        recon_route_8.rst (19)
 recon_route_8       srs_recon   global route  -66.9     -628.8     +1.8   0         n/m     7,326 (8)  recon_route_8.rst (20)
+lane_eco_5          srs_lane    change order  -36.5     -151.4     +2.0   0         n/m     7,448      lane_eco_5.rst (21)
+eco_3               srs_solver  sign-off      -8.0      -31.2      +1.3   0         0       4,447      eco_3.rst (22)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -132,6 +134,17 @@ two M4 tracks, port registers aligned to 30 ps and hold repaired towards
 10 ps and the flow's 45 ps port window. Not routed: setup misses by
 66.9 ps on a path whose clocks lie 144 ps apart within the tree's
 ungated registers (recon_route_8.rst, section 5).
+
+(21) The second stepping's change order (10 ps hold uncertainty, 110 ps
+transition) on its incremental global route, in the flow mode, with the
+base's extracted wires for the old nets; the setup figure lies on the
+reset tree's copies, which sign-off's functional mode reads +3.8 ps on the
+base. Stopped in the first iteration of its detailed route.
+
+(22) The second stepping's change order, sign-off's figures (func mode, SS
+setup and FF hold with the 10 ps uncertainty); DRC from its own deck on
+the sampled windows. Slew and setup fail on the change order's BUFx2
+repeaters (eco_3.rst, section 3).
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get
