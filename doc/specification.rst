@@ -714,7 +714,8 @@ follows:
 2. Fill is removed. Slew is repaired towards 99 ps (110 ps less 10%), and
    hold at SS and FF towards 2 ps above the new uncertainty. A base cell
    may be resized only into a master of no larger area, so it never has to
-   move.
+   move. That limit also holds a new buffer at its first size, so BUFx2 to
+   BUFx5 are barred while slew is repaired.
 3. Every base cell is locked while the new buffers are legalised.
 4. The nets whose pins changed lose their wires and are routed again, by
    an incremental global route and then a detailed route. The stage stops

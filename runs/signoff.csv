@@ -29,3 +29,18 @@ srs_solver,setup_slack_ns,0.00588
 srs_solver,synth_cells,27732
 srs_solver,timed_endpoints,12542
 srs_solver,wire_length_um,195823
+srs_solver_eco,bench_cmacs_per_lane,1
+srs_solver_eco,bench_cycles,335856
+srs_solver_eco,bench_user_hop_cycles,4913
+srs_solver_eco,cell_area_um2,4448.59
+srs_solver_eco,core_area_um2,11367.9
+srs_solver_eco,die_area_um2,11923.2
+srs_solver_eco,excepted_endpoints,0
+srs_solver_eco,exceptions,4
+srs_solver_eco,hold_slack_ns,0.0012
+srs_solver_eco,period_ns,1.111
+srs_solver_eco,power_mw,16.2051
+srs_solver_eco,setup_slack_ns,0.00557
+srs_solver_eco,synth_cells,30374
+srs_solver_eco,timed_endpoints,12542
+srs_solver_eco,wire_length_um,195884

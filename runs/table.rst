@@ -60,6 +60,7 @@ recon_route_8       srs_recon   global route  -35.3     -1,631.1   -20.7  0     
 recon_route_8       srs_recon   global route  -66.9     -628.8     +1.8   0         n/m     7,326 (8)  recon_route_8.rst (20)
 lane_eco_5          srs_lane    change order  -36.5     -151.4     +2.0   0         n/m     7,448      lane_eco_5.rst (21)
 eco_3               srs_solver  sign-off      -8.0      -31.2      +1.3   0         0       4,447      eco_3.rst (22)
+eco_3               srs_solver  sign-off      +5.6      0          +1.2   0         0       4,449      eco_3.rst (23)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -145,6 +146,10 @@ base. Stopped in the first iteration of its detailed route.
 setup and FF hold with the 10 ps uncertainty); DRC from its own deck on
 the sampled windows. Slew and setup fail on the change order's BUFx2
 repeaters (eco_3.rst, section 3).
+
+(23) The same change order with the small buffers barred during slew
+repair (commit 3a38ce7), sign-off's figures; SIGNOFF PASS (eco_3.rst,
+section 5).
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get

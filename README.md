@@ -55,7 +55,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Scan flush, final netlists | every chain shifts a pattern through | passes at every level: lane 16 chains, solver 8, top 88 chains of 219 to 559 flip-flops | recon_route_7 |
 | Top without cell rows beside the partitions | statement of work, section 3 | three builds to the global route, no overflow: no scan net among the nets over 110 ps (83 in build 3, against 176 in recon_route_7); hold repaired towards 10 ps with 336 hold buffers on the global route (4,799 towards 25 ps); setup -66.9 ps at SS in build 3, on a path whose launch clock arrives 144 ps after its capture clock within the tree's ungated registers; not yet routed | recon_route_8 |
 | Flat timing, top at global route | every mode and corner | func SS setup -34.6 ps and func FF hold -5.4 ps, both inside the lanes as in lane_route_5 before its change order; the top's own paths: hold -1.8 ps at SS into u_lane3; partitions' registers clocked 958.0 to 1,030.1 ps at SS | recon_route_6 |
-| Change order, solver (second stepping) | hold uncertainty 10 ps, transition 110 ps, at most 4% of cells added or resized, setup WNS >= 0, hold >= 0, hold buffers under 10%, SLVT at most 25%, netlist equal to the base | not signed off: 20 buffers added and 1 cell resized (0.07%), none moved; equivalent to the base's final netlist, frozen table, DRC, LVS, IR and hold (+1.3 ps at FF) pass; setup -8.0 ps at SS and 59 pins over 110 ps at SS, all behind the stage's BUFx2 repeaters, since fixed in the stage and not yet signed off (signoff/pending) | eco_3 |
+| Change order, solver (second stepping) | hold uncertainty 10 ps, transition 110 ps, at most 4% of cells added or resized, setup WNS >= 0, hold >= 0, hold buffers under 10%, SLVT at most 25%, netlist equal to the base | SIGNOFF PASS (28 checks), its row in runs/signoff.csv written by the sign-off command: 21 buffers added and 1 cell resized (0.07%), none moved; setup +5.6 ps at SS, hold +1.2 ps at FF, no pin over 110 ps; equivalent to the base's final netlist; frozen ports, pins, pin order, outline, clock tree, logic and placement; hold buffers 1.45%, SLVT 5.4%; DRC 0, IR 0.339%, 16.2 mW | eco_3 |
 | Change order, lane (second stepping) | as for the solver | not built: 378 buffers added and 16 cells resized (1.05%), none moved, hold +2.0 ps at FF on its global route; its detailed route was stopped in its first iteration (signoff/pending) | lane_eco_5 |
 
 The lane and the solver are routed to GDS and run through every sign-off
@@ -76,9 +76,9 @@ flush passes on the hand-off netlists of all three levels.
 
 The second stepping's change order (10 ps hold uncertainty, 110 ps
 transition) is a stage on each level's final database, with its own
-sign-off configuration (signoff/LEVEL_eco.toml). On the solver it passed
-every sign-off check but setup, slew, the record and an exception of its
-frozen table that matched nothing, since removed (eco_3). The lane's
+sign-off configuration (signoff/LEVEL_eco.toml). The solver's change order
+is signed off (SIGNOFF PASS, eco_3), after a first build whose repeaters
+stayed at BUFx2 and missed slew and setup. The lane's
 change order has no routed database yet (lane_eco_5), and the top's has
 not run.
 
