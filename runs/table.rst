@@ -63,6 +63,9 @@ lane_route_6        srs_lane    global route  +0.7      0          +9.5   0     
 lane_route_6        srs_lane    routing       n/m       n/m        n/m    n/m       16,428  n/m        lane_route_6.rst (21)
 recon_route_9       srs_recon   global route  -52.2     -120.6     +4.6   0         n/m     n/r        recon_route_9.rst (22)
 recon_route_9       srs_recon   global route  -40.6     -81.1      +8.5   0         n/m     7,804 (8)  recon_route_9.rst (23)
+lane_eco_5          srs_lane    change order  -36.5     -151.4     +2.0   0         n/m     7,448      lane_eco_5.rst (24)
+eco_3               srs_solver  sign-off      -8.0      -31.2      +1.3   0         0       4,447      eco_3.rst (25)
+eco_3               srs_solver  sign-off      +5.6      0          +1.2   0         0       4,449      eco_3.rst (26)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -148,6 +151,21 @@ ungated registers spread by 63.7 ps at SS on the global route.
 (23) Build 2, with the last two balance passes on each register's own
 clock driver: every clk register within 36.7 ps at SS on the global
 route. Not routed (recon_route_9.rst, section 7).
+
+(24) The second stepping's change order (10 ps hold uncertainty, 110 ps
+transition) on its incremental global route, in the flow mode, with the
+base's extracted wires for the old nets; the setup figure lies on the
+reset tree's copies, which sign-off's functional mode reads +3.8 ps on the
+base. Stopped in the first iteration of its detailed route.
+
+(25) The second stepping's change order, sign-off's figures (func mode, SS
+setup and FF hold with the 10 ps uncertainty); DRC from its own deck on
+the sampled windows. Slew and setup fail on the change order's BUFx2
+repeaters (eco_3.rst, section 3).
+
+(26) The same change order with the small buffers barred during slew
+repair (commit 3a38ce7), sign-off's figures; SIGNOFF PASS (eco_3.rst,
+section 5).
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get
