@@ -97,8 +97,11 @@ run that covers it. Runs are named as the sign-off command names them
        groups below the clock gates onto one arrival and chooses the feeds
        again on that route (recon_route_3): the lanes' pins lead the top's
        mean by 374 to 417 ps at SS against 408 ps, the solver's by 217 ps
-       against 220 ps. Open: u_lane2 is 34 ps late (target 30 ps), and
-       the ungated registers still spread by 212 ps.
+       against 220 ps. With the upper tree drawn for the strip
+       (recon_route_9, build 2) the lanes lead by 463.0 to 490.1 ps
+       against 472.5 ps and the solver by 220.1 ps against 220.0 ps, and
+       every register of clk lies within 36.7 ps at SS on the global
+       route. Open: the routed database.
    * - B2
      - Base slew repair at 120 ps leaves nets between 110 and 120 ps to the
        change order.
