@@ -232,3 +232,17 @@ run that covers it. Runs are named as the sign-off command names them
      - Runs recon_route_6 and recon_route_7, sign-off check slack (the
        reports that call for it); bench run test=settings and every bench
        run; the scheduler's unit bench
+   * - D8
+     - Synthesis merged the four strip slices' command registers
+       (first_pulse, first_field, and second_pulse and second_field of
+       u_strip1 and u_strip2), which hold equal values, into one copy of
+       each: u_strip3.first_field stood above u_lane0 and drove the
+       command and setting pins of all four lanes, and u_lane3's
+       cfg_age_slope[4] took 681.7 ps of the top's side, 80.1 ps over its
+       budget, in the flat timing of recon_route_9's global route (after
+       the RTL freeze).
+     - Serious
+     - Every slice keeps its own command registers, so that each stands
+       in the band above its lane.
+     - Run recon_route_9 (the report that calls for it); the top bench
+       (CI's function check)

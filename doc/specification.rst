@@ -720,7 +720,10 @@ copies, and the register is now kept apart from them (design review D6).
 The sign-off runs of the routed top (runs recon_route_6 and recon_route_7)
 called for a fourth: the scheduler registers the settings image's valid
 flag, which comes from the far end of the strip, before it gates the start
-of a pass or readout (design review D7).
+of a pass or readout (design review D7). The flat timing of the top with its tree drawn
+for the strip (run recon_route_9) called for a fifth: each strip slice
+keeps its own command registers, which synthesis had merged into one copy
+that drove all four lanes (design review D8).
 
 20. Second-stepping change order
 ================================

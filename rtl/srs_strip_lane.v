@@ -123,6 +123,9 @@ module srs_strip_lane #(
     wire [2:0]  port_pulse;
     wire [55:0] port_field;
 
+    // Synthesis merged the four slices' equal copies into one register,
+    // which then drove all four lanes from above u_lane0 (recon_route_9)
+    (* keep *)
     always @(posedge clk) begin
         if (logic_reset)
             first_pulse <= 3'd0;
@@ -130,6 +133,7 @@ module srs_strip_lane #(
             first_pulse <= command_in_pulse;
     end
 
+    (* keep *)
     always @(posedge clk)
         first_field <= command_in_field;
 
@@ -138,6 +142,7 @@ module srs_strip_lane #(
             reg [2:0]  second_pulse;
             reg [55:0] second_field;
 
+            (* keep *)
             always @(posedge clk) begin
                 if (logic_reset)
                     second_pulse <= 3'd0;
@@ -145,6 +150,7 @@ module srs_strip_lane #(
                     second_pulse <= first_pulse;
             end
 
+            (* keep *)
             always @(posedge clk)
                 second_field <= first_field;
 
