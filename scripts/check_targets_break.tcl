@@ -70,10 +70,12 @@ puts [format "break: %d of %d cells are SLVT" $slvt [llength $cells]]
 # ----------------------------------------------------------------------------
 # Weak driver
 # ----------------------------------------------------------------------------
-# The buffered data net with the most loads gets the smallest buffer. Nets
-# into clock pins and scan nets are left out, since the check reads slew on
-# data pins in functional mode.
+# The data net with the most loads gets the smallest buffer as its driver,
+# in place of its own buffer or, before repair has buffered it, ahead of
+# its loads. Nets into clock pins and scan nets are left out, since the
+# check reads slew on data pins in functional mode.
 set widest ""
+set widest_net ""
 set loads 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match *scan* [$net getName]]} continue
@@ -89,13 +91,29 @@ foreach net [$block getNets] {
             incr count
         }
     }
-    if {$clocked || $driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
+    if {$clocked || $driver eq ""} continue
     if {$count > $loads} {
         set widest $driver
+        set widest_net $net
         set loads $count
     }
 }
-if {$widest eq ""} { utl::error FLOW 910 "break: no buffered signal net found" }
+if {$widest eq ""} { utl::error FLOW 910 "break: no driven signal net found" }
+if {![regexp {^BUFx} [[$widest getMaster] getName]]} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] break_buffer]
+    set buffered [odb::dbNet_create $block break_buffer_net]
+    foreach iterm [$widest_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+    }
+    [$buffer findITerm A] connect $widest_net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation {*}[$widest getLocation]
+    $buffer setPlacementStatus PLACED
+    set widest $buffer
+}
 $widest swapMaster [$db findMaster BUFx2_ASAP7_75t_R]
 puts [format "break: %s drives %d loads as BUFx2" [$widest getName] $loads]
 
