@@ -19,7 +19,8 @@ It tests three changes, each against recon_route_8 build 3:
   specification, section 18).
 
 The tree stage was first tried on recon_route_8 build 3's placement
-(sections 2 to 4). The complete build follows in section 5.
+(sections 2 to 4). Three builds follow (sections 5 to 7), the last with
+the strips' command registers kept apart in the RTL (design review D8).
 
 2. Cause of the spread
 ======================
@@ -244,19 +245,76 @@ leaves such a register free, and no placement can serve four lanes 500 um
 apart within 40% of the period. The 85 hold pins of u_lane2 come from
 u_strip2's beat registers, clocked up to 36 ps before u_lane2's copy.
 
-7. Open
+7. Build 3
+==========
+
+The strips' command registers are kept apart in the RTL (design review
+D8, commit a95857a), and the top was built again from synthesis on the
+same partition views, with the same flow as build 2. The slices step now
+moves 1,252 to 1,255 cells into each lane's band (1,140 to 1,143 before).
+The layout and congestion pictures (recon_route_9_layout.png,
+recon_route_9_congestion.png) are of this build's global route.
+
+=====================================  ===================  ===================
+Figure                                 build 2              build 3
+=====================================  ===================  ===================
+Group delay buffers                    1,580                1,847
+Hold cells after the tree              1,538 (2.03%)        1,614 (2.11%)
+Lanes' lead on the mean (insertion     463.0 to 490.1 ps    467.5 to 487.1 ps
+472.5 ps)
+Solver's lead (insertion 220.0 ps)     220.1 ps             203.6 ps
+Spread of the clk registers, global    36.7 ps              31.2 ps
+route, SS
+Ungated registers / worst gate group   36.7 / 22.2 ps       30.6 / 25.7 ps
+Setup WNS / TNS, global route          -40.6 / -81.1 ps     -21.1 / -47.9 ps
+Hold WNS, SS / FF                      +13.1 / +8.5 ps      +20.5 / -0.9 ps
+Hold buffers inserted on the route     115                  172
+Nets over 110 ps / over 100 ps         126 / 255            92 / 217
+Clock pins over 60 ps at SS (worst)    216 (83.1 ps)        265 (96.6 ps)
+Port registers outside 45 ps (worst)   0 (12.2 ps)          0 (12.7 ps)
+=====================================  ===================  ===================
+
+Flat timing on the global route (func at SS):
+
+.. code-block:: text
+
+   check  group          wns ps       tns ps  failing
+   setup  clk             -11.4        -28.6        7
+   hold   clk               6.6          0.0        0
+
+   copy        clock ps     pins    timed    worst use   setup sl    hold sl   over
+   u_lane0        999.9      715      695 -265.8 input      423.7       16.6     13
+   u_lane1       1010.8      715      691 -291.0 input      457.2       18.1    121
+   u_lane2       1000.4      715      691 -215.8 input      455.8        6.6     25
+   u_lane3       1010.7      715      691 -282.8 output      410.7       16.9     99
+   u_solver      1001.4      171      161 -216.0 input      531.5       58.3     13
+
+No partition pin is over its setup budget any more: the worst uses its
+budget with 215.8 ps to spare, against 80.1 ps over in build 2. The 271
+pins still listed are over the hold side of their budget, by up to
+22.1 ps: the top's data reaches them before the partition's registers are
+clocked, because the partitions' copies are clocked 14 to 25 ps after the
+top's registers. Their hold slack is positive (6.6 ps at worst). Feeding
+the partitions' pins a little earlier than their insertion delay would
+move them back within budget, from the large setup margin. The 7 failing
+setup endpoints are the top's own (u_status.pass_count, u_est_skid).
+
+8. Open
 =======
 
-- Registers merged across the strips: each strip's copy must be kept,
-  either by the RTL or by cloning in the slices step, before the top's
-  side of every partition pin can stay within its budget.
+- The hold side of the partition budgets: 271 pins by up to 22.1 ps
+  (section 7).
+- The last balance passes do not settle: each takes the latest tenth of
+  the groups as its target, and every group that overshoots it raises the
+  next target (510 buffers in build 3's last pass, 1,847 in all). A fixed
+  target for the fine passes would stop the ratchet.
 - The tree's insertion is about 970 ps at SS, and about 550 ps of it lies
   below the root, where two distant leaves share nothing. The 5% derate on
   that part costs paths between distant leaves about 55 ps. A faster trunk
   and tree, and less delay below the leaves, would lower it.
-- The balance did not settle in four passes (360 buffers in the last).
 - Nets over 110 ps rose from 83 to 126 with the facing registers packed
-  into their bands.
+  into their bands, and were 92 in build 3.
+- Hold misses at FF by 0.9 ps on build 3's global route.
 - Not run: detailed route, extraction, sign-off and the target check on a
-  routed database of this build. The spread figures above are the flow's
+  routed database of any build. The spread figures above are the flow's
   own measurement on the global route, not the target check's.

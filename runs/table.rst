@@ -63,6 +63,7 @@ lane_route_6        srs_lane    global route  +0.7      0          +9.5   0     
 lane_route_6        srs_lane    routing       n/m       n/m        n/m    n/m       16,428  n/m        lane_route_6.rst (21)
 recon_route_9       srs_recon   global route  -52.2     -120.6     +4.6   0         n/m     n/r        recon_route_9.rst (22)
 recon_route_9       srs_recon   global route  -40.6     -81.1      +8.5   0         n/m     7,804 (8)  recon_route_9.rst (23)
+recon_route_9       srs_recon   global route  -21.1     -47.9      -0.9   0         n/m     n/r        recon_route_9.rst (27)
 lane_eco_5          srs_lane    change order  -36.5     -151.4     +2.0   0         n/m     7,448      lane_eco_5.rst (24)
 eco_3               srs_solver  sign-off      -8.0      -31.2      +1.3   0         0       4,447      eco_3.rst (25)
 eco_3               srs_solver  sign-off      +5.6      0          +1.2   0         0       4,449      eco_3.rst (26)
@@ -166,6 +167,10 @@ repeaters (eco_3.rst, section 3).
 (26) The same change order with the small buffers barred during slew
 repair (commit 3a38ce7), sign-off's figures; SIGNOFF PASS (eco_3.rst,
 section 5).
+
+(27) Build 3, from synthesis with design review D8: no partition pin over
+its setup budget in the flat timing of the global route, 271 over the hold
+side by up to 22.1 ps (recon_route_9.rst, section 7).
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get

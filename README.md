@@ -54,7 +54,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Flat timing, final databases | every mode and corner | func SS setup -43.3 ps (6 endpoints, u_strip3 into u_lane3 through wire buffers), func FF hold -3.2 ps (6), shift SS hold +7.7 ps, shift FF hold -0.4 ps (1); 136 to 209 partition pins over their budgets (signoff/pending) | recon_route_7 |
 | Scan flush, final netlists | every chain shifts a pattern through | passes at every level: lane 16 chains, solver 8, top 88 chains of 219 to 559 flip-flops | recon_route_7 |
 | Top without cell rows beside the partitions | statement of work, section 3 | three builds to the global route, no overflow: no scan net among the nets over 110 ps (83 in build 3, against 176 in recon_route_7); hold repaired towards 10 ps with 336 hold buffers on the global route (4,799 towards 25 ps); setup -66.9 ps at SS in build 3, on a path whose launch clock arrives 144 ps after its capture clock within the tree's ungated registers; not yet routed | recon_route_8 |
-| Top clock tree drawn for the strip | spread of the top's clock arrivals at SS within 50 ps (specification, section 13), partitions within 30 ps (design review B1) | a trunk along the strip and a 16-leaf tree of equal branches, clock gates cloned per leaf, groups balanced on the global route: every clk register clocked within 36.7 ps at SS on the global route (the ungated registers spread by 100.5 ps in recon_route_8); lanes' leads 463.0 to 490.1 ps against 472.5 ps, the solver's 220.1 ps against 220.0 ps; two runs of the tree stage from one placement wrote identical databases; setup -40.6 ps, hold +8.5 ps at FF on the global route; flat timing -31.3 ps setup and -9.8 ps hold, 103 partition pins over budget, among them u_lane3's cfg_age_slope from a register that synthesis shares among the four lanes; not yet routed | recon_route_9 |
+| Top clock tree drawn for the strip | spread of the top's clock arrivals at SS within 50 ps (specification, section 13), partitions within 30 ps (design review B1) | a trunk along the strip and a 16-leaf tree of equal branches, clock gates cloned per leaf, groups balanced on the global route: every clk register clocked within 31.2 ps at SS on the global route of build 3 (the ungated registers spread by 100.5 ps in recon_route_8); lanes' leads 467.5 to 487.1 ps against 472.5 ps, the solver's 203.6 ps against 220.0 ps; two runs of the tree stage from one placement wrote identical databases; with the strips' command registers kept apart (design review D8) setup -21.1 ps and hold -0.9 ps at FF on the global route; flat timing at global route -11.4 ps setup, +6.6 ps hold, no partition pin over its setup budget and 271 over the hold side by up to 22.1 ps; not yet routed | recon_route_9 |
 | Flat timing, top at global route | every mode and corner | func SS setup -34.6 ps and func FF hold -5.4 ps, both inside the lanes as in lane_route_5 before its change order; the top's own paths: hold -1.8 ps at SS into u_lane3; partitions' registers clocked 958.0 to 1,030.1 ps at SS | recon_route_6 |
 | Change order, solver (second stepping) | hold uncertainty 10 ps, transition 110 ps, at most 4% of cells added or resized, setup WNS >= 0, hold >= 0, hold buffers under 10%, SLVT at most 25%, netlist equal to the base | SIGNOFF PASS (28 checks), its row in runs/signoff.csv written by the sign-off command: 21 buffers added and 1 cell resized (0.07%), none moved; setup +5.6 ps at SS, hold +1.2 ps at FF, no pin over 110 ps; equivalent to the base's final netlist; frozen ports, pins, pin order, outline, clock tree, logic and placement; hold buffers 1.45%, SLVT 5.4%; DRC 0, IR 0.339%, 16.2 mW | eco_3 |
 | Change order, lane (second stepping) | as for the solver | not built: 378 buffers added and 16 cells resized (1.05%), none moved, hold +2.0 ps at FF on its global route; its detailed route was stopped in its first iteration (signoff/pending) | lane_eco_5 |
@@ -77,10 +77,9 @@ cell area. The rebuild without cell rows beside the partitions
 (recon_route_8) clears the scan nets' slew and the hold-buffer area on its
 global route. Its clock tree is now drawn for the strip (recon_route_9):
 on the global route every register of the core clock is clocked within
-36.7 ps, and setup misses by 40.6 ps there. The top is not yet routed with
-it, and the registers that synthesis shares among the four lanes are the
-next work. Four RTL changes after
-the freeze came from the top's runs (design review D4 to D7). The scan
+31.2 ps, setup misses by 21.1 ps and hold by 0.9 ps at FF there, and no
+partition pin is over its setup budget. The top is not yet routed with it. Five RTL changes after
+the freeze came from the top's runs (design review D4 to D8). The scan
 flush passes on the hand-off netlists of all three levels.
 
 The second stepping's change order (10 ps hold uncertainty, 110 ps
