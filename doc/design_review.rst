@@ -244,5 +244,7 @@ run that covers it. Runs are named as the sign-off command names them
      - Serious
      - Every slice keeps its own command registers, so that each stands
        in the band above its lane.
-     - Run recon_route_9 (the report that calls for it); the top bench
-       (CI's function check)
+     - Run recon_route_9, build 2 (the report that calls for it); the
+       top bench (CI's function check on commit bb389b6); build 3 of the
+       same run: no partition pin over its setup budget in the flat timing
+       of the global route
