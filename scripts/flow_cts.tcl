@@ -288,10 +288,15 @@ proc unfeed_buffer {buffer name} {
     }
 }
 
+# A level may feed its partitions a little ahead of their insertion delay
+# (partition_extra_lead, in ps, route_settings.tcl): the view's figure is
+# taken with an ideal clock port, while the top drives the port through its
+# feed's slew.
+if {![info exists partition_extra_lead]} { set partition_extra_lead 0.0 }
 set macro_leads {}
 foreach inst $srams { dict set macro_leads $inst $sram_early }
 foreach inst $partitions {
-    dict set macro_leads $inst [partition_insertion [[$inst getMaster] getName]]
+    dict set macro_leads $inst [expr {[partition_insertion [[$inst getMaster] getName]] + $partition_extra_lead}]
 }
 
 # The first pass counts 20 ps for an SRAM's buffer and its wire.
@@ -515,20 +520,31 @@ proc delay_clock_input {inst count} {
     $input connect $feed
 }
 
+# The fine passes keep the target of their first pass. Taken again each
+# pass, the latest tenth rose with the buffers of the pass before, and each
+# pass then delayed every other register too: 1,847 group delay buffers,
+# 510 of them in the last pass (recon_route_9, build 3).
+set fine_targets {}
 proc balance_groups {} {
-    global group_stage_delay
+    global group_stage_delay fine_targets
     set file [open [report_file clock_groups.txt] a]
     foreach clock [lsort [all_clocks]] {
         set clock [get_name $clock]
         set groups [clock_groups $clock]
         if {![dict size $groups]} continue
         set late [late_arrival $groups]
-        set target [expr {max($late, [partition_floor $clock])}]
+        if {$::fine_groups && [dict exists $fine_targets $clock]} {
+            set target [dict get $fine_targets $clock]
+        } else {
+            set target [expr {max($late, [partition_floor $clock])}]
+            if {$::fine_groups} { dict set fine_targets $clock $target }
+        }
 
         # Where the level draws its own tree, the delay that the partitions
-        # need goes in once at its root rather than at every group.
+        # need goes in once at its root rather than at every group. The
+        # fine passes only bring registers up to the target.
         set shift 0.0
-        if {[info exists ::clock_tree_root] && $clock eq $::clock_tree_root_clock} {
+        if {!$::fine_groups && [info exists ::clock_tree_root] && $clock eq $::clock_tree_root_clock} {
             set count [expr {int(($target - $late) / $group_stage_delay)}]
             if {$count > 0} {
                 delay_clock_input [[ord::get_db_block] findInst $::clock_tree_root] $count

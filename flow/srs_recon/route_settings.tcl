@@ -26,3 +26,10 @@ set slew_repair_after_hold 1
 # the 5% of the target check, and the sign-off run still missed hold at FF
 # by 3.2 ps. What the routed wires leave is for the change order.
 set route_hold_margin 10
+
+# The partitions are fed 15 ps ahead of their views' insertion delay. With
+# the lead equal to it, flat timing on the global route of recon_route_9
+# (build 3) clocked the partitions' registers 14 to 25 ps after the top's,
+# and 271 partition pins were over the hold side of their budgets by up to
+# 22.1 ps; the setup side had 215.8 ps to spare at its worst pin.
+set partition_extra_lead 15.0
