@@ -24,6 +24,8 @@ help:
 	@echo "          signoff (every level to GDS, the sign-off command, flat timing, targets, scan flush of the routed netlists)"
 	@echo "          signoff-LEVEL (one level to GDS and through the sign-off command)"
 	@echo "          signoff-eco-LEVEL (one level's change order and its sign-off)"
+	@echo "          views-eco-LEVEL (timing views of a change order)"
+	@echo "          handoff handoff-a handoff-b (hand-off views of both revisions, build/handoff)"
 	@echo "          check-targets-eco (targets of the change orders)"
 	@echo "ci:       everything that continuous integration runs"
 
@@ -365,18 +367,43 @@ check-targets-broken: build/srs_lane/results/4_global_place.odb
 # both modes (build/signoff/LEVEL, where the target check reads it), then the
 # flat timing, the target check and the scan flush of the final netlists,
 # and after them each level's change order, its sign-off and its targets.
-# Every step runs; the target fails at the end if one of them failed.
-SIGNOFF_FULL_JOBS ?= 8
+#
+# A sign-off run leaves build/signoff/LEVEL.passed only on SIGNOFF PASS, and
+# is redone only when its layout, its netlists or a committed file that the
+# command reads changes, so that an interrupted make signoff resumes where
+# it stopped. The partitions' runs take four cores each while the top builds.
+SIGNOFF_FULL_JOBS    ?= 8
+SIGNOFF_PART_JOBS    ?= 4
+SIGNOFF_RECORD       ?= --record
+SIGNOFF_SOURCES      := $(sort $(shell git ls-files rtl tb tests signoff designs flow/sdc design.json 2>/dev/null))
+SIGNOFF_JOBS_OF_srs_lane       := $(SIGNOFF_PART_JOBS)
+SIGNOFF_JOBS_OF_srs_solver     := $(SIGNOFF_PART_JOBS)
+SIGNOFF_JOBS_OF_srs_recon      := $(SIGNOFF_FULL_JOBS)
+SIGNOFF_JOBS_OF_srs_lane_eco   := $(SIGNOFF_PART_JOBS)
+SIGNOFF_JOBS_OF_srs_solver_eco := $(SIGNOFF_PART_JOBS)
+SIGNOFF_JOBS_OF_srs_recon_eco  := $(SIGNOFF_FULL_JOBS)
+SIGNOFF_LAYOUT_srs_recon       := $(foreach level,srs_lane srs_solver,build/$(level)/final.gds build/$(level)/final.v)
+SIGNOFF_LAYOUT_srs_recon_eco   := $(foreach level,srs_lane srs_solver,build/$(level)_eco/final.gds build/$(level)_eco/final.v)
+
+# $(1) configuration (srs_lane, srs_lane_eco), $(2) build folder
+define signoff_rules
+build/signoff/$(1).passed: $$(call hash,$(2)/final.gds $(2)/final.odb $(2)/final.v $(2)/final.spef \
+        $$(SIGNOFF_LAYOUT_$(1)) $$(SIGNOFF_SOURCES))
+	@mkdir -p build/signoff
+	rm -f $$@
+	signoff run signoff/$(1).toml --out build/signoff/$(1) -j $$(SIGNOFF_JOBS_OF_$(1)) $$(SIGNOFF_RECORD) \
+	    > build/signoff/$(1).log 2>&1; tail -3 build/signoff/$(1).log
+	grep -q "^SIGNOFF PASS" build/signoff/$(1).log
+	touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level),build/$(level))))
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level)_eco,build/$(level)_eco)))
 
 .PHONY: signoff signoff-lane signoff-solver signoff-recon
-signoff-lane: build/srs_lane/final.gds
-	signoff run signoff/srs_lane.toml --out build/signoff/srs_lane -j $(SIGNOFF_FULL_JOBS)
-
-signoff-solver: build/srs_solver/final.gds
-	signoff run signoff/srs_solver.toml --out build/signoff/srs_solver -j $(SIGNOFF_FULL_JOBS)
-
-signoff-recon: build/srs_recon/final.gds
-	signoff run signoff/srs_recon.toml --out build/signoff/srs_recon -j $(SIGNOFF_FULL_JOBS)
+signoff-lane:   build/signoff/srs_lane.passed
+signoff-solver: build/signoff/srs_solver.passed
+signoff-recon:  build/signoff/srs_recon.passed
 
 # ----------------------------------------------------------------------------
 # Second-stepping change order
@@ -408,11 +435,28 @@ build/$(2)_eco/final.gds: $$(call hash,build/$(2)_eco/final.def scripts/flow_gds
 	@mkdir -p build/$(2)_eco/logs
 	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco python3 scripts/flow_gds.py
 
-.PHONY: eco-order-$(1) signoff-eco-$(1)
-eco-order-$(1): build/$(2)_eco/final.gds
+# Timing views of the change order, one corner a session as for the base
+build/$(2)_eco/views/$(2)_SS.lib: $$(call hash,build/$(2)_eco/final.odb build/$(2)_eco/final.spef \
+        $$(ROUTE_SCRIPTS_$(1)) scripts/flow_views.tcl)
+	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco FLOW_CORNER=slow $$(OPENROAD) -threads $$(THREADS) -no_splash -exit \
+	    -log build/$(2)_eco/logs/views_SS.log scripts/flow_views.tcl > /dev/null 2>&1
 
-signoff-eco-$(1): build/$(2)_eco/final.gds
-	signoff run signoff/$(2)_eco.toml --out build/signoff/$(2)_eco -j $$(SIGNOFF_JOBS)
+build/$(2)_eco/views/$(2)_FF.lib: $$(call hash,build/$(2)_eco/final.odb build/$(2)_eco/final.spef \
+        $$(ROUTE_SCRIPTS_$(1)) scripts/flow_views.tcl)
+	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco FLOW_CORNER=fast $$(OPENROAD) -threads $$(THREADS) -no_splash -exit \
+	    -log build/$(2)_eco/logs/views_FF.log scripts/flow_views.tcl > /dev/null 2>&1
+
+build/$(2)_eco/views/$(2)_TT.lib: $$(call hash,build/$(2)_eco/final.odb build/$(2)_eco/final.spef \
+        $$(ROUTE_SCRIPTS_$(1)) scripts/flow_views.tcl)
+	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco FLOW_CORNER=typical $$(OPENROAD) -threads $$(THREADS) -no_splash -exit \
+	    -log build/$(2)_eco/logs/views_TT.log scripts/flow_views.tcl > /dev/null 2>&1
+
+build/$(2)_eco/views/$(2)_routed.lef build/$(2)_eco/views/$(2)_SS.txt: build/$(2)_eco/views/$(2)_SS.lib
+
+.PHONY: eco-order-$(1) signoff-eco-$(1) views-eco-$(1)
+eco-order-$(1): build/$(2)_eco/final.gds
+signoff-eco-$(1): build/signoff/$(2)_eco.passed
+views-eco-$(1): build/$(2)_eco/views/$(2)_SS.lib build/$(2)_eco/views/$(2)_FF.lib build/$(2)_eco/views/$(2)_TT.lib
 
 endef
 
@@ -420,13 +464,58 @@ $(eval $(call change_order_rules,lane,srs_lane))
 $(eval $(call change_order_rules,solver,srs_solver))
 $(eval $(call change_order_rules,recon,srs_recon))
 
-# The base of every level first, then each level's change order
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# For each level and revision: GDS, abstract LEF, Liberty at SS, TT and FF,
+# netlist, SPEF, and the constraints of each mode written out flat from the
+# final database. Revision A is the base, revision B the change order.
+HANDOFF       := build/handoff
+HANDOFF_MODES := func shift
+
+# $(1) revision (rev_a, rev_b), $(2) design, $(3) build folder
+define handoff_rules
+$(HANDOFF)/$(1)/$(2)/done: $(3)/final.gds $(3)/final.v $(3)/final.spef \
+        $(foreach corner,SS TT FF,$(3)/views/$(2)_$(corner).lib) $(3)/views/$(2)_routed.lef \
+        scripts/flow_handoff_sdc.tcl flow/sdc/$(2).sdc
+	rm -rf $(HANDOFF)/$(1)/$(2)
+	mkdir -p $(HANDOFF)/$(1)/$(2)/logs
+	cp $(3)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
+	cp $(3)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v
+	cp $(3)/final.spef $(HANDOFF)/$(1)/$(2)/$(2).spef
+	cp $(3)/views/$(2)_routed.lef $(HANDOFF)/$(1)/$(2)/$(2).lef
+	for corner in SS TT FF; do cp $(3)/views/$(2)_$$$$corner.lib $(HANDOFF)/$(1)/$(2)/; done
+	for mode in $(HANDOFF_MODES); do \
+	    FLOW_LEVEL=$(2) FLOW_BUILD=$(3) FLOW_MODE=$$$$mode FLOW_HANDOFF=$(HANDOFF)/$(1)/$(2) \
+	        $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(HANDOFF)/$(1)/$(2)/logs/sdc_$$$$mode.log \
+	        scripts/flow_handoff_sdc.tcl > /dev/null 2>&1 || exit 1; \
+	    test -s $(HANDOFF)/$(1)/$(2)/$(2)_$$$$mode.sdc || exit 1; \
+	done
+	touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,rev_a,$(level),build/$(level))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,rev_b,$(level),build/$(level)_eco)))
+
+.PHONY: handoff handoff-a handoff-b
+handoff-a: $(foreach level,$(LEVELS),$(HANDOFF)/rev_a/$(level)/done)
+handoff-b: $(foreach level,$(LEVELS),$(HANDOFF)/rev_b/$(level)/done)
+handoff: handoff-a handoff-b
+
+# The lane and the solver are built side by side, and each is signed off
+# while the top builds on their views. The top's checks follow, then the
+# partitions' change orders side by side and the top's. Every phase runs;
+# the target fails at the end if one of them failed.
 signoff:
 	status=0; \
-	for step in signoff-lane signoff-solver signoff-recon flat-timing check-targets scan-flush-final \
-	        signoff-eco-lane signoff-eco-solver signoff-eco-recon check-targets-eco; do \
+	$(MAKE) -k -j 4 signoff-lane signoff-solver gds-recon || status=1; \
+	$(MAKE) signoff-recon || status=1; \
+	for step in flat-timing check-targets scan-flush-final; do \
 	    $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
+	$(MAKE) -k -j 2 signoff-eco-lane signoff-eco-solver || status=1; \
+	$(MAKE) signoff-eco-recon || status=1; \
+	$(MAKE) check-targets-eco || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
