@@ -416,14 +416,20 @@ CHANGE_ORDER_THREADS := 4
 ROUTE_LOCK_srs_lane  := flock /var/cache/lane_drt.lock
 MEMORY_srs_lane      := 26
 
+# The top's change order places the partitions' change orders.
+ECO_PARTS_srs_recon  := $(foreach level,srs_lane srs_solver,build/$(level)_eco/views/$(level)_routed.lef \
+    $(foreach corner,SS FF TT,build/$(level)_eco/views/$(level)_$(corner).lib))
+ECO_GDS_srs_recon    := $(foreach level,srs_lane srs_solver,build/$(level)_eco/final.gds)
+ECO_SUFFIX_srs_recon := FLOW_PARTITION_SUFFIX=_eco
+
 # $(1) short name (lane), $(2) design (srs_lane)
 define change_order_rules
 
 build/$(2)_eco/final.odb: $$(call hash,build/$(2)/final.odb build/$(2)/final.spef scripts/flow_common.tcl \
         scripts/flow_corners.tcl flow/$(2)/settings.tcl flow/sdc/$(2).sdc flow/sdc/change_order.sdc \
-        scripts/flow_change_order.tcl)
+        scripts/flow_change_order.tcl scripts/flow_partition_views.tcl $$(ECO_PARTS_$(2)))
 	@mkdir -p build/$(2)_eco/logs
-	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco FLOW_BASE_DB=build/$(2)/final.odb FLOW_BASE_SPEF=build/$(2)/final.spef \
+	$$(ECO_SUFFIX_$(2)) FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco FLOW_BASE_DB=build/$(2)/final.odb FLOW_BASE_SPEF=build/$(2)/final.spef \
 	    ROUTE_THREADS=$$(CHANGE_ORDER_THREADS) $$(if $$(MEMORY_$(2)),FLOW_ROUTE_MEMORY_GB=$$(MEMORY_$(2))) \
 	    $$(ROUTE_LOCK_$(2)) $$(OPENROAD) -threads $$(THREADS) -no_splash -exit \
 	    -log build/$(2)_eco/logs/change_order.log scripts/flow_change_order.tcl > /dev/null 2>&1 \
@@ -431,24 +437,24 @@ build/$(2)_eco/final.odb: $$(call hash,build/$(2)/final.odb build/$(2)/final.spe
 
 build/$(2)_eco/final.def build/$(2)_eco/final.v build/$(2)_eco/final.spef: build/$(2)_eco/final.odb
 
-build/$(2)_eco/final.gds: $$(call hash,build/$(2)_eco/final.def scripts/flow_gds.py $$(GDS_$(1)))
+build/$(2)_eco/final.gds: $$(call hash,build/$(2)_eco/final.def scripts/flow_gds.py $$(ECO_GDS_$(2)))
 	@mkdir -p build/$(2)_eco/logs
-	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco python3 scripts/flow_gds.py
+	$$(ECO_SUFFIX_$(2)) FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco python3 scripts/flow_gds.py
 
 # Timing views of the change order, one corner a session as for the base
 build/$(2)_eco/views/$(2)_SS.lib: $$(call hash,build/$(2)_eco/final.odb build/$(2)_eco/final.spef \
-        $$(ROUTE_SCRIPTS_$(1)) scripts/flow_views.tcl)
-	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco FLOW_CORNER=slow $$(OPENROAD) -threads $$(THREADS) -no_splash -exit \
+        $$(ROUTE_SCRIPTS_$(1)) scripts/flow_views.tcl scripts/flow_partition_views.tcl $$(ECO_PARTS_$(2)))
+	$$(ECO_SUFFIX_$(2)) FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco FLOW_CORNER=slow $$(OPENROAD) -threads $$(THREADS) -no_splash -exit \
 	    -log build/$(2)_eco/logs/views_SS.log scripts/flow_views.tcl > /dev/null 2>&1
 
 build/$(2)_eco/views/$(2)_FF.lib: $$(call hash,build/$(2)_eco/final.odb build/$(2)_eco/final.spef \
-        $$(ROUTE_SCRIPTS_$(1)) scripts/flow_views.tcl)
-	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco FLOW_CORNER=fast $$(OPENROAD) -threads $$(THREADS) -no_splash -exit \
+        $$(ROUTE_SCRIPTS_$(1)) scripts/flow_views.tcl scripts/flow_partition_views.tcl $$(ECO_PARTS_$(2)))
+	$$(ECO_SUFFIX_$(2)) FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco FLOW_CORNER=fast $$(OPENROAD) -threads $$(THREADS) -no_splash -exit \
 	    -log build/$(2)_eco/logs/views_FF.log scripts/flow_views.tcl > /dev/null 2>&1
 
 build/$(2)_eco/views/$(2)_TT.lib: $$(call hash,build/$(2)_eco/final.odb build/$(2)_eco/final.spef \
-        $$(ROUTE_SCRIPTS_$(1)) scripts/flow_views.tcl)
-	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco FLOW_CORNER=typical $$(OPENROAD) -threads $$(THREADS) -no_splash -exit \
+        $$(ROUTE_SCRIPTS_$(1)) scripts/flow_views.tcl scripts/flow_partition_views.tcl $$(ECO_PARTS_$(2)))
+	$$(ECO_SUFFIX_$(2)) FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2)_eco FLOW_CORNER=typical $$(OPENROAD) -threads $$(THREADS) -no_splash -exit \
 	    -log build/$(2)_eco/logs/views_TT.log scripts/flow_views.tcl > /dev/null 2>&1
 
 build/$(2)_eco/views/$(2)_routed.lef build/$(2)_eco/views/$(2)_SS.txt: build/$(2)_eco/views/$(2)_SS.lib

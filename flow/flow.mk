@@ -244,16 +244,16 @@ build/$(2)/final.gds: $$(call hash,build/$(2)/final.def scripts/flow_gds.py $$(G
 
 # One corner a session, so that each view keeps its own clock-to-output
 build/$(2)/views/$(2)_SS.lib: $$(call hash,build/$(2)/final.odb build/$(2)/final.spef $$(ROUTE_SCRIPTS_$(1)) \
-        scripts/flow_views.tcl)
+        scripts/flow_views.tcl scripts/flow_partition_views.tcl)
 	$$(call openroad,$(2),views,views_SS,FLOW_CORNER=slow)
 
 build/$(2)/views/$(2)_FF.lib: $$(call hash,build/$(2)/final.odb build/$(2)/final.spef $$(ROUTE_SCRIPTS_$(1)) \
-        scripts/flow_views.tcl)
+        scripts/flow_views.tcl scripts/flow_partition_views.tcl)
 	$$(call openroad,$(2),views,views_FF,FLOW_CORNER=fast)
 
 # The top's power and IR are judged at TT, which reads this view
 build/$(2)/views/$(2)_TT.lib: $$(call hash,build/$(2)/final.odb build/$(2)/final.spef $$(ROUTE_SCRIPTS_$(1)) \
-        scripts/flow_views.tcl)
+        scripts/flow_views.tcl scripts/flow_partition_views.tcl)
 	$$(call openroad,$(2),views,views_TT,FLOW_CORNER=typical)
 
 build/$(2)/views/$(2)_routed.lef build/$(2)/views/$(2)_SS.txt: build/$(2)/views/$(2)_SS.lib

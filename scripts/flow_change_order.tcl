@@ -4,6 +4,7 @@
 
 source scripts/flow_common.tcl
 source scripts/flow_corners.tcl
+source scripts/flow_partition_views.tcl
 set report_stage change_order
 set base_db   $::env(FLOW_BASE_DB)
 set base_spef $::env(FLOW_BASE_SPEF)

@@ -34,13 +34,15 @@ lefs += [os.path.join(kit, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % tag) for 
 lefs += macro_lefs
 
 # Hardened partitions come from their own runs: the routed LEF places them,
-# and their final GDS is merged in.
+# and their final GDS is merged in. The top's change order takes the
+# partitions' change orders (FLOW_PARTITION_SUFFIX _eco).
+suffix = os.environ.get("FLOW_PARTITION_SUFFIX", "")
 partitions = sorted(
     master for master in masters
-    if os.path.exists(os.path.join("build", master, "views", master + "_routed.lef"))
+    if os.path.exists(os.path.join("build", master + suffix, "views", master + "_routed.lef"))
 )
-lefs += [os.path.abspath(os.path.join("build", master, "views", master + "_routed.lef")) for master in partitions]
-partition_gds = [os.path.abspath(os.path.join("build", master, "final.gds")) for master in partitions]
+lefs += [os.path.abspath(os.path.join("build", master + suffix, "views", master + "_routed.lef")) for master in partitions]
+partition_gds = [os.path.abspath(os.path.join("build", master + suffix, "final.gds")) for master in partitions]
 for path in partition_gds:
     if not os.path.exists(path):
         sys.exit("gds: partition layout %s is missing" % path)

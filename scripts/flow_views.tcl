@@ -10,6 +10,7 @@
 set ::env(FLOW_VIEWS) 1
 source scripts/flow_common.tcl
 source scripts/flow_corners.tcl
+source scripts/flow_partition_views.tcl
 
 set corner $::env(FLOW_CORNER)
 set tag [dict get {slow SS fast FF typical TT} $corner]
