@@ -578,7 +578,116 @@ No memory is reset. A word is read only after it was written since the core
 reset, or through a valid bit that selects zero in its place (sections 5.4,
 6.2 and 7).
 
-16. Known limitations
+16. Size
+========
+
+The statement of work estimates 21,000 cells for a lane, 20,000 for the
+solver and 12,000 for the top's own logic, and the architecture plan keeps
+those figures. Every level synthesises to more, and the plan's figures are
+replaced by the measured ones in the following table. They are the
+standard cells of the flow's flat synthesis. The synthesis reports count
+the SRAM macros and, at the top, the partition instances as cells too
+(29,957, 27,734 and 24,962 cells).
+
+==========  ========  ========  =====  ==========  ======================
+Level       Estimate  Measured  Ratio  Flip-flops  Run
+==========  ========  ========  =====  ==========  ======================
+srs_lane    21,000    29,947    1.43   8,938       recon_route_8, build 3
+srs_solver  20,000    27,732    1.39   3,036       recon_route_8, build 3
+srs_recon   12,000    24,956    2.08   8,795       recon_route_9, build 3
+==========  ========  ========  =====  ==========  ======================
+
+The lane and solver figures are those of their sign-off records too. The
+sign-off's size check passed on the last sign-off run of each level
+(lane_eco_4, eco_2 and recon_route_7).
+
+The estimates were given per level only, and the flat synthesis keeps no
+unit boundaries. The units' cells therefore come from a second synthesis
+of each level with its hierarchy kept (see the note below). Its totals are
+8% (lane), 10% (solver) and 11% (top) above the flat figures, because no
+logic is shared or removed across unit boundaries there. Each unit is
+counted with its clock gates and without its SRAM macros. The lane's
+units are given in the following table.
+
+===================  ======  ==========  ==============================================
+Unit                 Cells   Flip-flops  Content
+===================  ======  ==========  ==============================================
+srs_lane_csi         4,397   564         readout sequencer, four weighting multipliers
+srs_cmac             4,141   392         complex multiplier of the MAC
+srs_lane_window      4,097   2,048       eight-RB window of eight antennas
+srs_lane_ages        3,210   778         hop ages and valid bits of 64 user-hops
+srs_lane_taps        3,206   1,574       shadow and working filter taps
+srs_lane_reduce      2,796   543         product reduction and group accumulator
+srs_lane_lags        2,565   1,063       lag accumulators
+srs_lane_points      2,192   1,024       grid point saturation and write data
+srs_lane_operand     2,176   0           operand select from window and taps
+srs_lane_hop_buffer  1,645   522         hop buffer ports and read register
+srs_lane_store       1,220   275         estimate store ports and arbitration
+srs_lane_pass        717     154         pass sequencer
+other                56      8           reset copies, buffers and ties
+Total                32,418  8,945
+===================  ======  ==========  ==============================================
+
+In the lane the window (8 RB of eight antennas at 32 bits), the two tap
+sets and the grid points alone hold 4,646 of the 8,945 flip-flops, and
+the arithmetic of the MAC, the reduction and the CSI weighting takes
+about 11,300 cells. The solver's units are given in
+the following table.
+
+===================  ======  ==========  ==============================================
+Unit                 Cells   Flip-flops  Content
+===================  ======  ==========  ==============================================
+srs_solver_mac       19,901  1,408       operand select, four 20x20 multipliers
+                                         (13,380 cells), accumulators
+srs_solver_post      3,995   562         profile, threshold, rebuild and tap results
+srs_solver_pivot     2,044   317         pivot clamp, reciprocal square root, file
+srs_solver_input     1,267   99          lag scaling and settings sample
+srs_solver_control   1,123   194         solve sequencer
+srs_solver_twiddle   1,000   64          two cosine and sine tables
+srs_solver           1,098   398         input registers and memory ports
+Total                30,428  3,042
+===================  ======  ==========  ==============================================
+
+The four multipliers of the MAC hold 44% of the solver's cells. The
+top's units are given in the following table.
+
+===================  ======  ==========  ==============================================
+Unit                 Cells   Flip-flops  Content
+===================  ======  ==========  ==============================================
+srs_strip_lane       14,033  4,994       four strip slices, 3,444 to 3,546 cells each
+srs_lag_adder        3,620   985         cross-lane lag adder and hand-off buffer
+srs_filter_table     2,526   832         tap staging, commit and fetch
+srs_skid             2,815   1,072       skid buffers of both streams
+srs_strip_centre     1,419   687         strip slice above the solver
+srs_image_cdc        967     172         settings and status crossings
+srs_ahb_regs         786     131         AHB-Lite slave and register file
+srs_scheduler        454     82          hop scheduler
+srs_est_framing      408     26          packet framing and beat steering
+srs_status_counters  282     49          pass, drop and readout counters
+srs_readout          216     33          CSI request port
+other                91      22          reset synchronisers, copies and buffers
+Total                27,617  9,085
+===================  ======  ==========  ==============================================
+
+The strip slices, with their beat and CSI registers and merge chain, hold
+half of the top's cells and 55% of its flip-flops.
+
+Note. The units' figures were made on the RTL of commit a95857a with the
+flow's synthesis settings of each level (flow/LEVEL/config.mk), hierarchy
+kept, on one core, by the following command for each LEVEL. Each unit's
+count is the sum over its module and its submodules in
+reports/asap7/LEVEL/base/synth_stat.txt under build/hier/LEVEL.
+
+.. code-block:: text
+
+   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/LEVEL/config.mk \
+       WORK_HOME=$PWD/build/hier/LEVEL SRS_ROOT=$PWD \
+       VERILOG_FILES="$(ls $PWD/rtl/*.v)" \
+       DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+       NUM_CORES=1 SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE= \
+       $PWD/build/hier/LEVEL/results/asap7/LEVEL/base/1_2_yosys.v
+
+17. Known limitations
 =====================
 
 The noise floor is the smallest bin of the averaged profile. Negative
@@ -594,7 +703,7 @@ so a bit can be set by the reset itself when a counter was not zero.
 After a core reset, passes and readouts wait for the first settings image
 from the register file, so hclk must run.
 
-17. Power and IR drop
+18. Power and IR drop
 =====================
 
 Each partition has its own grid up to M6, with M6 straps as its supply pins,
@@ -608,7 +717,7 @@ and feeds the top only where the SoC grid's M8 straps cross the top's M7
 straps. Each partition's own analysis is fed only at those landing points.
 The IR run of the top is the test of this rule; it has not been run yet.
 
-18. Floorplan
+19. Floorplan
 =============
 
 The top is about 1.6 times as wide as it is high. The streams enter and
@@ -688,9 +797,9 @@ um up, which keeps the rows and the M4 and M5 tracks that their pins use.
 The partitions route up to M6 and the top to M7, whose vertical wires may
 cross the partitions. Partition pins are on M5 on the north edge. Each
 partition's M6 straps are its supply pins, and the top's M7 straps land on
-them (section 17).
+them (section 18).
 
-19. RTL freeze
+20. RTL freeze
 ==============
 
 The RTL is frozen at commit 1012ba6: the files under rtl/ stand as they
@@ -725,7 +834,7 @@ for the strip (run recon_route_9) called for a fifth: each strip slice
 keeps its own command registers, which synthesis had merged into one copy
 that drove all four lanes (design review D8).
 
-20. Second-stepping change order
+21. Second-stepping change order
 ================================
 
 The second stepping raises hold uncertainty from 5 to 10 ps and lowers max

@@ -8,7 +8,7 @@ Run lane_route_4: srs_lane on its derived outline, to global route
 The build folder was lost with the machine it stood on, so the lane was
 built again from the committed files, this time on the outline derived
 from its final figures at RTL freeze (127.44 x 337.00 um, specification,
-section 18; flow/srs_lane/outline.tcl). The change order that was to mend
+section 19; flow/srs_lane/outline.tcl). The change order that was to mend
 the routed lane of lane_route_3 never finished (lane_eco_1), so its first
 two mends were moved ahead of the detailed route, into the global-route
 stage (flow/srs_lane/route_settings.tcl, scripts/flow_port_clocks.tcl):

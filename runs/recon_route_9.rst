@@ -16,7 +16,7 @@ It tests three changes, each against recon_route_8 build 3:
   creates bears its driver's name (scripts/flow_cts.tcl).
 - The registers that face a partition are moved into a 20 um band of the
   strip above it after global placement (flow/srs_recon/slices.tcl,
-  specification, section 18).
+  specification, section 19).
 
 The tree stage was first tried on recon_route_8 build 3's placement
 (sections 2 to 4). Three builds follow (sections 5 to 7), the last with

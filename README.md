@@ -92,7 +92,7 @@ not run.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1012ba6 (specification, section 19). From then
+The RTL is frozen at commit 1012ba6 (specification, section 20). From then
 on an RTL change needs a reason from a report, a review or a failing test,
 named in its commit message and in the design review table.
 
