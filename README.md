@@ -108,7 +108,7 @@ named in its commit message and in the design review table.
 | scripts/ | the project's own checks |
 | formal/ | SBY proofs: the pivot's reciprocal latency, and the top's mutant survivors against patches that make each mutant |
 | signoff/ | sign-off configurations, locked limits and open items |
-| doc/ | specification, interface and design review |
+| doc/ | specification, interface, design review and integration notes for the SoC |
 | runs/ | table of runs and run records |
 
 ## Tools
