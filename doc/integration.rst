@@ -22,6 +22,13 @@ signal nets from 160 to 110 ps on the routed databases of revision A, with
 the RTL, the macros, the pins, the power grid and the clock tree unchanged
 (specification, section 21).
 
+The hand-off views of both revisions are written by ``make handoff``, under
+build/handoff/rev_a and build/handoff/rev_b, for each level: the GDS, the
+abstract LEF, Liberty views at SS, TT and FF, the netlist, the SPEF, and
+the constraints of each mode written flat from the final database. That
+target has not been run yet, and revision B has final databases for the
+solver only.
+
 The block is not signed off. The lane (on its previous floorplan) and the
 solver pass sign-off in revision A, and the solver in revision B. The top
 has a routed database with open items, and its present clock tree has
@@ -172,7 +179,8 @@ delay in each mode, as the following table shows. The minimum delay is 0
 on every port, so hold is checked against a source or load that switches
 at the clock edge. The delays count from the mean clock arrival at the
 block's own registers at each corner, not from the clock pin. Section 4.2
-gives that arrival.
+gives that arrival, and the flat constraints of the hand-off are written
+with it.
 
 =========================================  =====  ==========  ==============  =============
 Ports                                      Clock  func, in    func, out       shift, in/out
@@ -570,8 +578,9 @@ signoff/pending.
   so the lane's route, change order, views and sign-off, and the top that
   stands on its views, must be built again.
 - Revision B exists for the solver only. The lane's change order has no
-  routed database (lane_eco_5), and the top's has not run, because the
-  flow does not yet write the partitions' change-order views.
+  routed database (lane_eco_5). The top's change order is built on the
+  partitions' change-order views, so it waits for the lane's, and has not
+  run.
 - The IR analyses fed the top on its whole M7 straps. The drop with feeds
   only where the SoC's M8 straps cross them has not been analysed.
 - Flat timing across the levels on the present tree leaves 271 partition
