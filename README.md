@@ -33,9 +33,9 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Top channels | at most 12 um | 9.94 to 10.42 um | recon_place_2 |
 | User-hop period x CMAC_COUNT | at most 5,200 cycles | 4,913 x 1 | bench test=workload |
 | CMAC_COUNT | lane nearest 21,000 cells | 1 (29,773 cells; 37,146 at 2) | synth_cmac |
-| Lane cells | 42,000 planned (1.5x allowed) | 29,773 synthesised | synth_cmac |
-| Solver cells | 40,000 planned | 27,734 synthesised | synth_solver_1 |
-| Top own cells | 24,000 planned (1.5x allowed) | 24,298 synthesised | recon_place_2 |
+| Lane cells | 42,000 planned (1.5x allowed) | 29,947 synthesised | recon_route_8 |
+| Solver cells | 40,000 planned | 27,732 synthesised | recon_route_8 |
+| Top own cells | 24,000 planned (1.5x allowed) | 24,956 synthesised (specification, section 16) | recon_route_9 |
 | Lane utilisation | 52% | 51.2% placed | lane_place_3 |
 | Solver utilisation | 55% | 53.6% placed | solver_place_3 |
 | Solve time | at most 1,500 cycles | 1,062 cycles | tb/unit/srs_solver_tb.v |
