@@ -715,7 +715,11 @@ The top's analysis loads every M7-to-M6 landing point of a partition with
 that partition's share of its full workload power (its cells and its SRAMs),
 and feeds the top only where the SoC grid's M8 straps cross the top's M7
 straps. Each partition's own analysis is fed only at those landing points.
-The IR run of the top is the test of this rule; it has not been run yet.
+The top's sign-off IR run of recon_route_7 loads each partition instance
+with its own workload power through its supply pins (68.4 mW per lane,
+16.2 mW for the solver) and reads a worst drop of 0.832%. That run feeds
+the whole M7 straps rather than only the crossings with the SoC's M8
+straps, so the feed of this rule is not analysed yet.
 
 19. Floorplan
 =============
@@ -748,7 +752,7 @@ Level       Die                  Core                 Utilisation  Placed
 ==========  ===================  ===================  ===========  ==========
 srs_lane    125.28 x 337.00 um   123.12 x 334.84 um   52%          51.2%
 srs_solver  60.00 x 198.72 um    57.84 x 196.56 um    55%          53.6%
-srs_recon   624.24 x 388.80 um   622.08 x 386.64 um   none         n/a
+srs_recon   632.88 x 395.28 um   630.72 x 393.12 um   none         n/a
 ==========  ===================  ===================  ===========  ==========
 
 The placed figures are from runs lane_place_3 and solver_place_3. The strip
@@ -769,8 +773,8 @@ the 0.432 um site grid, 2.16 um wider than its first outline; the solver's
 55.1% lies within one site column of 55%, so its outline stands. The top's
 outline follows from the lanes' new width: four lanes add 8.64 um, 624.24
 to 632.88 um, and the top's outline script keeps the 1.6:1 aspect, so the
-die grows to about 632.88 x 395.28 um and the strip to about 56 um. It is
-stated when the top is routed.
+die grows to 632.88 x 395.28 um and the strip to about 56 um, as the top
+has been built from run recon_route_7 on.
 These die areas are held as goals from the freeze on. The lane is built
 on its derived outline, 127.44 x 337.00 um, from run lane_route_4 on; the
 runs recorded before it have the first outline.
@@ -893,4 +897,5 @@ The share of changed cells, the hold-buffer area, the SLVT share and the
 nets over 110 ps are measured on each change order by make
 check-targets-eco. The top's change order has a first configuration only
 (signoff/srs_recon_eco.toml). It places the partitions' change-order
-views, which the flow does not write yet.
+views (build/LEVEL_eco/views), which make writes ahead of it, so it runs
+after the partitions' change orders. It has not been run yet.
