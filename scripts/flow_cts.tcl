@@ -597,6 +597,12 @@ if {$clock_route_passes} {
     measure_tree
 }
 
+# A level may finish its tree in a file of its own, on the balanced tree
+# and the global route's wires, with the procedures above.
+if {[file exists flow/$level/tree_finish.tcl]} {
+    source flow/$level/tree_finish.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Port delays on the built tree
 # ----------------------------------------------------------------------------

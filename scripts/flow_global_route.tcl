@@ -172,6 +172,11 @@ if {$repair_from_route_spef} {
 # find nothing and repair to add no diode.
 repair_antennas -iterations 3
 check_antennas -report_file [report_file antenna.txt]
+
+# A level may finish its global route in a file of its own.
+if {[file exists flow/$level/route_finish.tcl]} {
+    source flow/$level/route_finish.tcl
+}
 check_placement -verbose
 global_connect
 
