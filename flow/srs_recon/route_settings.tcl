@@ -31,5 +31,6 @@ set route_hold_margin 10
 # the lead equal to it, flat timing on the global route of recon_route_9
 # (build 3) clocked the partitions' registers 14 to 25 ps after the top's,
 # and 271 partition pins were over the hold side of their budgets by up to
-# 22.1 ps; the setup side had 215.8 ps to spare at its worst pin.
-set partition_extra_lead 15.0
+# 22.1 ps; the setup side had 215.8 ps to spare at its worst pin. The taps
+# are chosen 12 ps earlier still, and tree_finish.tcl trims each feed back.
+set partition_extra_lead 27.0

@@ -1,0 +1,104 @@
+# ============================================================================
+# tree_finish.tcl : top clock slew and partition feed trim
+# ============================================================================
+
+set file [open [report_file tree_finish.txt] w]
+
+# ----------------------------------------------------------------------------
+# Clock drivers for slew
+# ----------------------------------------------------------------------------
+# The balance hangs up to 17 delay buffers on one leaf net, and such nets
+# read up to 67 ps at TT on the global route of recon_route_9, over the
+# 60 ps that sign-off allows on clock pins. At SS the same pins read about
+# 1.18 times their TT slew, so a driver whose clock pins pass 65 ps at SS
+# is made one size larger, twice at most.
+set clock_slew_limit 65.0
+set larger_buffer {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc slow_clock_drivers {limit} {
+    set_max_transition $limit [current_design]
+    tee -variable text -quiet [list report_check_types -max_slew -violators -scenes slow]
+    set drivers {}
+    foreach {line pin slew} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set object [sta::find_pin $pin]
+        if {$object in {"" NULL} || ![sta::is_clock $object]} continue
+        set iterm [sta::sta_to_db_pin $object]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { dict set drivers [[$other getInst] getName] 1 }
+        }
+    }
+    return [dict keys $drivers]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+    set resized 0
+    foreach name [slow_clock_drivers $clock_slew_limit] {
+        set inst [$block findInst $name]
+        if {[dict exists $fixed_clock $name]} continue
+        set master [[$inst getMaster] getName]
+        if {![dict exists $larger_buffer $master]} continue
+        $inst swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
+        incr resized
+    }
+    puts $file "slew round $round: $resized clock drivers made larger"
+    if {!$resized} break
+    global_route -start_incremental
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement -max_displacement {70 70}
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+}
+set_max_transition 160 [current_design]
+report_step "clock slew"
+
+# The larger drivers clock their registers a few ps earlier, so the
+# registers are brought back to the fine passes' target once more.
+measure_tree
+global_route -start_incremental
+balance_groups
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {70 70}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+measure_tree
+report_step "balance after slew"
+
+# ----------------------------------------------------------------------------
+# Partition feed trim
+# ----------------------------------------------------------------------------
+# The feeds are chosen from discrete taps, and recon_route_10 left the lanes'
+# pins 24 ps early to 11 ps late against their lead. The taps are chosen
+# for a lead partition_trim_bias longer than wanted, so that nearly every
+# feed comes early, and each early feed is then delayed by group delay
+# buffers ahead of its partition's clock buffer.
+set partition_trim_bias 12.0
+global_route -start_incremental
+foreach entry $macro_buffers {
+    lassign $entry inst buffer pin_x pin_y target lead clock name
+    if {$inst in $srams} continue
+    set wanted [expr {$lead - $partition_trim_bias}]
+    set arrival [clock_latency [instance_pin [$inst getName] clk] slow]
+    set early [expr {[dict get $tree_mean $clock] - $arrival - $wanted}]
+    set count [expr {max(0, int(round($early / $group_stage_delay)))}]
+    puts $file [format "%-10s lead wanted %6.1f ps, fed %6.1f ps early of it, %d delay buffers" \
+        [$inst getName] $wanted $early $count]
+    if {$count} { delay_clock_input $buffer $count }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {70 70}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+measure_tree
+
+foreach entry $macro_buffers {
+    lassign $entry inst buffer pin_x pin_y target lead clock name
+    if {$inst in $srams} continue
+    set arrival [clock_latency [instance_pin [$inst getName] clk] slow]
+    puts $file [format "%-10s after trim: lead %6.1f ps against %6.1f ps" [$inst getName] \
+        [expr {[dict get $tree_mean $clock] - $arrival}] [expr {$lead - $partition_trim_bias}]]
+}
+close $file
+report_step "partition feed trim"
