@@ -73,6 +73,18 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
+# A partition's output arc reads longer than the flat path through the same
+# cells: 613.4 ps from clk to u_lane2's lag_im[15] at SS against 595.5 ps
+# flat before derate (recon_route_10). The views are written under the
+# partitions' own constraints, derates included, which is the likely cause.
+# With the common early derate the top then read hold there 17 ps better
+# than flat timing did, so the partitions' arcs take 0.92 early, which gives
+# the flat figure. Flat timing reads no view, so the list is empty there.
+set partition_cells [get_lib_cells -quiet {*/srs_lane */srs_solver}]
+if {[llength $partition_cells]} {
+    set_timing_derate -early 0.92 -cell_delay $partition_cells
+}
+
 # ----------------------------------------------------------------------------
 # Electrical
 # ----------------------------------------------------------------------------
