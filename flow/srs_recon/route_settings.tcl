@@ -27,10 +27,13 @@ set slew_repair_after_hold 1
 # by 3.2 ps. What the routed wires leave is for the change order.
 set route_hold_margin 10
 
-# The partitions are fed 15 ps ahead of their views' insertion delay. With
+# The partitions are fed 35 ps ahead of their views' insertion delay. With
 # the lead equal to it, flat timing on the global route of recon_route_9
 # (build 3) clocked the partitions' registers 14 to 25 ps after the top's,
 # and 271 partition pins were over the hold side of their budgets by up to
-# 22.1 ps; the setup side had 215.8 ps to spare at its worst pin. The taps
-# are chosen 12 ps earlier still, and tree_finish.tcl trims each feed back.
-set partition_extra_lead 27.0
+# 22.1 ps; the setup side had 215.8 ps to spare at its worst pin. Inside
+# the top the partitions' registers come 13 to 25 ps later than their
+# views' insertion delay (recon_route_10, build 5), and at 15 ps ahead 69
+# pins were still over by up to 25.4 ps. The taps are chosen 20 ps earlier
+# still, and tree_finish.tcl trims each feed back.
+set partition_extra_lead 55.0

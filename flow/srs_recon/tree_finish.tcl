@@ -70,11 +70,12 @@ report_step "balance after slew"
 # Partition feed trim
 # ----------------------------------------------------------------------------
 # The feeds are chosen from discrete taps, and recon_route_10 left the lanes'
-# pins 24 ps early to 11 ps late against their lead. The taps are chosen
-# for a lead partition_trim_bias longer than wanted, so that nearly every
-# feed comes early, and each early feed is then delayed by group delay
-# buffers ahead of its partition's clock buffer.
-set partition_trim_bias 12.0
+# pins 24 ps early to 11 ps late against their lead (build 4), and still
+# 10 ps late with the taps chosen 12 ps early (build 5). The taps are
+# chosen for a lead partition_trim_bias longer than wanted, so that every
+# feed comes early, and each feed is then delayed by group delay buffers
+# ahead of its partition's clock buffer.
+set partition_trim_bias 20.0
 global_route -start_incremental
 foreach entry $macro_buffers {
     lassign $entry inst buffer pin_x pin_y target lead clock name
