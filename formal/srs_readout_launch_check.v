@@ -825,6 +825,13 @@ module srs_readout_launch_check #(
 
 
     // ========================================================================
+    // Clock
+    // ========================================================================
+    srs_clock_toggle u_clock (
+        .clk (clk)
+    );
+
+    // ========================================================================
     // Start state and reset
     // ========================================================================
     // Both readouts start from one arbitrary state. The check opens with a
@@ -874,8 +881,14 @@ module srs_readout_launch_check #(
     // ========================================================================
     // Once the core logic has been in reset for four cycles, past the
     // synchroniser's power-up state, every output and register of the two
-    // readouts agrees
+    // readouts agrees. The request port and the beat count never depend on
+    // the launch, so they agree from the first cycle.
     always @(*) begin
+        assert (u_mutant.ready_q         == u_original.ready_q);
+        assert (u_mutant.response_active == u_original.response_active);
+        assert (u_mutant.request_pending == u_original.request_pending);
+        assert (u_mutant.request_user    == u_original.request_user);
+        assert (u_mutant.beat_count      == u_original.beat_count);
         if (settled) begin
             assert (mutant_launch    == launch);
             assert (mutant_req_ready == original_req_ready);
@@ -897,5 +910,7 @@ module srs_readout_launch_check #(
             assert (u_mutant.request_user    == u_original.request_user);
         end
     end
+
+`include "srs_readout_launch_lemmas.vh"
 
 endmodule
