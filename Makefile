@@ -190,9 +190,8 @@ xcheck-broken:
 # ----------------------------------------------------------------------------
 # Each proof compares the RTL with one sign-off mutant, made by a patch in
 # formal/mutants, under the documented input rules. An undecided proof or a
-# time-out fails like a counterexample, so the target fails on the readout
-# launch proof until it is decided (signoff/pending). The broken tasks drop
-# one rule each and must fail with a trace.
+# time-out fails like a counterexample. The broken tasks drop one rule each
+# and must fail with a trace.
 FORMAL_BUILD   := build/formal
 MUTANT_SOURCES := $(FORMAL_BUILD)/mutants/srs_lag_adder_mutant.v \
                   $(FORMAL_BUILD)/mutants/srs_lane_pass_user_mutant.v \

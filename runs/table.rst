@@ -67,6 +67,7 @@ recon_route_9       srs_recon   global route  -21.1     -47.9      -0.9   0     
 lane_eco_5          srs_lane    change order  -36.5     -151.4     +2.0   0         n/m     7,448      lane_eco_5.rst (24)
 eco_3               srs_solver  sign-off      -8.0      -31.2      +1.3   0         0       4,447      eco_3.rst (25)
 eco_3               srs_solver  sign-off      +5.6      0          +1.2   0         0       4,449      eco_3.rst (26)
+mutants_5           srs_recon   RTL           n/a       n/a        n/a    n/a       n/a     n/a        mutants_5.rst
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros

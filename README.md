@@ -40,7 +40,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Solver utilisation | 55% | 53.6% placed | solver_place_3 |
 | Solve time | at most 1,500 cycles | 1,062 cycles | tb/unit/srs_solver_tb.v |
 | Reciprocal square root turn | at most 8 cycles | 6 cycles to the file, proved within 8 | formal/srs_rsqrt_latency.sby |
-| Mutants, every level | 85% and 70% | pass at every level; the lane's own bench (the top bench) catches 26 of 30 (86.7%) and 19 of 20 in control logic; at the top 29 of 30 and 17 of 20; of the top's four survivors, three (17, 104, 107) are proved by SBY to change no port or register under the documented input rules (make formal-mutants), and the proof for survivor 94 is undecided (signoff/pending) | mutants_2, mutants_4 |
+| Mutants, every level | 85% and 70% | pass at every level; the lane's own bench (the top bench) catches 26 of 30 (86.7%) and 19 of 20 in control logic; at the top 29 of 30 and 17 of 20; the top's four survivors (17, 94, 104, 107) are proved by SBY to change no port or register under the documented input rules (make formal-mutants) | mutants_2, mutants_4, mutants_5 |
 | Coverage, every level | 90% lines and branches | 100% lines, at least 99.6% branches | coverage_1 |
 | Solver, routed and signed off in every mode | every check | SIGNOFF PASS after the change order: setup +5.9 ps, hold +6.6 ps at FF, port skew 49.5 ps, clock slew 30.6 ps, DRC 0, IR 0.34%, 16.2 mW; rebuilt from the commits with the same figures | eco_2, solver_route_3 |
 | Solver utilisation, final | 55% | 55.2% | eco_2 |
