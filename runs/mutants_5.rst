@@ -32,14 +32,26 @@ The check holds the same logic as in run mutants_4: both readouts, the
 scheduler with its other inputs free, the four strip slices and the centre
 stage of the merge chain, the output skid buffer, and each lane's readout
 unit and estimate store port, with one free pass write pattern for all
-four lanes. The input rules are those of run mutants_4 (an opening core
-reset, every core reset at least 8 cycles long, and the four lanes running
-each pass together), with one addition. The merge chain's lane tags and the
-skid buffer's last flag are registers on gated clocks, so the proof keeps
-the multiclock model, and the core clock (interface specification,
-section 1) is assumed to change in every step of it
-(formal/srs_clock_toggle.v). Without that rule a window of any length could
-hold no clock edge, and induction would gain nothing from its depth.
+four lanes. The input rules are those of run mutants_4, with one addition.
+They are given in the following table.
+
+=========================================  ===========================================
+Rule                                       Source
+=========================================  ===========================================
+The block starts with a core reset         interface specification, section 6, Resets
+A core reset lasts at least 8 cycles       interface specification, section 6, Resets
+                                           (16 cycles, half of it assumed)
+The four lanes run each pass together, so  specification, section 9, Scheduler and
+their pass writes fall in the same cycles  ordering
+The core clock changes in every step of    interface specification, section 1, Ports
+the model                                  (clk, the 900 MHz core clock)
+=========================================  ===========================================
+
+The clock rule is new (formal/srs_clock_toggle.v). The merge chain's lane
+tags and the skid buffer's last flag are registers on gated clocks, so the
+proof keeps the multiclock model, in which each step may or may not move
+the clock. Without the rule a window of any length could hold no clock
+edge, and induction would gain nothing from its depth.
 
 2.2 Lemmas
 ----------
@@ -68,7 +80,8 @@ Readout lifecycle            lanes idle, chain and skid buffer empty and 64     
                              the lanes' completed reads
 Merge chain and skid buffer  stage and tag of every point of the last two        56
                              launches, cadence, select copies, beat count, each
-                             lane's insertions, the last flag of each skid entry
+                             lane's insertions, and the last flag of each skid
+                             entry
 Lane progress                requests, point buffer, pending reads, read gap     265
                              and the nine-cycle point pipeline from grant to
                              point_received, for each lane
