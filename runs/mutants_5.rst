@@ -102,11 +102,12 @@ then equals the original's.
 
 The proof is k-induction of depth 6 steps, or 3 clock cycles. At depth 4
 the induction fails on the reset pipeline lemmas, whose window then does
-not reach back past the start of a reset. The proof runs on yices. z3 had
-not finished the induction of the same task after 13 minutes,
-and abc pdr with the lemmas had proved 167 of the 517 assertions after 4
-minutes and was stopped. The widest sum in the model has 9 bits, so the
-statement of work's caution against yices on 64-bit sums does not apply.
+not reach back past the start of a reset. The proof runs on yices. z3 passed
+the base case of the same task but had not finished its induction when the
+60-minute limit stopped it, and abc pdr with the lemmas had proved 167 of
+the 517 assertions after 4 minutes and was stopped. The widest sum in the
+model has 9 bits, so the statement of work's caution against yices on
+64-bit sums does not apply.
 
 2.3 Failing input
 -----------------
@@ -177,7 +178,8 @@ The commands were these.
 =============
 
 The proof of survivor 94 runs on yices where the other proofs use z3, and
-it adds the rule that the clock changes in every step. The reset rule
+no other solver has confirmed it. It adds the rule that the clock changes
+in every step. The reset rule
 still assumes 8 cycles, not the interface's 16. The proofs are not part of
 make ci. The sign-off mutant check was not run again, and neither were the
 bench, gate-level simulation and coverage, since neither the RTL nor the
