@@ -7,7 +7,7 @@ srs_recon: design review table
 
 The architecture plan was reviewed before design work by reviewers who saw
 only the statement of work and the plan. A second review of the plan added
-cases C1 to C6, and the project's own work added D1 to D7.
+cases C1 to C6, and the project's own work added D1 to D9.
 Each row gives the failing case, its severity, the fix taken and the test or
 run that covers it. Runs are named as the sign-off command names them
 (test=NAME), and partition benches as tb/unit files.
@@ -101,7 +101,12 @@ run that covers it. Runs are named as the sign-off command names them
        (recon_route_9, build 2) the lanes lead by 463.0 to 490.1 ps
        against 472.5 ps and the solver by 220.1 ps against 220.0 ps, and
        every register of clk lies within 36.7 ps at SS on the global
-       route. Open: the routed database.
+       route. Inside the top the lanes' registers come 13 to 25 ps later
+       than their views' insertion delay after the pin, so the feeds lead
+       by the insertion delay plus 35 ps, and the global-route stage
+       aligns them once more on its last route (recon_route_10, build 7):
+       the lanes lead by 503.6 to 515.3 ps against 507.5 ps at SS. Open:
+       the routed database.
    * - B2
      - Base slew repair at 120 ps leaves nets between 110 and 120 ps to the
        change order.
@@ -248,3 +253,18 @@ run that covers it. Runs are named as the sign-off command names them
        top bench (CI's function check on commit bb389b6); build 3 of the
        same run: no partition pin over its setup budget in the flat timing
        of the global route
+   * - D9
+     - A partition's timing view gives its output arcs 613.4 ps from clk
+       to u_lane2's lag_im[15] at SS, where the flat path through the
+       same cells takes 595.5 ps before derate. With the common early
+       derate the top read hold on the lanes' outputs 17 ps better than
+       flat timing did, and flat timing missed hold by 6.4 ps at SS and
+       11.8 ps at FF where the top's own timing held +12.4 and +6.2 ps
+       (recon_route_10, build 4).
+     - Serious
+     - The top's constraints derate the partitions' arcs by 0.92 for early
+       paths, which gives the flat figure on that path, so the top's hold
+       repair sees the lanes' outputs as flat timing does.
+     - Run recon_route_10, build 4 (the report that calls for it); builds
+       6 and 7 of the same run: flat timing holds at SS and FF on the
+       global route

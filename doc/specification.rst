@@ -509,10 +509,24 @@ under several leaves is cloned once for each further leaf. On the global
 route, the mean arrival of each group of registers (those below one clock
 gate, or below one branch of a leaf) is delayed onto a common target, and
 the delay line at the root is lengthened until every partition's feed can
-lead that target by the partition's insertion delay. On the routed top the
+lead that target by the partition's insertion delay plus 35 ps, since the
+partitions' registers come 13 to 25 ps later inside the top than their
+views' insertion delay after the pin. The later passes balance each
+register's own clock driver onto a target that stays fixed. A clock driver
+whose pins pass 65 ps of slew at SS is made one size larger, which keeps
+the clock pins under 60 ps at TT. The feeds are chosen from the trunk's
+taps for a lead 20 ps longer and then trimmed back by delay buffers ahead
+of each partition's clock buffer. On the last global route the feeds are
+aligned once more: the registers are delayed at the root until no
+partition lags its lead, and each partition that leads by more than half a
+delay buffer gets delay buffers of its own. On the routed top the
 arrivals of the ungated registers, and of the registers below each clock
 gate with its clones, must lie within 50 ps of each other at SS. The hclk
 registers have a tree of their own.
+
+A partition's timing view reads its output arcs longer than the flat
+path through the same cells, so the top's constraints derate those arcs
+by 0.92 for early paths, which matches flat timing on the lanes' outputs.
 
 The two modes are func and shift. In shift mode scan_en and scan_mode are 1
 and both clocks run at 100 MHz. scan_mode bypasses the reset synchronisers

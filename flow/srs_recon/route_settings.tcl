@@ -35,5 +35,7 @@ set route_hold_margin 10
 # the top the partitions' registers come 13 to 25 ps later than their
 # views' insertion delay (recon_route_10, build 5), and at 15 ps ahead 69
 # pins were still over by up to 25.4 ps. The taps are chosen 20 ps earlier
-# still, and tree_finish.tcl trims each feed back.
+# still (partition_trim_bias), and tree_finish.tcl and route_finish.tcl
+# trim each feed back.
 set partition_extra_lead 55.0
+set partition_trim_bias  20.0

@@ -11,7 +11,9 @@ set file [open [report_file tree_finish.txt] w]
 # read up to 67 ps at TT on the global route of recon_route_9, over the
 # 60 ps that sign-off allows on clock pins. At SS the same pins read about
 # 1.18 times their TT slew, so a driver whose clock pins pass 65 ps at SS
-# is made one size larger, twice at most.
+# is made one size larger, twice at most, and then split in two. With
+# sizing alone, 4 pins still passed 60 ps at TT (recon_route_10, build 6),
+# all on one BUFx24 with 17 delay buffers along u_strip1.
 set clock_slew_limit 65.0
 set larger_buffer {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
@@ -33,23 +35,65 @@ proc slow_clock_drivers {limit} {
     return [dict keys $drivers]
 }
 
-for {set round 1} {$round <= 2} {incr round} {
+# A BUFx24 that is still slow drives loads spread along the strip: its
+# loads are split at their median across the wider side, and a copy of
+# the buffer drives one half from the centre of that half.
+proc split_clock_net {inst} {
+    global block
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < 2} { return 0 }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    set net [odb::dbNet_create $block [$inst getName]_split_net]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $half {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+    $copy setPlacementStatus PLACED
+    return 1
+}
+
+for {set round 1} {$round <= 3} {incr round} {
     set resized 0
+    set split 0
+    global_route -start_incremental
     foreach name [slow_clock_drivers $clock_slew_limit] {
         set inst [$block findInst $name]
         if {[dict exists $fixed_clock $name]} continue
         set master [[$inst getMaster] getName]
-        if {![dict exists $larger_buffer $master]} continue
-        $inst swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
-        incr resized
+        if {[dict exists $larger_buffer $master]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
+            incr resized
+        } elseif {$master eq "BUFx24_ASAP7_75t_L" && ![string match *_split $name] \
+                && [$block findInst ${name}_split] eq "NULL"} {
+            incr split [split_clock_net $inst]
+        }
     }
-    puts $file "slew round $round: $resized clock drivers made larger"
-    if {!$resized} break
-    global_route -start_incremental
+    puts $file "slew round $round: $resized clock drivers made larger, $split nets split"
     set_placement_padding -global -left 1 -right 1
     detailed_placement -max_displacement {70 70}
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
+    if {!$resized && !$split} break
 }
 set_max_transition 160 [current_design]
 report_step "clock slew"
@@ -75,7 +119,6 @@ report_step "balance after slew"
 # chosen for a lead partition_trim_bias longer than wanted, so that every
 # feed comes early, and each feed is then delayed by group delay buffers
 # ahead of its partition's clock buffer.
-set partition_trim_bias 20.0
 global_route -start_incremental
 foreach entry $macro_buffers {
     lassign $entry inst buffer pin_x pin_y target lead clock name
