@@ -67,6 +67,25 @@ proc partition_leads {} {
     return [list $mean $leads]
 }
 
+# Whether an instance's clock comes through the tree's root, which a
+# partition fed from a branch of the tree does (the solver from the centre
+# column): delaying the root then delays its pin as well.
+proc below_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        if {[$driver getName] eq "clock_tree_root"} { return 1 }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 proc route_feeds {} {
     set_placement_padding -global -left 1 -right 1
     detailed_placement -max_displacement {70 70}
@@ -79,7 +98,7 @@ set late 0.0
 dict for {inst figures} $leads {
     lassign $figures lead wanted
     puts $align_file [format "%-10s before: lead %6.1f ps against %6.1f ps (mean %.1f ps)" [$inst getName] $lead $wanted $mean]
-    set late [expr {max($late, $wanted - $lead)}]
+    if {![below_root [$inst findITerm clk]]} { set late [expr {max($late, $wanted - $lead)}] }
 }
 
 # Registers delayed at the root

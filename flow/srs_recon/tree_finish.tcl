@@ -11,7 +11,7 @@ set file [open [report_file tree_finish.txt] w]
 # read up to 67 ps at TT on the global route of recon_route_9, over the
 # 60 ps that sign-off allows on clock pins. At SS the same pins read about
 # 1.18 times their TT slew, so a driver whose clock pins pass 65 ps at SS
-# is made one size larger, twice at most, and then split in two. With
+# is made one size larger in each round, and a BUFx24 split in two. With
 # sizing alone, 4 pins still passed 60 ps at TT (recon_route_10, build 6),
 # all on one BUFx24 with 17 delay buffers along u_strip1.
 set clock_slew_limit 65.0
@@ -72,7 +72,15 @@ proc split_clock_net {inst} {
     return 1
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+# A split adds a BUFx24 input to the net above it, which a clock gate
+# (ICGx1) then drives: clock gates take the next size up as buffers do.
+foreach {from to} {ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5} {
+    foreach flavour {R L SL} {
+        dict set larger_buffer ${from}_ASAP7_75t_$flavour ${to}_ASAP7_75t_$flavour
+    }
+}
+
+for {set round 1} {$round <= 5} {incr round} {
     set resized 0
     set split 0
     global_route -start_incremental
