@@ -68,6 +68,14 @@ lane_eco_5          srs_lane    change order  -36.5     -151.4     +2.0   0     
 eco_3               srs_solver  sign-off      -8.0      -31.2      +1.3   0         0       4,447      eco_3.rst (25)
 eco_3               srs_solver  sign-off      +5.6      0          +1.2   0         0       4,449      eco_3.rst (26)
 mutants_5           srs_recon   RTL           n/a       n/a        n/a    n/a       n/a     n/a        mutants_5.rst
+recon_route_10      srs_recon   global route  -44.2     -215.4     +6.2   0         n/m     n/r        recon_route_10.rst (28)
+recon_route_10      srs_recon   global route  -40.7     -138.0     +6.3   0         n/m     n/r        recon_route_10.rst (29)
+recon_route_10      srs_recon   global route  -34.4     -129.6     +8.7   0         n/m     n/r        recon_route_10.rst (30)
+recon_route_10      srs_recon   global route  -34.4     -148.5     +5.6   0         n/m     n/r        recon_route_10.rst (31)
+recon_route_10      srs_recon   global route  -24.5     -106.0     +8.3   0         n/m     n/r        recon_route_10.rst (32)
+signoff_1           srs_solver  sign-off      +6.2      0          +7.2   0         0       4,444      signoff_1.rst (33)
+signoff_1           srs_solver  change order  +6.0      0          +1.8   0         0       4,446      signoff_1.rst (34)
+signoff_1           srs_lane    routing       n/m       n/m        n/m    n/m       0       n/m        signoff_1.rst (35)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -172,6 +180,31 @@ section 5).
 (27) Build 3, from synthesis with design review D8: no partition pin over
 its setup budget in the flat timing of the global route, 271 over the hold
 side by up to 22.1 ps (recon_route_9.rst, section 7).
+
+(28) Build 4: fine balance passes on a fixed target, partitions fed 15 ps
+ahead of their insertion delay. n/r: not recorded.
+
+(29) Build 5: the top's tree finish (clock drivers sized for slew,
+partition feeds trimmed).
+
+(30) Build 6: the partitions' view arcs derated by 0.92 for early paths,
+partitions fed 35 ps ahead.
+
+(31) Build 7: partition feeds aligned again on the global-route stage's
+last route.
+
+(32) Build 9: clock gates sized for slew like buffers, the root delayed
+only for partitions fed above it; the committed flow.
+
+(33) The sign-off command's figures on the final database (func mode, SS
+setup and FF hold); DRC from its own deck on the sampled windows; SIGNOFF
+PASS.
+
+(34) The second stepping's change order in the same build folder,
+sign-off's figures with the 10 ps uncertainty; SIGNOFF PASS.
+
+(35) The lane on the floorplan of lane_route_6: no router violation after
+8 iterations, 2 h 19 min on 8 threads.
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get

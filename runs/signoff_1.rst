@@ -1,0 +1,108 @@
+==========================================================
+Run signoff_1: complete make signoff of a clean checkout
+==========================================================
+
+1. Run
+======
+
+A fresh clone of the repository was built into a new, empty build folder,
+with the lane and the solver side by side (``make -j4 -k gds-lane
+views-lane gds-solver views-solver``, then ``make signoff-lane``,
+``make signoff-solver`` and ``make signoff-eco-solver``). The run is
+continued in later sessions from the same folder: the content stamps
+keep every finished stage, and a sign-off run leaves its stamp only on
+SIGNOFF PASS. Each level's stages run on four threads and its detailed
+route on eight, as the flow pins them.
+
+The clone started from commit 12e28d7. It was brought forward twice
+before the stages that the new commits touch had run to the end:
+
+=============  ========================================================
+Commit         What happened to the run
+=============  ========================================================
+12e28d7        Clone; synthesis, floorplan and grid of both levels.
+02edecd        Global placement, stopped and its outputs removed, then
+               restarted (views and layout scripts changed).
+ea736f4        The tree stage's hook for a level's own tree finish: the
+               lane and the solver redid their tree stage and what
+               follows. Both tree stages wrote byte-identical databases
+               to the first run (cmp), and the solver's global route
+               too. The solver's detailed route, 15 minutes in, and the
+               lane's global route were stopped and run again.
+2cdfa5c        Pulled after the lane's views were written; it changes
+               only the top's files and documents. The top's build
+               started from it.
+=============  ========================================================
+
+2. Stage times
+==============
+
+The stage times are taken from the stages' logs (the time of their last
+step) and, for synthesis and the detailed route, from the tools' own
+figures.
+
+=========================  ==============  ==============
+Stage                      srs_lane        srs_solver
+=========================  ==============  ==============
+Synthesis                  1 min           1 min
+Global placement           13.6 min        5.2 min
+Detailed placement         2.3 min         2.4 min
+Tree                       6.4 min         1.8 min
+Global route               7.1 min         2.5 min
+Detailed route             2 h 19 min      30.7 min
+Change order on the wires  2.1 min (8_vt)  40.0 min (8_eco)
+Finish                     2.3 min         1.0 min
+=========================  ==============  ==============
+
+The lane's detailed route, on the floorplan of lane_route_6, ended with
+no violation after eight iterations, in 2 h 19 min against 4 h 43 min for
+lane_route_5 on the previous floorplan:
+
+==========  ==========  ========
+Iteration   Violations  Elapsed
+==========  ==========  ========
+0           15,733      26:18
+1           2,773       37:05
+2           2,119       19:34
+3           232         12:16
+4           10          6:32
+5           4           5:17
+6           4           2:19
+7           0           29:25
+==========  ==========  ========
+
+The last four markers still took one iteration of half an hour. Where
+they lay was not read.
+
+3. Results
+==========
+
+Each level's views record the timing of its final database (views/LEVEL_SS.txt
+and _FF.txt):
+
+==========  =============  ============  ============  =================
+Level       Setup SS       Hold SS       Hold FF       Insertion SS / FF
+==========  =============  ============  ============  =================
+srs_lane    +18.2 ps       +1.7 ps       +3.4 ps       466.3 / 285.2 ps
+srs_solver  +6.2 ps        +10.8 ps      +10.0 ps      225.4 / 145.0 ps
+==========  =============  ============  ============  =================
+
+The solver's sign-off (``make signoff-solver``, build/signoff/srs_solver)
+ended with SIGNOFF PASS, 27 checks passed, and its figures replace the
+solver's row in runs/signoff.csv: setup +6.17 ps, hold +7.16 ps,
+16.18 mW, 4,444.1 um2 of cells. The lock check is not applicable there,
+because the clone has no lock folder beside it.
+
+The solver's change order (``make signoff-eco-solver``) added 14 buffers
+and resized one cell (0.05% of 30,351 cells), moved none, routed 25 nets
+again and left no net over 110 ps (3 before). Its sign-off
+(build/signoff/srs_solver_eco) ended with SIGNOFF PASS, 28 checks
+passed: setup +6.02 ps and hold +1.84 ps with the 10 ps uncertainty.
+
+4. Not yet run
+==============
+
+The run is not complete. The lane's sign-off, the top's build, its
+sign-off, the flat timing, the target check, the scan flush of the final
+netlists and every change order but the solver's follow in the same
+folder.
