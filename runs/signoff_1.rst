@@ -93,6 +93,15 @@ solver's row in runs/signoff.csv: setup +6.17 ps, hold +7.16 ps,
 16.18 mW, 4,444.1 um2 of cells. The lock check is not applicable there,
 because the clone has no lock folder beside it.
 
+The lane's sign-off (``make signoff-lane``, build/signoff/srs_lane, 69
+minutes on four cores) ended with SIGNOFF PASS, 27 checks passed, and its
+figures replace the lane's row in runs/signoff.csv: setup +11.1 ps, hold
++3.4 ps, 68.1 mW, IR drop 0.468%, no DRC marker judged on the 89 windows
+that the deck ran on, mutants 86.7% on the design's own bench. The lane
+signed off before (lane_eco_4) stood on the previous floorplan; this one
+is the floorplan of lane_route_6, finished from its threshold-voltage
+change order as before (8_vt).
+
 The solver's change order (``make signoff-eco-solver``) added 14 buffers
 and resized one cell (0.05% of 30,351 cells), moved none, routed 25 nets
 again and left no net over 110 ps (3 before). Its sign-off
@@ -102,7 +111,8 @@ passed: setup +6.02 ps and hold +1.84 ps with the 10 ps uncertainty.
 4. Not yet run
 ==============
 
-The run is not complete. The lane's sign-off, the top's build, its
-sign-off, the flat timing, the target check, the scan flush of the final
-netlists and every change order but the solver's follow in the same
-folder.
+The run is not complete. The top's build (started on the lane's and
+the solver's new views, at the tree stage when this record was written),
+its sign-off, the flat timing, the target check, the scan flush of the
+final netlists and the change orders of the lane and the top follow in
+the same folder.

@@ -76,6 +76,7 @@ recon_route_10      srs_recon   global route  -24.5     -106.0     +8.3   0     
 signoff_1           srs_solver  sign-off      +6.2      0          +7.2   0         0       4,444      signoff_1.rst (33)
 signoff_1           srs_solver  change order  +6.0      0          +1.8   0         0       4,446      signoff_1.rst (34)
 signoff_1           srs_lane    routing       n/m       n/m        n/m    n/m       0       n/m        signoff_1.rst (35)
+signoff_1           srs_lane    sign-off      +11.1     0          +3.4   0         0       7,329      signoff_1.rst (33)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros

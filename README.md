@@ -44,7 +44,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Coverage, every level | 90% lines and branches | 100% lines, at least 99.6% branches | coverage_1 |
 | Solver, routed and signed off in every mode | every check | SIGNOFF PASS after the change order: setup +5.9 ps, hold +6.6 ps at FF, port skew 49.5 ps, clock slew 30.6 ps, DRC 0, IR 0.34%, 16.2 mW; rebuilt from the commits with the same figures | eco_2, solver_route_3 |
 | Solver utilisation, final | 55% | 55.2% | eco_2 |
-| Lane, routed and signed off in every mode | every check | SIGNOFF PASS (29 checks) after a change order of 101 threshold-voltage swaps on the routed database, with no wire changed: setup +3.8 ps at SS, hold +1.5 ps at FF, DRC 0 (sign-off drc on its drawn windows), IR 0.47%, 68.4 mW, mutants pass (86.7% on the lane's own bench); routed clean before it (0 router violations after 16 iterations, 4 h 42 min on 8 threads); its row in runs/signoff.csv written by the sign-off command | lane_route_5, lane_eco_4 |
+| Lane, routed and signed off in every mode | every check | on the previous floorplan, superseded by signoff_1: SIGNOFF PASS (29 checks) after a change order of 101 threshold-voltage swaps on the routed database, with no wire changed: setup +3.8 ps at SS, hold +1.5 ps at FF, DRC 0 (sign-off drc on its drawn windows), IR 0.47%, 68.4 mW, mutants pass (86.7% on the lane's own bench); routed clean before it (0 router violations after 16 iterations, 4 h 42 min on 8 threads); its row in runs/signoff.csv written by the sign-off command | lane_route_5, lane_eco_4 |
 | Lane utilisation, final | 52% | 52.9% | lane_route_3 |
 | Die area, lane and solver | held as goals from here | lane 127.44 x 337.00 um (42,947 um2, derived from lane_route_3's final figures and built from lane_route_4 on), solver 60.00 x 198.72 um (11,923 um2) | lane_route_4, solver_route_2 |
 | Hold-buffer area, SLVT share and IR drop on the final databases | hold buffers under 5% of cell area, SLVT at most 25%, IR drop of a partition and the top together at most 3% | hold buffers lane 2.39%, solver 1.45%, top 10.40%, over the target, from a hold repair towards 25 ps on the top's global route (signoff/pending); SLVT 3.6%, 5.4%, 3.1%; IR drop lane 0.466%, solver 0.339%, top 0.832%, largest sum 1.298% (lane and top, VDD); every other item passes | recon_route_7 (check_targets final_s11) |
@@ -59,7 +59,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Change order, solver (second stepping) | hold uncertainty 10 ps, transition 110 ps, at most 4% of cells added or resized, setup WNS >= 0, hold >= 0, hold buffers under 10%, SLVT at most 25%, netlist equal to the base | SIGNOFF PASS (28 checks), its row in runs/signoff.csv written by the sign-off command: 21 buffers added and 1 cell resized (0.07%), none moved; setup +5.6 ps at SS, hold +1.2 ps at FF, no pin over 110 ps; equivalent to the base's final netlist; frozen ports, pins, pin order, outline, clock tree, logic and placement; hold buffers 1.45%, SLVT 5.4%; DRC 0, IR 0.339%, 16.2 mW | eco_3 |
 | Change order, lane (second stepping) | as for the solver | not built: 378 buffers added and 16 cells resized (1.05%), none moved, hold +2.0 ps at FF on its global route; its detailed route was stopped in its first iteration (signoff/pending) | lane_eco_5 |
 | Top tree finished on the global route | clock spread within 50 ps at SS, clock-pin slew within 60 ps at TT, partitions clocked within 30 ps of the top, flat timing in every mode and corner | fine passes on a fixed target; clock drivers over 65 ps at SS made larger; partition feeds trimmed by delay buffers and aligned again on the last global route (lanes within -3.9 to +7.8 ps of their lead); the partitions' view arcs derated by 0.92 for early paths (design review D9). Build 7 on its global route: setup -34.4 ps at SS (u_framing into u_status.drop_count), hold +8.0 ps at SS and +5.6 ps at FF, every clk register within 42.8 ps, 8 clock pins over 60 ps at TT (worst 63.4 ps); flat timing func SS setup -27.3 ps on the top's own paths, hold +4.7 ps, no partition pin over budget; func FF hold -2.7 ps on port registers and 3 solver pins over budget; not yet routed | recon_route_10 |
-| Complete make signoff of a clean checkout | SIGNOFF PASS at every level, then flat timing, targets and scan flush | in progress in one build folder (signoff_1): solver SIGNOFF PASS (27 checks) and its change order SIGNOFF PASS (28 checks, 14 buffers added, 0.05%), both rows in runs/signoff.csv written by the sign-off command; the lane on its new floorplan routed clean in 2 h 19 min (8 iterations, against 4 h 43 min), its views give setup +18.2 ps and hold +3.4 ps at FF; the lane's sign-off, the top, the flat timing, the target check, the scan flush and the other change orders are still to run | signoff_1 |
+| Complete make signoff of a clean checkout | SIGNOFF PASS at every level, then flat timing, targets and scan flush | in progress in one build folder (signoff_1): lane SIGNOFF PASS (27 checks) on its new floorplan, routed clean in 2 h 19 min (8 iterations, against 4 h 43 min): setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver SIGNOFF PASS (27 checks) and its change order SIGNOFF PASS (28 checks, 14 buffers added, 0.05%); their rows in runs/signoff.csv written by the sign-off command; the top, the flat timing, the target check, the scan flush and the lane's and top's change orders are still to run | signoff_1 |
 
 The lane and the solver are routed to GDS and run through every sign-off
 check; both are signed off (SIGNOFF PASS, their rows in runs/signoff.csv
@@ -68,8 +68,9 @@ checks each, on the RTL of design review D7. The lane finishes from a change ord
 threshold-voltage swaps on its routed database (lane_eco_4). Its floorplan
 has changed since that sign-off: the hop buffers face each other across one
 channel and the placement density is 0.45. Run lane_route_6 judged it at
-the global route and stopped its detailed route in iteration 1, so the
-lane's route, change order, views and sign-off are to be run again. The top was
+the global route, and the complete make signoff (signoff_1) has routed it
+clean in 2 h 19 min and signed it off again (SIGNOFF PASS, 27 checks);
+its change order is still to be run again. The top was
 rebuilt on the lane's final views, routed clean, streamed to GDS and run
 through every sign-off check (recon_route_7): DRC, LVS and most checks
 pass, and the items still open are listed in signoff/pending with their
