@@ -108,11 +108,33 @@ again and left no net over 110 ps (3 before). Its sign-off
 (build/signoff/srs_solver_eco) ended with SIGNOFF PASS, 28 checks
 passed: setup +6.02 ps and hold +1.84 ps with the 10 ps uncertainty.
 
+The top started from commit 2cdfa5c and took its tree stage from
+c23c6cb (pulled before that stage ran), on the lane's and the solver's
+new views. Its global route, in the flow's mode at SS unless named:
+
+=================================  ==============================
+Figure                             Top on the new views
+=================================  ==============================
+Setup WNS / TNS                    -26.0 / -179.1 ps
+Hold WNS, SS / FF                  +13.2 / +8.7 ps
+Hold buffers after the tree        3,381, 4.22% of cell area
+Group delay buffers                2,162
+Nets over 110 ps                   112
+Clock pins over 60 ps, SS (worst)  75 (71.9 ps)
+Port registers from the mean       9.9 ps
+Lanes' lead, after alignment       493.7 to 500.1 ps against 501.3 ps
+=================================  ==============================
+
+The hold buffers after the tree, 4.22% against 3.58% on the previous
+views (recon_route_10, build 9), leave little of the 5% base budget for
+the route, and their cause was not read. The tree finish split a clock
+driver in its last round, after which no slew was measured at the tree
+stage.
+
 4. Not yet run
 ==============
 
-The run is not complete. The top's build (started on the lane's and
-the solver's new views, at the tree stage when this record was written),
-its sign-off, the flat timing, the target check, the scan flush of the
+The run is not complete. The top's detailed route, its finish and
+sign-off, the flat timing, the target check, the scan flush of the
 final netlists and the change orders of the lane and the top follow in
 the same folder.
