@@ -129,7 +129,10 @@ The hold buffers after the tree, 4.22% against 3.58% on the previous
 views (recon_route_10, build 9), leave little of the 5% base budget for
 the route, and their cause was not read. The tree finish split a clock
 driver in its last round, after which no slew was measured at the tree
-stage.
+stage. Timed at TT on this global route, 5 clock pins pass 60 ps, the
+worst 62.5 ps, on drivers that the tree stage had left at BUFx16f and
+BUFx12f: their nets were under the 65 ps of the tree stage on its own
+routes, and came out slower on the global-route stage's route.
 
 4. Not yet run
 ==============
