@@ -175,6 +175,9 @@ its checks one after another, took 68 min 53 s under the same conditions
 CI on commit bb389b6, on all 15 cores while one four-thread flow run
 shared the machine, passed in 19 min 45 s (1,185 s, as .ci/run prints it),
 and CI on commit 4268f76, on an idle machine, in 18 min 41 s (1,121 s).
+CI on commit f3de245 passed in 27 min 53 s (1,673 s) while a global
+route of the top and timing probes (six threads in all) shared the
+machine.
 In both runs above the function checks ended last, because at the lower
 priority they got the least of the shared cores. The lane's chain, which sets the
 time when the cores are free, ended after 25 min 56 s in run 2.
