@@ -207,13 +207,13 @@ ROUTE_SCRIPTS_$(1) := $$(SCRIPTS_$(1)) scripts/flow_corners.tcl
 
 build/$(2)/results/6_cts.odb: $$(call hash,build/$(2)/results/5_place.odb $$(ROUTE_SCRIPTS_$(1)) scripts/flow_cts.tcl \
         scripts/flow_clocks.tcl scripts/flow_route_parasitics.tcl scripts/flow_hold.tcl $$(wildcard flow/$(2)/route_settings.tcl) \
-        $$(wildcard flow/$(2)/clock_tree.tcl flow/$(2)/tree_finish.tcl))
+        $$(wildcard flow/$(2)/clock_tree.tcl flow/$(2)/tree_finish.tcl flow/$(2)/clock_slew.tcl))
 	$$(call openroad,$(2),cts,6_cts)
 
 build/$(2)/results/7_global_route.odb: $$(call hash,build/$(2)/results/6_cts.odb $$(ROUTE_SCRIPTS_$(1)) \
         scripts/flow_global_route.tcl scripts/flow_route_parasitics.tcl scripts/flow_port_clocks.tcl scripts/flow_clocks.tcl \
         scripts/flow_hold.tcl \
-        $$(wildcard flow/$(2)/route_settings.tcl flow/$(2)/route_finish.tcl))
+        $$(wildcard flow/$(2)/route_settings.tcl flow/$(2)/route_finish.tcl flow/$(2)/clock_slew.tcl))
 	$$(call openroad,$(2),global_route,7_global_route)
 
 build/$(2)/results/8_route.odb: $$(call hash,build/$(2)/results/7_global_route.odb $$(ROUTE_SCRIPTS_$(1)) \

@@ -1,6 +1,13 @@
 # ============================================================================
-# route_finish.tcl : partition feeds aligned on the last global route
+# route_finish.tcl : clock slew and partition feeds on the last global route
 # ============================================================================
+# The tree stage sizes clock drivers for slew on its own incremental
+# routes. On this stage's route, 5 clock pins came out over 60 ps at TT
+# (worst 62.5 ps, drivers BUFx16f and BUFx12f that the tree stage had left
+# under 65 ps at SS; signoff_1 at its global route), so the drivers are
+# sized again here, on the routes that the detailed route follows: first,
+# and once more after the last hold repair, which is then repeated.
+#
 # The tree stage aligns the partitions' feeds on incremental routes. This
 # stage's own route and repair then moved the lanes' pins by up to 35 ps
 # against the registers' mean arrival (recon_route_10, build 6), so the
@@ -13,6 +20,20 @@
 set block [ord::get_db_block]
 set align_stage_delay 16.0
 set align_file [open [report_file partition_feeds.txt] w]
+
+source flow/$level/clock_slew.tcl
+set slew_file [open [report_file clock_slew.txt] w]
+# The hand-drawn trunk and root (clock_tree.tcl) stay as they are.
+set fixed_clock {}
+foreach inst [$block getInsts] {
+    if {[string match clock_trunk_* [$inst getName]] || [string match clock_tree_* [$inst getName]]} {
+        dict set fixed_clock [$inst getName] 1
+    }
+}
+puts $slew_file "before the feeds are aligned:"
+lassign [size_clock_drivers $clock_slew_limit 5 $slew_file $fixed_clock] changed still_slow
+puts $slew_file "clock drivers still over $clock_slew_limit ps at SS: $still_slow"
+report_step "clock slew"
 
 proc view_insertion {master_name} {
     set path build/$master_name/views/${master_name}_SS.txt
@@ -134,6 +155,19 @@ global_route -start_incremental
 repair_hold $route_hold_margin
 route_feeds
 report_step "hold repair after alignment"
+
+# The hold buffers' routes move clock wires too.
+puts $slew_file "after the hold repair:"
+lassign [size_clock_drivers $clock_slew_limit 3 $slew_file $fixed_clock] changed still_slow
+puts $slew_file "clock drivers still over $clock_slew_limit ps at SS: $still_slow"
+if {$changed} {
+    read_route_parasitics
+    global_route -start_incremental
+    repair_hold $route_hold_margin
+    route_feeds
+    report_step "hold repair after clock slew"
+}
+close $slew_file
 
 lassign [partition_leads] mean leads
 dict for {inst figures} $leads {
