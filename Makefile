@@ -478,11 +478,14 @@ $(eval $(call change_order_rules,recon,srs_recon))
 HANDOFF       := build/handoff
 HANDOFF_MODES := func shift
 
-# $(1) revision (rev_a, rev_b), $(2) design, $(3) build folder
+# $(1) revision (rev_a, rev_b), $(2) design, $(3) build folder, $(4) the
+# revision's settings for the constraints: the second stepping's
+# constraints and, at the top, its partitions' change-order views
 define handoff_rules
 $(HANDOFF)/$(1)/$(2)/done: $(3)/final.gds $(3)/final.v $(3)/final.spef \
         $(foreach corner,SS TT FF,$(3)/views/$(2)_$(corner).lib) $(3)/views/$(2)_routed.lef \
-        scripts/flow_handoff_sdc.tcl flow/sdc/$(2).sdc
+        scripts/flow_handoff_sdc.tcl scripts/flow_corners.tcl scripts/flow_partition_views.tcl \
+        flow/sdc/$(2).sdc flow/sdc/change_order.sdc
 	rm -rf $(HANDOFF)/$(1)/$(2)
 	mkdir -p $(HANDOFF)/$(1)/$(2)/logs
 	cp $(3)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
@@ -491,7 +494,7 @@ $(HANDOFF)/$(1)/$(2)/done: $(3)/final.gds $(3)/final.v $(3)/final.spef \
 	cp $(3)/views/$(2)_routed.lef $(HANDOFF)/$(1)/$(2)/$(2).lef
 	for corner in SS TT FF; do cp $(3)/views/$(2)_$$$$corner.lib $(HANDOFF)/$(1)/$(2)/; done
 	for mode in $(HANDOFF_MODES); do \
-	    FLOW_LEVEL=$(2) FLOW_BUILD=$(3) FLOW_MODE=$$$$mode FLOW_HANDOFF=$(HANDOFF)/$(1)/$(2) \
+	    $(4) FLOW_LEVEL=$(2) FLOW_BUILD=$(3) FLOW_MODE=$$$$mode FLOW_HANDOFF=$(HANDOFF)/$(1)/$(2) \
 	        $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(HANDOFF)/$(1)/$(2)/logs/sdc_$$$$mode.log \
 	        scripts/flow_handoff_sdc.tcl > /dev/null 2>&1 || exit 1; \
 	    test -s $(HANDOFF)/$(1)/$(2)/$(2)_$$$$mode.sdc || exit 1; \
@@ -499,8 +502,9 @@ $(HANDOFF)/$(1)/$(2)/done: $(3)/final.gds $(3)/final.v $(3)/final.spef \
 	touch $$@
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,rev_a,$(level),build/$(level))))
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,rev_b,$(level),build/$(level)_eco)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,rev_a,$(level),build/$(level),)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,rev_b,$(level),build/$(level)_eco,\
+    FLOW_EXTRA_SDC=flow/sdc/change_order.sdc $(ECO_SUFFIX_$(level)))))
 
 .PHONY: handoff handoff-a handoff-b
 handoff-a: $(foreach level,$(LEVELS),$(HANDOFF)/rev_a/$(level)/done)
