@@ -32,6 +32,17 @@ ea736f4        The tree stage's hook for a level's own tree finish: the
 2cdfa5c        Pulled after the lane's views were written; it changes
                only the top's files and documents. The top's build
                started from it.
+8965f0d        The top's clock drivers sized for slew on the global-route
+               stage's own route (clock_slew.tcl, shared with the tree
+               finish). The top redid its tree stage, which wrote a
+               database byte-identical to the first (cmp), and its global
+               route. The commits pulled with it changed the exceptions
+               list of sign-off (signoff/pending), an input of every
+               sign-off run, so the lane's, the solver's and the solver
+               change order's sign-off runs were redone.
+8c05abd        Pulled before the top's detailed route; it changes only
+               the hand-off rules. The top's detailed route started
+               from it.
 =============  ========================================================
 
 2. Stage times
@@ -133,6 +144,36 @@ stage. Timed at TT on this global route, 5 clock pins pass 60 ps, the
 worst 62.5 ps, on drivers that the tree stage had left at BUFx16f and
 BUFx12f: their nets were under the 65 ps of the tree stage on its own
 routes, and came out slower on the global-route stage's route.
+
+The figures of clock slew at TT above came from a probe that routed the
+database again from scratch. The detailed route follows the guides that
+the global-route stage stores, and on those the same database has 4 clock
+pins over 60 ps at TT, the worst 64.2 ps; the fresh route of the probe
+gives 10 over 60 ps (65.2 ps) on the database below. The probe now reads
+the stored guides.
+
+With the slew pass of the global-route stage (8965f0d) the stage sized 3
+clock drivers and split one BUFx24 net before the feeds were aligned,
+and found none over 65 ps at SS after its last hold repair. Its figures
+(build/srs_recon/reports/7_global_route):
+
+=================================  ==============  ==============
+Figure                             c23c6cb         8965f0d
+=================================  ==============  ==============
+Setup WNS / TNS                    -26.0 / -179.1  -26.0 / -178.4
+Hold WNS, SS / FF                  +13.2 / +8.7    +13.2 / +8.7
+Nets over 110 ps                   112             112
+Clock pins over 60 ps, SS (worst)  75 (71.9 ps)    59 (64.8 ps)
+Clock pins over 60 ps, TT (worst)  4 (64.2 ps)     0 (56.8 ps)
+Port registers from the mean       9.9 ps          10.1 ps
+Lanes' lead, after alignment       493.7 to 500.1  493.6 to 500.0
+=================================  ==============  ==============
+
+The TT figures are from the stored guides, with the global route's
+parasitic estimate. The tree stage, run again with the shared
+procedures, still ends with 2 clock drivers over 65 ps at SS after its
+five rounds (reports/6_cts/tree_finish.txt); the global-route stage
+takes them.
 
 4. Not yet run
 ==============
