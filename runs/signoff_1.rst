@@ -170,7 +170,29 @@ Lanes' lead, after alignment       493.7 to 500.1  493.6 to 500.0
 =================================  ==============  ==============
 
 The TT figures are from the stored guides, with the global route's
-parasitic estimate. The tree stage, run again with the shared
+parasitic estimate.
+
+Where the hold buffers lie, read on the global route of 8965f0d by
+following each chain of repair buffers (names holdN) back to its driver
+and forward to its loads:
+
+================================  ========  ==========
+Driver to loads                   Buffers   Area, um2
+================================  ========  ==========
+lane outputs to top registers     1,880     179.7
+top registers to top registers    632       63.0
+top registers to top logic        523       51.4
+input ports to top logic          406       41.4
+top logic to top logic/registers  311       29.7
+other (solver, lanes to logic)    33        2.7
+================================  ========  ==========
+
+Half of the hold area lies on the lanes' outputs into the top's
+registers. The lanes are fed 35 ps ahead of their views' insertion delay
+(design review B1), which keeps the top's side of their input pins within
+the hold budgets, and their outputs then launch that much earlier against
+the top's registers. The figure is the price of that lead, and stays
+under the 5% of the base budget. The tree stage, run again with the shared
 procedures, still ends with 2 clock drivers over 65 ps at SS after its
 five rounds (reports/6_cts/tree_finish.txt); the global-route stage
 takes them.
