@@ -197,6 +197,32 @@ procedures, still ends with 2 clock drivers over 65 ps at SS after its
 five rounds (reports/6_cts/tree_finish.txt); the global-route stage
 takes them.
 
+The top's detailed route (``make gds-recon`` from 03:14, twelve threads)
+ran beside the partitions' sign-off runs and a CI run at low priority. Its
+iterations, from the router's log and its per-iteration reports
+(reports/8_route/drc.rpt-N.rpt), against recon_route_7:
+
+=========  ==========  ===========  ==========================  ============
+Iteration  Violations  In the spot  Ended (elapsed)             recon_route_7
+=========  ==========  ===========  ==========================  ============
+0          30,992      n/r          03:50 (32.9 min)            26,998
+1          14,448      6,718        04:40 (50 min)              8,631
+2          14,326      7,391        05:23 (43 min)              7,564
+3          6,258       4,806        06:05 (42 min)              972
+=========  ==========  ===========  ==========================  ============
+
+"In the spot" counts the markers in the 40 x 80 um of the strip above
+the border of u_lane0 and u_lane1 (x 120 to 160 um, y 320 to 400 um),
+which holds three quarters of them after iteration 3. On the global
+route's database, the 30 x 15 um at its centre (x 125 to 155 um, y 345 to
+360 um) hold 1,357 cells on 385 um2, 86% of the area: 543 cells of the
+strip's own logic, 233 wire buffers, 123 hold buffers, and 140 clock
+buffers, 84 of them the balance's group delay buffers (clock_group_delay,
+BUFx12f) of u_strip0's leaf clock gates, next to 7 BUFx24 and the tree's
+leaf buffers there.
+The balance puts a group's delay buffers at its clock gate, and the
+legaliser packs them around it.
+
 4. Not yet run
 ==============
 
