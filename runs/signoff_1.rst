@@ -119,6 +119,12 @@ again and left no net over 110 ps (3 before). Its sign-off
 (build/signoff/srs_solver_eco) ended with SIGNOFF PASS, 28 checks
 passed: setup +6.02 ps and hold +1.84 ps with the 10 ps uncertainty.
 
+After commit 8965f0d was pulled, the lane's, the solver's and the solver
+change order's sign-off runs were redone, since the exceptions list that
+every sign-off run reads had changed. Each ended with SIGNOFF PASS again,
+with the same figures (27, 27 and 28 checks), and runs/signoff.csv was
+left unchanged by their --record.
+
 The top started from commit 2cdfa5c and took its tree stage from
 c23c6cb (pulled before that stage ran), on the lane's and the solver's
 new views. Its global route, in the flow's mode at SS unless named:
@@ -209,6 +215,7 @@ Iteration  Violations  In the spot  Ended (elapsed)             recon_route_7
 1          14,448      6,718        04:40 (50 min)              8,631
 2          14,326      7,391        05:23 (43 min)              7,564
 3          6,258       4,806        06:05 (42 min)              972
+4          4,408       3,689        06:39 (34 min)              216
 =========  ==========  ===========  ==========================  ============
 
 "In the spot" counts the markers in the 40 x 80 um of the strip above
@@ -222,6 +229,16 @@ BUFx12f) of u_strip0's leaf clock gates, next to 7 BUFx24 and the tree's
 leaf buffers there.
 The balance puts a group's delay buffers at its clock gate, and the
 legaliser packs them around it.
+
+The route was stopped during its sixth iteration (07:03), after 3 h 49
+min: the spot lost a quarter of its markers an iteration, at more than
+half an hour each, and could not end within the time left for this
+part of the run. No routed database was written; the stages up to the
+global route keep their stamps, and the detailed route starts again
+from them. The fix goes into the tree stage before the route is run
+again: the group delay buffers of a gate are to be spread out of such a
+spot, or fewer of them used there, and judged by the cell area of the
+spot on the global route.
 
 4. Not yet run
 ==============

@@ -77,6 +77,9 @@ signoff_1           srs_solver  sign-off      +6.2      0          +7.2   0     
 signoff_1           srs_solver  change order  +6.0      0          +1.8   0         0       4,446      signoff_1.rst (34)
 signoff_1           srs_lane    routing       n/m       n/m        n/m    n/m       0       n/m        signoff_1.rst (35)
 signoff_1           srs_lane    sign-off      +11.1     0          +3.4   0         0       7,329      signoff_1.rst (33)
+signoff_1           srs_recon   global route  -26.0     -178.4     +8.7   0         n/m     n/m        signoff_1.rst (36)
+signoff_1           srs_recon   routing       n/m       n/m        n/m    n/m       4,408   n/m        signoff_1.rst (37)
+lane_eco_6          srs_lane    change order  +8.3      0          +2.0   0         n/m     n/m        lane_eco_6.rst (38)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -206,6 +209,16 @@ sign-off's figures with the 10 ps uncertainty; SIGNOFF PASS.
 
 (35) The lane on the floorplan of lane_route_6: no router violation after
 8 iterations, 2 h 19 min on 8 threads.
+
+(36) The top on the partitions' new views, with the clock drivers sized
+for slew again on the global-route stage's own route; figures from the
+stage's reports.
+
+(37) The top's detailed route, stopped in its sixth iteration; DRC is the
+router's marker count after iteration 4, not the sign-off deck's.
+
+(38) The lane's change order on the signoff_1 base, judged on its
+incremental global route with the 10 ps hold uncertainty; not routed.
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get

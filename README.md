@@ -59,7 +59,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Change order, solver (second stepping) | hold uncertainty 10 ps, transition 110 ps, at most 4% of cells added or resized, setup WNS >= 0, hold >= 0, hold buffers under 10%, SLVT at most 25%, netlist equal to the base | SIGNOFF PASS (28 checks), its row in runs/signoff.csv written by the sign-off command: 21 buffers added and 1 cell resized (0.07%), none moved; setup +5.6 ps at SS, hold +1.2 ps at FF, no pin over 110 ps; equivalent to the base's final netlist; frozen ports, pins, pin order, outline, clock tree, logic and placement; hold buffers 1.45%, SLVT 5.4%; DRC 0, IR 0.339%, 16.2 mW | eco_3 |
 | Change order, lane (second stepping) | as for the solver | not built: 378 buffers added and 16 cells resized (1.05%), none moved, hold +2.0 ps at FF on its global route; its detailed route was stopped in its first iteration (signoff/pending) | lane_eco_5 |
 | Top tree finished on the global route | clock spread within 50 ps at SS, clock-pin slew within 60 ps at TT, partitions clocked within 30 ps of the top, flat timing in every mode and corner | fine passes on a fixed target; clock drivers over 65 ps at SS made larger; partition feeds trimmed by delay buffers and aligned again on the last global route (lanes within -3.9 to +7.8 ps of their lead); the partitions' view arcs derated by 0.92 for early paths (design review D9). Build 9 on its global route: setup -24.5 ps at SS (u_framing into u_status.drop_count), hold +8.1 ps at SS and +8.3 ps at FF, ungated clk registers within 35.3 ps and the worst gate's within 27.7 ps, no clock pin over 60 ps at TT (worst 58.6 ps), hold buffers 3.58%; flat timing func SS setup -19.3 ps on the top's own paths, hold +4.7 ps, no partition pin over budget; func FF hold -1.8 ps on input ports into u_est_skid, where flat timing takes the port budgets' mean over the partitions' flip-flops too, and 3 solver pins over budget; not yet routed | recon_route_10 |
-| Complete make signoff of a clean checkout | SIGNOFF PASS at every level, then flat timing, targets and scan flush | in progress in one build folder (signoff_1): lane SIGNOFF PASS (27 checks) on its new floorplan, routed clean in 2 h 19 min (8 iterations, against 4 h 43 min): setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver SIGNOFF PASS (27 checks) and its change order SIGNOFF PASS (28 checks, 14 buffers added, 0.05%); their rows in runs/signoff.csv written by the sign-off command; the top, the flat timing, the target check, the scan flush and the lane's and top's change orders are still to run | signoff_1 |
+| Complete make signoff of a clean checkout | SIGNOFF PASS at every level, then flat timing, targets and scan flush | in progress in one build folder (signoff_1): lane SIGNOFF PASS (27 checks) on its new floorplan, routed clean in 2 h 19 min (8 iterations, against 4 h 43 min): setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver SIGNOFF PASS (27 checks) and its change order SIGNOFF PASS (28 checks, 14 buffers added, 0.05%); their rows in runs/signoff.csv written by the sign-off command; the top reached its global route on the new views (setup -26.0 ps, hold +8.7 ps at FF) and its detailed route was stopped at 4,408 markers, three quarters of them in one dense spot of the strip; the top's route and sign-off, the flat timing, the target check, the scan flush and the lane's and top's change orders are still to run | signoff_1 |
 
 The lane and the solver are routed to GDS and run through every sign-off
 check; both are signed off (SIGNOFF PASS, their rows in runs/signoff.csv
@@ -93,7 +93,16 @@ flush passes on the hand-off netlists of all three levels.
 The complete `make signoff` of a clean checkout (run signoff_1) has begun
 in a build folder of its own and resumes from its stamps. The solver and
 its change order are signed off there, and the lane, rebuilt on its new
-floorplan, is routed clean in 2 h 19 min. `make signoff` builds the lane
+floorplan, is routed clean in 2 h 19 min. The top reached its global
+route there on the partitions' new views (setup -26.0 ps, hold +13.2 ps
+at SS and +8.7 ps at FF, no clock pin over 60 ps at TT on the stored
+guides). Its detailed route was stopped in its sixth iteration at 4,408
+markers, three quarters of them in one spot of the strip above u_lane0
+and u_lane1, where 84 group delay buffers of u_strip0's clock gates sit
+among cells on 86% of the area; the tree stage is to spread them before
+the route is run again. The lane's change order, judged on its global
+route on the new base (lane_eco_6), adds 291 buffers (0.79%) and holds
++2.0 ps at FF with the 10 ps uncertainty; its detailed route has not run. `make signoff` builds the lane
 and the solver side by side, signs them off while the top builds, and
 records every level's sign-off in runs/signoff.csv. `make handoff` writes
 the hand-off views of both revisions (build/handoff/rev_a and rev_b); it
@@ -177,7 +186,10 @@ shared the machine, passed in 19 min 45 s (1,185 s, as .ci/run prints it),
 and CI on commit 4268f76, on an idle machine, in 18 min 41 s (1,121 s).
 CI on commit f3de245 passed in 27 min 53 s (1,673 s) while a global
 route of the top and timing probes (six threads in all) shared the
-machine.
+machine. CI on commit c9d2f1a passed in 68 min (4,078 s, as a wrapper
+timed it) at the lowest priority, beside the top's twelve-thread
+detailed route and two sign-off runs: a load of 27 to 32 on the 15
+cores, so the figure says nothing of CI's own time.
 In both runs above the function checks ended last, because at the lower
 priority they got the least of the shared cores. The lane's chain, which sets the
 time when the cores are free, ended after 25 min 56 s in run 2.
