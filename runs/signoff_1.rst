@@ -230,7 +230,7 @@ leaf buffers there.
 The balance puts a group's delay buffers at its clock gate, and the
 legaliser packs them around it.
 
-The route was stopped during its sixth iteration (07:03), after 3 h 49
+The route was stopped during its sixth iteration (07:00), after 3 h 46
 min: the spot lost a quarter of its markers an iteration, at more than
 half an hour each, and could not end within the time left for this
 part of the run. No routed database was written; the stages up to the
