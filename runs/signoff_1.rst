@@ -222,23 +222,29 @@ Iteration  Violations  In the spot  Ended (elapsed)             recon_route_7
 the border of u_lane0 and u_lane1 (x 120 to 160 um, y 320 to 400 um),
 which holds three quarters of them after iteration 3. On the global
 route's database, the 30 x 15 um at its centre (x 125 to 155 um, y 345 to
-360 um) hold 1,357 cells on 385 um2, 86% of the area: 543 cells of the
-strip's own logic, 233 wire buffers, 123 hold buffers, and 140 clock
-buffers, 84 of them the balance's group delay buffers (clock_group_delay,
-BUFx12f) of u_strip0's leaf clock gates, next to 7 BUFx24 and the tree's
-leaf buffers there.
-The balance puts a group's delay buffers at its clock gate, and the
-legaliser packs them around it.
+360 um), over u_lane0's east end (x 11.5 to 138.9 um), the channel and
+u_lane1's west end (from 149.3 um), hold 1,357 cells on 385 um2, 86% of
+the area. 542 of them are registers, on 239 um2 (53% of the area): 340 of
+u_strip0, 108 of u_strip_centre and 94 of u_strip1. The spot lies in the
+20 um band above the lanes into which slices.tcl moves each lane's facing
+registers, at the east end of u_lane0's band, on the side of the centre
+column; how u_strip0's other registers spread along the band was not
+measured. The tree then adds 140 clock buffers
+there: about 40 leaf buffers of u_strip0's gates and of the ungated
+registers, each with one or two of the balance's group delay buffers (84
+in all), and 7 BUFx24. Wire buffers (233) and hold buffers (123) fill the
+rest.
 
 The route was stopped during its sixth iteration (07:00), after 3 h 46
 min: the spot lost a quarter of its markers an iteration, at more than
 half an hour each, and could not end within the time left for this
 part of the run. No routed database was written; the stages up to the
 global route keep their stamps, and the detailed route starts again
-from them. The fix goes into the tree stage before the route is run
-again: the group delay buffers of a gate are to be spread out of such a
-spot, or fewer of them used there, and judged by the cell area of the
-spot on the global route.
+from them. The cause is the registers' density in the band, which
+the clock buffers then raise; the fix goes into the band's placement
+(each facing register over the part of the band above its own lane
+pin, rather than where the placer leaves it), judged by the cell area
+of the spot on the global route before the route is run again.
 
 4. Not yet run
 ==============
