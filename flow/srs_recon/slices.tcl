@@ -28,27 +28,33 @@ proc net_driver {net} {
     return ""
 }
 
+# The cells that face a partition, each with the x of the partition pins
+# that it faces: {cell {x ...} ...}
 proc facing_cells {partition} {
     set cells {}
     foreach iterm [$partition getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [regexp {^(clk|scan)} [[$iterm getMTerm] getName]]} continue
+        lassign [$iterm getAvgXY] found pin_x
+        if {!$found} continue
+        set facing {}
         if {[$iterm isInputSignal]} {
             set driver [net_driver $net]
             if {$driver eq ""} continue
             if {[is_register $driver]} {
-                lappend cells $driver
+                lappend facing $driver
             } elseif {[regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
                 set source [net_driver [[$driver findITerm A] getNet]]
-                if {$source ne "" && [is_register $source]} { lappend cells $driver $source }
+                if {$source ne "" && [is_register $source]} { lappend facing $driver $source }
             }
         } else {
             foreach sink [$net getITerms] {
-                if {[$sink isInputSignal] && [is_register [$sink getInst]]} { lappend cells [$sink getInst] }
+                if {[$sink isInputSignal] && [is_register [$sink getInst]]} { lappend facing [$sink getInst] }
             }
         }
+        foreach cell $facing { dict lappend cells $cell $pin_x }
     }
-    return [lsort -unique $cells]
+    return $cells
 }
 
 # ----------------------------------------------------------------------------
@@ -80,10 +86,17 @@ foreach name [concat $lanes $solvers] {
 # ----------------------------------------------------------------------------
 # Moves
 # ----------------------------------------------------------------------------
+# A cell that lies beside its band moves over the mean of its partition
+# pins. Moved to the band's nearest edge instead, the registers that the
+# placer had pulled towards the centre column piled up at the east end of
+# u_lane0's band: 542 registers on 53% of 30 x 15 um there, and three
+# quarters of the detailed router's markers (signoff_1).
 set owner {}
+set pins_x {}
 dict for {name box} $slices {
-    foreach cell [facing_cells [$block findInst $name]] {
+    dict for {cell xs} [facing_cells [$block findInst $name]] {
         dict lappend owner [$cell getName] $name
+        foreach pin_x $xs { dict lappend pins_x [$cell getName] $pin_x }
     }
 }
 dict for {name box} $slices {
@@ -96,7 +109,13 @@ dict for {name box} $slices {
         incr members
         lassign [$inst getLocation] x y
         set master [$inst getMaster]
-        set new_x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+        set width [$master getWidth]
+        set new_x $x
+        if {$x < $x0 || $x > $x1 - $width} {
+            set xs [dict get $pins_x $cell]
+            set new_x [expr {int([tcl::mathop::+ {*}$xs] / double([llength $xs])) - $width / 2}]
+        }
+        set new_x [expr {min(max($new_x, $x0), $x1 - $width)}]
         set new_y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
         if {$new_x != $x || $new_y != $y} {
             $inst setLocation $new_x $new_y
