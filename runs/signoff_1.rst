@@ -241,15 +241,37 @@ half an hour each, and could not end within the time left for this
 part of the run. No routed database was written; the stages up to the
 global route keep their stamps, and the detailed route starts again
 from them. The cause is the registers' density in the band, which
-the clock buffers then raise; the fix goes into the band's placement
-(each facing register over the part of the band above its own lane
-pin, rather than where the placer leaves it), judged by the cell area
-of the spot on the global route before the route is run again.
+the clock buffers then raise.
+
+slices.tcl moved every facing register that the global placer had left
+beside its lane's band to the band's nearest edge, so that the
+registers pulled towards the centre column all came to rest at the east
+edge of u_lane0's band (x 138.9 um). Such a register now moves over the
+mean of the lane pins that it faces (commit 8f6510d). The change was
+judged at placement, on a copy of this run's floorplan and grid in a
+scratch folder (global placement and detailed placement again, four
+threads), by the cell area of each 15 x 15 um window of the strip
+above y = 330 um:
+
+====================================  ====================  ====================
+Figure, detailed placement            signoff_1             8f6510d
+====================================  ====================  ====================
+Densest window: cells / registers     86.1% / 62.8%         52.8% / 29.6%
+  at (x, y)                           (135, 345) um         (240, 345) um
+Second densest window                 58.2%                 51.1%
+Window with most registers            62.8% (135, 345) um   35.3% (120, 345) um
+WNS after placement repair, flow SS   +5.1 ps               +4.5 ps
+HPWL after legalisation               702,680 um            709,515 um
+====================================  ====================  ====================
+
+The facing cells moved into the bands: 644, 471, 530, 354 and 22 for
+u_lane0 to u_lane3 and the solver (log of the scratch run). The top's
+stages from global placement on are to be run again in this folder.
 
 4. Not yet run
 ==============
 
-The run is not complete. The top's detailed route, its finish and
-sign-off, the flat timing, the target check, the scan flush of the
-final netlists and the change orders of the lane and the top follow in
-the same folder.
+The run is not complete. The top is to be built again from its global
+placement on commit 8f6510d, then routed, finished and signed off; the
+flat timing, the target check, the scan flush of the final netlists and
+the change orders of the lane and the top follow in the same folder.

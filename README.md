@@ -100,8 +100,11 @@ guides). Its detailed route was stopped in its sixth iteration at 4,408
 markers, three quarters of them in one spot of the strip above u_lane0
 and u_lane1, where cells take 86% of the area and registers alone 53%:
 340 of u_strip0's registers lie there, at the east end of their band,
-and the tree's leaf and delay buffers join them. The band's placement is to
-spread them before the route is run again. The lane's change order, judged on its global
+and the tree's leaf and delay buffers join them. The bands now place a
+register that the placer left beside them over its lane pins, and the
+densest 15 x 15 um of the strip falls from 86.1% to 52.8% of cell area at
+placement (signoff_1, section 3); the top is to be built again from its
+global placement. The lane's change order, judged on its global
 route on the new base (lane_eco_6), adds 291 buffers (0.79%) and holds
 +2.0 ps at FF with the 10 ps uncertainty; its detailed route has not run. `make signoff` builds the lane
 and the solver side by side, signs them off while the top builds, and
