@@ -430,13 +430,12 @@ route are the flow's own, in its flow mode, and are marked so.
      - SIGNOFF PASS (lane_eco_4, on the route of lane_route_5, and signed
        off again on the RTL of design review D7)
    * - srs_lane
-     - present floorplan, global route
-     - +0.7 ps (global route)
-     - +9.5 ps (global route)
-     - not yet run
-     - not yet run
-     - routing stopped in its first iteration (lane_route_6); routed
-       figures not yet run
+     - routed, present floorplan
+     - +11.1 ps
+     - +3.4 ps
+     - 68.1 mW
+     - 0.468%
+     - SIGNOFF PASS, 27 checks, routed clean in 2 h 19 min (signoff_1)
    * - srs_solver
      - routed
      - +5.9 ps
@@ -455,11 +454,12 @@ route are the flow's own, in its flow mode, and are marked so.
        passes (recon_route_7)
    * - srs_recon
      - present tree, global route
-     - -21.1 ps (global route)
-     - -0.9 ps (global route)
+     - -26.0 ps (global route)
+     - +8.7 ps (global route)
      - not yet run
      - not yet run
-     - routed figures not yet run (recon_route_9, build 3)
+     - detailed route stopped at 4,408 markers in one dense spot of the
+       strip; the strip bands are placed again (signoff_1)
 
 6.2 Revision B
 --------------
@@ -480,13 +480,12 @@ The figures of revision B are given in the following table, with the
      - Result and run
    * - srs_lane
      - change order, global route
-     - -36.5 ps (global route, on the reset tree's copies)
+     - +8.3 ps (global route)
      - +2.0 ps (global route)
      - not yet run
      - not yet run
-     - not built: 394 cells added or resized (1.05%), detailed route
-       stopped in its first iteration (lane_eco_5); routed figures not
-       yet run
+     - 291 cells added (0.79%) on the present floorplan's signed-off
+       database, judged on its global route (lane_eco_6); not routed
    * - srs_solver
      - routed
      - +5.6 ps
@@ -503,9 +502,9 @@ The figures of revision B are given in the following table, with the
      - not yet run
      - not yet run
 
-The lane's change order in the table was made on the previous floorplan,
-before the repeater fix that the solver's change order needed (eco_3), so
-the lane's revision B has to be built again from a new revision A.
+The lane's change order in the table was made on the present floorplan's
+signed-off database (signoff_1), by the same change-order script as the
+solver's signed-off change order; its detailed route has not run.
 
 7. Estimates
 ============

@@ -193,7 +193,9 @@ route of the top and timing probes (six threads in all) shared the
 machine. CI on commit c9d2f1a passed in 68 min (4,078 s, as a wrapper
 timed it) at the lowest priority, beside the top's twelve-thread
 detailed route and two sign-off runs: a load of 27 to 32 on the 15
-cores, so the figure says nothing of CI's own time.
+cores, so the figure says nothing of CI's own time. CI on commit 385dab1
+passed in 28 min 30 s (1,710 s) while a four-thread global placement of
+the top shared the machine for most of it.
 In both runs above the function checks ended last, because at the lower
 priority they got the least of the shared cores. The lane's chain, which sets the
 time when the cores are free, ended after 25 min 56 s in run 2.
