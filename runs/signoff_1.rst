@@ -265,8 +265,20 @@ HPWL after legalisation               702,680 um            709,515 um
 ====================================  ====================  ====================
 
 The facing cells moved into the bands: 644, 471, 530, 354 and 22 for
-u_lane0 to u_lane3 and the solver (log of the scratch run). The top's
-stages from global placement on are to be run again in this folder.
+u_lane0 to u_lane3 and the solver (log of the scratch run).
+
+The pictures show the strip from x = 60 to 220 um and y = 320 to 395 um
+after detailed placement, cells only: u_lane0's east end and u_lane1's
+west end at the bottom, with the channel between them. Before, the
+registers moved to the band's east edge form a mound against the
+channel; after, they lie along the band over the lane pins.
+
+.. image:: signoff_1_band_before.png
+
+.. image:: signoff_1_band_after.png
+
+The top's stages from global placement on are to be run again in this
+folder.
 
 4. Not yet run
 ==============
