@@ -180,11 +180,20 @@ registers of section 10 as sampled at the solve's first lag word.
 .. code-block:: text
 
    X(k)  = sat18(L(k) >>> lag_shift)                          k = 0..7, I and Q alike
+   V(0)  = 256, V(k) = floor(256 * (1 + cos(pi*k/8)) + 0.5)    k = 1..7
+   Y(k)  = (X(k) * V(k)) >>> 8                                 I and Q alike
    C(m)  = floor(16384 * cos(2*pi*m/64) + 0.5)                 m = 0..63
    S(m)  = floor(16384 * sin(2*pi*m/64) + 0.5)
-   w(0)  = 1, w(k) = 2 for k = 1..7
-   acc(n) = sum over k = 0..7 of  w(k) * (Xr(k)*C(2kn mod 64) - Xi(k)*S(2kn mod 64))
-   Pnew(n) = clamp(acc(n) >>> 14, 0, 65535)                   n = 0..31
+   acc(n) = sum over k = 0..7 of  (Yr(k)*C(2kn mod 64) - Yi(k)*S(2kn mod 64))
+   Pnew(n) = clamp(acc(n) >>> 16, 0, 65535)                   n = 0..31
+
+V holds a Hann window of half-length 8 on the lags, doubled for k >= 1 to
+count lag -k (256, 493, 437, 354, 256, 158, 75 and 19). Without it the
+transform of eight lags has negative sidelobes of about a fifth of its peak,
+which the clamp turns into false power. With it the sidelobes lie about 31 dB
+below the peak, so the bins away from the user's delays hold the noise. The
+window sums to 8 over the lags, so the peak is at most 2 X(0) and the profile
+saturates only for X(0) above 32767.
 
 6.2 Averaging and threshold
 ---------------------------
@@ -193,9 +202,18 @@ registers of section 10 as sampled at the solve's first lag word.
 
    if pvalid(u):  P(n) = Pold(n) + ((Pnew(n) - Pold(n)) >>> avg_shift)
    else:          P(n) = Pnew(n);  pvalid(u) = 1
-   nf    = min over n of P(n)
+   nf    = min over j = 0..7 of ((P(4j) + P(4j+1) + P(4j+2) + P(4j+3)) >> 2)
    thr   = min(65535, (nf * threshold) >> 4)
-   Q(n)  = P(n) if P(n) > thr else 0
+   Q(n)  = P(n) - nf if P(n) > max(thr, nf) else 0
+
+White noise adds the same level to every bin. The noise floor nf is the
+lowest mean of four adjacent bins, since the lowest single bin lies well below
+that level by the bins' own scatter. Q keeps the bins above the threshold,
+less the floor, so that the rebuilt correlation holds the channel alone. The
+noise returns only on the diagonal of the matrix, as the loading of 6.3. A
+flat floor left in Q would rebuild to zero at the integer lags but not at the
+half-integer lags of the right-hand sides, and the filters would then take
+the noise of neighbouring RBs as correlated with the target.
 
 P is written back to the profile memory, a 256x32 macro whose word 16u + j
 holds bin 2j in bits 15:0 and bin 2j+1 in bits 31:16. Reset clears the 16
@@ -219,7 +237,9 @@ steps of 0.5, with d2 = 2d (an integer):
    A[i][j] = R(i - j) + load * (i == j)                        i, j = 0..7
    b_f[i]  = R(i - o(f))                                       f = 0..2
 
-Only the lower triangle of A (i >= j, lags 0 to 7) is used.
+Only the lower triangle of A (i >= j, lags 0 to 7) is used. nf << 5 is the
+floor's power over the 32 bins, which is the noise power at lag 0 in the
+units of R. Rr(0) >> 12 bounds the pivots of a user whose floor is zero.
 
 6.4 Normalisation
 -----------------

@@ -80,6 +80,9 @@ def cmul_conj(x, y):
 COS = [math.floor(16384 * math.cos(2 * math.pi * m / 64) + 0.5) for m in range(64)]
 SIN = [math.floor(16384 * math.sin(2 * math.pi * m / 64) + 0.5) for m in range(64)]
 
+# Hann window over lags -7..7, doubled for k >= 1 to count lag -k
+LAG_WINDOW = [256] + [math.floor(256 * (1 + math.cos(math.pi * k / 8)) + 0.5) for k in range(1, LAGS)]
+
 
 def _inverse_root_entry(i):
     # floor(65536 / sqrt(i / 128) + 0.5) in integers, since floor(sqrt(q)) = isqrt(floor(q))
@@ -160,25 +163,25 @@ def solve(lags, settings, pvalid, pold):
     avg_shift = settings["avg_shift"]
     threshold = settings["threshold"]
 
-    # profile
+    # profile of the windowed lags
     x = [(sat(re >> lag_shift, 18), sat(im >> lag_shift, 18)) for re, im in lags]
+    y = [((re * LAG_WINDOW[k]) >> 8, (im * LAG_WINDOW[k]) >> 8) for k, (re, im) in enumerate(x)]
     pnew = []
     for n in range(BINS):
         acc = 0
         for k in range(LAGS):
-            weight = 1 if k == 0 else 2
             m = (2 * k * n) % 64
-            acc += weight * (x[k][0] * COS[m] - x[k][1] * SIN[m])
-        pnew.append(clamp(acc >> 14, 0, 65535))
+            acc += y[k][0] * COS[m] - y[k][1] * SIN[m]
+        pnew.append(clamp(acc >> 16, 0, 65535))
 
     # averaging and threshold
     if pvalid:
         profile = [pold[n] + ((pnew[n] - pold[n]) >> avg_shift) for n in range(BINS)]
     else:
         profile = list(pnew)
-    noise_floor = min(profile)
+    noise_floor = min(sum(profile[4 * j:4 * j + 4]) >> 2 for j in range(BINS // 4))
     level = min(65535, (noise_floor * threshold) >> 4)
-    q_bins = [p if p > level else 0 for p in profile]
+    q_bins = [p - noise_floor if p > max(level, noise_floor) else 0 for p in profile]
 
     # correlation rebuild and loading
     corr = {half_lag: correlation(q_bins, half_lag) for half_lag in range(16)}
@@ -261,7 +264,7 @@ def solve(lags, settings, pvalid, pold):
         taps.append([(sat((wr + 2) >> 2, 16), sat((2 - wi) >> 2, 16)) for wr, wi in w])
 
     debug = {
-        "X": x, "Pnew": pnew, "P": profile, "nf": noise_floor, "thr": level, "Q": q_bins,
+        "X": x, "Y": y, "Pnew": pnew, "P": profile, "nf": noise_floor, "thr": level, "Q": q_bins,
         "R": corr, "load": load, "A": a_matrix, "b": b_vectors, "e": e, "An": an, "bn": bn,
         "floor": pivot_floor, "d_raw": pivots_raw, "d": pivots, "t": t_values,
         "L": lower, "r": recips, "y": forward, "w": backward,
@@ -443,6 +446,10 @@ def _check_tables():
             distance = abs((value - math.floor(value)) - 0.5)
             _check(distance > 1e-6, "table entry %d is too close to a rounding tie" % m)
     _check(COS[0] == 16384 and COS[16] == 0 and COS[32] == -16384 and SIN[16] == 16384, "twiddle table")
+    for k in range(1, LAGS):
+        value = 256 * (1 + math.cos(math.pi * k / 8))
+        _check(abs((value - math.floor(value)) - 0.5) > 1e-6, "window entry %d is too close to a rounding tie" % k)
+    _check(LAG_WINDOW == [256, 493, 437, 354, 256, 158, 75, 19], "lag window")
     for i in range(32, 128):
         exact = 65536 / math.sqrt(i / 128)
         _check(RSQRT_T0[i] == math.floor(exact + 0.5), "T0[%d]" % i)
@@ -552,10 +559,10 @@ def _check_transforms(debug):
         exact = 0.0
         bound = 1.0
         for k in range(LAGS):
-            weight = 1 if k == 0 else 2
+            window = LAG_WINDOW[k] / 256
             angle = 2 * math.pi * k * n / 32
-            exact += weight * (x[k][0] * math.cos(angle) - x[k][1] * math.sin(angle))
-            bound += weight * (abs(x[k][0]) + abs(x[k][1])) * 0.5 / 16384
+            exact += window * (x[k][0] * math.cos(angle) - x[k][1] * math.sin(angle)) / 4
+            bound += ((abs(x[k][0]) + abs(x[k][1])) * window * 0.5 / 16384 + 2) / 4
         _check(abs(debug["Pnew"][n] - clamp(exact, 0, 65535)) <= bound, "profile bin %d" % n)
     q_bins = debug["Q"]
     bound = 1.0 + sum(q_bins) * 0.5 / 16384
@@ -566,7 +573,9 @@ def _check_transforms(debug):
         value = debug["R"][half_lag]
         _check(abs(value[0] - exact.real) <= bound and abs(value[1] - exact.imag) <= bound, "R(%d/2)" % half_lag)
     p = debug["P"]
-    _check(debug["nf"] == min(p) and all((q == v) == (v > debug["thr"]) or v == 0 for q, v in zip(q_bins, p)), "threshold")
+    means = [sum(p[4 * j:4 * j + 4]) / 4 for j in range(BINS // 4)]
+    _check(0 <= min(means) - debug["nf"] < 1, "noise floor")
+    _check(all(q == (v - debug["nf"] if v > max(debug["thr"], debug["nf"]) else 0) for q, v in zip(q_bins, p)), "threshold")
     _check(debug["load"] >= max(debug["nf"] * 32, debug["R"][0][0] // 4096, 1), "loading")
     _check(32768 <= debug["An"][0][0][0] < 65536, "normalisation")
 
