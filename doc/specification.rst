@@ -193,7 +193,9 @@ transform of eight lags has negative sidelobes of about a fifth of its peak,
 which the clamp turns into false power. With it the sidelobes lie about 31 dB
 below the peak, so the bins away from the user's delays hold the noise. The
 window sums to 8 over the lags, so the peak is at most 2 X(0) and the profile
-saturates only for X(0) above 32767.
+saturates only for X(0) above 32767. LAG_SHIFT is chosen so that X(0) lies
+between 4096 and 32767 at the expected input level. Below that range the
+floor is a few LSB at high SNR.
 
 6.2 Averaging and threshold
 ---------------------------
@@ -207,8 +209,8 @@ saturates only for X(0) above 32767.
    Q(n)  = P(n) - nf if P(n) > max(thr, nf) else 0
 
 White noise adds the same level to every bin. The noise floor nf is the
-lowest mean of four adjacent bins, since the lowest single bin lies well below
-that level by the bins' own scatter. Q keeps the bins above the threshold,
+lowest mean of the eight aligned groups of four bins (4j to 4j+3), since the
+lowest single bin lies well below that level by the bins' own scatter. Q keeps the bins above the threshold,
 less the floor, so that the rebuilt correlation holds the channel alone. The
 noise returns only on the diagonal of the matrix, as the loading of 6.3. A
 flat floor left in Q would rebuild to zero at the integer lags but not at the
@@ -233,13 +235,15 @@ steps of 0.5, with d2 = 2d (an integer):
    Rr(d) = (sum over n of Q(n) * C(d2*n' mod 64)) >>> 14
    Ri(d) = -((sum over n of Q(n) * S(d2*n' mod 64)) >>> 14)
    R(-d) = conj(R(d))
-   load  = max(nf << 5, Rr(0) >> 12, 1)
+   load  = max(nf << 5, Rr(0) >> 8, 1)
    A[i][j] = R(i - j) + load * (i == j)                        i, j = 0..7
    b_f[i]  = R(i - o(f))                                       f = 0..2
 
 Only the lower triangle of A (i >= j, lags 0 to 7) is used. nf << 5 is the
-floor's power over the 32 bins, which is the noise power at lag 0 in the
-units of R. Rr(0) >> 12 bounds the pivots of a user whose floor is zero.
+floor's power over the 32 bins in the units of R. Up to about 10 dB SNR it is
+the noise power at lag 0. Above that the window's leakage sets the floor, and
+the loading then holds the leakage too. Rr(0) >> 8 bounds the pivots of a
+user whose floor rounds to zero, such as a weak user at high SNR.
 
 6.4 Normalisation
 -----------------
@@ -724,11 +728,14 @@ reports/asap7/LEVEL/base/synth_stat.txt under build/hier/LEVEL.
 17. Known limitations
 =====================
 
-The noise floor is the smallest bin of the averaged profile. Negative
-sidelobes of the eight-lag transform are clamped to zero, so for most users
-above about -2 dB SNR the floor is zero, and the threshold and the
-noise-floor loading then have no effect. The loading of R(0)/4096 still
-bounds every pivot.
+The solved filters are the Wiener filters of the windowed profile of 6.1,
+whose rebuilt correlation falls faster with the lag than the channel's (for
+a single path at delay 0 it gives 0.95 at lag 1 and 0.04 at lag 7). They
+beat the default interpolator by about 2 to 3 dB at 10 dB SNR and stay about
+2 dB short of the Wiener filter of the true statistics there, and further
+short at higher SNR. At 30 dB SNR and a delay spread of 0.05 cycle per RB or
+less, the default interpolator is better by up to 0.4 dB. The design review
+table gives the cases (items D12 and R1 to R3).
 
 An IRQ_STATUS bit is set whenever its counter, as received in the hclk
 domain, changes. After a reset of either domain the counters are sent again,

@@ -192,7 +192,7 @@ def solve(lags, settings, pvalid, pold):
         re, im = corr[-half_lag]
         return (re, -im)
 
-    load = max(noise_floor << 5, corr[0][0] >> 12, 1)
+    load = max(noise_floor << 5, corr[0][0] >> 8, 1)
     a_matrix = [[None] * TAPS for _ in range(TAPS)]
     for i in range(TAPS):
         for j in range(i + 1):
@@ -576,7 +576,7 @@ def _check_transforms(debug):
     means = [sum(p[4 * j:4 * j + 4]) / 4 for j in range(BINS // 4)]
     _check(0 <= min(means) - debug["nf"] < 1, "noise floor")
     _check(all(q == (v - debug["nf"] if v > max(debug["thr"], debug["nf"]) else 0) for q, v in zip(q_bins, p)), "threshold")
-    _check(debug["load"] >= max(debug["nf"] * 32, debug["R"][0][0] // 4096, 1), "loading")
+    _check(debug["load"] >= max(debug["nf"] * 32, debug["R"][0][0] // 256, 1), "loading")
     _check(32768 <= debug["An"][0][0][0] < 65536, "normalisation")
 
 
@@ -637,9 +637,10 @@ def _check_solve(rng):
     _check(max(profile) == 65535, "single path does not reach full scale")
     _check(all(debug["floor"] <= d <= 65535 for d in debug["d"]), "pivot outside the clamp range")
 
-    # a stored profile of one bin gives a rank-one matrix whose later pivots fall below the floor
+    # a weak stored profile of one bin gives a rank-one matrix, loaded by one LSB, whose later
+    # pivots fall below the floor
     stored = [0] * BINS
-    stored[6] = 65535
+    stored[6] = 1000
     profile, taps, debug = solve([(0, 0)] * LAGS, dict(settings, avg_shift=1), True, stored)
     _check(sum(1 for q in debug["Q"] if q) == 1, "stored single bin not kept alone")
     _check(any(raw < debug["floor"] for raw in debug["d_raw"]), "rank-one matrix leaves every pivot above the floor")
