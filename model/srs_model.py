@@ -648,6 +648,46 @@ def _check_solve(rng):
     return worst
 
 
+def _multipath_hop(rng, delays, gains, amplitude, noise):
+    # one hop of a static multipath channel with white noise, eight antennas
+    samples = []
+    truth = []
+    for a in range(LANE_ANTENNAS):
+        row = []
+        for r in range(RBS):
+            value = sum(g[a] * complex(math.cos(2 * math.pi * t * r), -math.sin(2 * math.pi * t * r))
+                        for t, g in zip(delays, gains))
+            value = amplitude * value + complex(rng.gauss(0, noise), rng.gauss(0, noise))
+            row.append((clamp(round(value.real), -32768, 32767), clamp(round(value.imag), -32768, 32767)))
+        samples.append(row)
+        truth.append([amplitude * sum(g[a] * complex(math.cos(2 * math.pi * t * (4 * p + 1.5)),
+                                                     -math.sin(2 * math.pi * t * (4 * p + 1.5)))
+                                      for t, g in zip(delays, gains)) for p in range(POINTS)])
+    return samples, truth
+
+
+def _check_weak_user(rng):
+    # one path at delay 0 and 30 dB SNR whose lag sum X(0) is about 256 LSB: the floor rounds to
+    # zero and the loading alone keeps the solved filters from saturating
+    delays = [0.0]
+    gains = [[complex(rng.gauss(0, 0.7071), rng.gauss(0, 0.7071)) for _ in range(LANE_ANTENNAS)]]
+    settings = dict(DEFAULT_SETTINGS, lag_shift=18)
+    profile = None
+    for hop in range(2):
+        samples, truth = _multipath_hop(rng, delays, gains, 362.0, 362.0 / math.sqrt(2000))
+        lags, points = lane_pass(samples, default_filters())
+        profile, taps, debug = solve(lags, settings, hop == 1, profile)
+    _check(debug["nf"] == 0 and 128 <= debug["X"][0][0] <= 512, "weak user: floor %d, X(0) %d" % (debug["nf"], debug["X"][0][0]))
+    samples, truth = _multipath_hop(rng, delays, gains, 362.0, 362.0 / math.sqrt(2000))
+    errors = []
+    for filters in (default_filters(), taps):
+        lags, points = lane_pass(samples, filters)
+        errors.append(sum(abs(complex(*points[a][p]) - truth[a][p]) ** 2
+                          for a in range(LANE_ANTENNAS) for p in range(POINTS)))
+    _check(errors[1] < 1.25 * errors[0], "weak user: solved error %.0f against %.0f of the default" % (errors[1], errors[0]))
+    return 10 * math.log10(errors[1] / errors[0])
+
+
 def _check_block(rng):
     block = Block()
     beats = [rng.getrandbits(256) for _ in range(BEATS)]
@@ -694,6 +734,8 @@ def selftest():
     print("lane_pass: lags equal the direct double sum, points round to nearest")
     worst = _check_solve(rng)
     print("solve: interpolator near unity gain, taps within %.2g%% of double precision, corners defined" % (100 * worst))
+    ratio = _check_weak_user(rng)
+    print("weak user: solved filters %.1f dB against the default interpolator" % ratio)
     _check_block(rng)
     print("block: framing, commit order, ages and weighting")
     print("SELFTEST PASS")
