@@ -3,7 +3,9 @@
   "files": [
     "rtl/srs_*.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

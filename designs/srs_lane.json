@@ -19,7 +19,9 @@
     "rtl/srs_ram_64x256.v",
     "rtl/srs_reset_tree.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -62,7 +64,9 @@
       "rtl/srs_sync2.v",
       "tb/srs_recon_tb.v"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -61,7 +61,9 @@
       "rtl/srs_sync2.v",
       "tb/srs_recon_tb.v"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -57,9 +57,12 @@ POINTS                 16       grid points per hop and antenna, one per 4 RB
 BINS                   32       bins of the delay-power profile
 =====================  =======  =====================================================
 
-CMAC_COUNT is a localparam of srs_lane. Its value was set from the first
-synthesis of the lane at each allowed value, as the value whose cell count
-lies nearest the statement of work's estimate of 21,000 cells (section 12).
+CMAC_COUNT and the settings defaults of section 10 are defined once for the
+RTL, in the header srs_params.vh, which the lane, the top, the scheduler and
+the register file include. A build can override CMAC_COUNT by the define
+SRS_CMAC_COUNT. Its value of 1 was set from the first synthesis of the lane
+at each allowed value, as the value whose cell count lies nearest the
+statement of work's estimate of 21,000 cells (section 12).
 
 The statement of work names one interior and three edge filters. With eight
 taps stepped by four RB across a 64-RB hop, exactly two grid points (the first

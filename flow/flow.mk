@@ -16,8 +16,9 @@ export FLOW_HOME
 # sets DONT_USE_CELLS itself, so the list is given on the command line.
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-RTL_DIR   ?= rtl
-RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.v))
+RTL_DIR     ?= rtl
+RTL_FILES   := $(sort $(wildcard $(RTL_DIR)/*.v))
+RTL_HEADERS := $(sort $(wildcard $(RTL_DIR)/*.vh))
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -35,7 +36,7 @@ FORCE:
 # The list of RTL files is an input too, so a new or removed file counts.
 build/hash/rtl.list: FORCE
 	@mkdir -p $(dir $@)
-	@echo $(RTL_FILES) | cmp -s - $@ 2>/dev/null || echo $(RTL_FILES) > $@
+	@echo $(RTL_FILES) $(RTL_HEADERS) | cmp -s - $@ 2>/dev/null || echo $(RTL_FILES) $(RTL_HEADERS) > $@
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -47,12 +48,12 @@ SCRIPTS_$(1) := scripts/flow_common.tcl flow/$(2)/settings.tcl flow/sdc/$(2).sdc
 
 # The netlist does not depend on the constraints: ABC takes its clock period
 # from config.mk.
-build/$(2)/results/1_synth.v: $$(call hash,$$(RTL_FILES) flow/$(2)/config.mk) build/hash/rtl.list
+build/$(2)/results/1_synth.v: $$(call hash,$$(RTL_FILES) $$(RTL_HEADERS) flow/$(2)/config.mk) build/hash/rtl.list
 	rm -rf build/$(2)/orfs
 	mkdir -p build/$(2)/results build/$(2)/logs
 	$$(MAKE) -C $$(FLOW_HOME) DESIGN_CONFIG=$$(CURDIR)/flow/$(2)/config.mk \
 	    WORK_HOME=$$(CURDIR)/build/$(2)/orfs SRS_ROOT=$$(CURDIR) \
-	    VERILOG_FILES="$$(abspath $$(RTL_FILES))" \
+	    VERILOG_FILES="$$(abspath $$(RTL_FILES))" VERILOG_INCLUDE_DIRS="$$(abspath $$(RTL_DIR))" \
 	    DONT_USE_CELLS="$$(ORFS_DONT_USE)" NUM_CORES=$$(THREADS) \
 	    $$(CURDIR)/build/$(2)/orfs/results/asap7/$(2)/base/1_2_yosys.v \
 	    > build/$(2)/logs/1_synth.log 2>&1 || (tail -20 build/$(2)/logs/1_synth.log; exit 1)
@@ -152,8 +153,8 @@ ci-flow: build/srs_lane/reports/4_global_place/passed
 # ----------------------------------------------------------------------------
 # Complex MAC count trial
 # ----------------------------------------------------------------------------
-# The lane is synthesised at each allowed CMAC_COUNT from a copy of the RTL in
-# which only the localparam line differs.
+# The lane is synthesised at each allowed CMAC_COUNT from the same RTL, with
+# only the SRS_CMAC_COUNT define set.
 CMAC_TRIAL := build/flow/cmac
 
 .PHONY: synth-lane-cmac
@@ -163,15 +164,13 @@ synth-lane-cmac: $(foreach count,1 2 3,$(CMAC_TRIAL)/$(count)/synth_stat.txt)
 	    grep -E "^ +[0-9]+ +[-0-9.E+]+ +cells$$" $(CMAC_TRIAL)/$$count/synth_stat.txt; \
 	done
 
-$(CMAC_TRIAL)/%/synth_stat.txt: $(call hash,$(RTL_FILES) flow/srs_lane/config.mk) build/hash/rtl.list
+$(CMAC_TRIAL)/%/synth_stat.txt: $(call hash,$(RTL_FILES) $(RTL_HEADERS) flow/srs_lane/config.mk) build/hash/rtl.list
 	rm -rf $(CMAC_TRIAL)/$*
-	mkdir -p $(CMAC_TRIAL)/$*/rtl
-	cp $(RTL_FILES) $(CMAC_TRIAL)/$*/rtl/
-	sed -i 's/^\( *localparam CMAC_COUNT *= *\)[0-9]\+;/\1$*;/' $(CMAC_TRIAL)/$*/rtl/srs_lane.v
-	grep -q "localparam CMAC_COUNT = $*;" $(CMAC_TRIAL)/$*/rtl/srs_lane.v
+	mkdir -p $(CMAC_TRIAL)/$*
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/srs_lane/config.mk \
 	    WORK_HOME=$(CURDIR)/$(CMAC_TRIAL)/$*/orfs SRS_ROOT=$(CURDIR) \
-	    VERILOG_FILES="$(addprefix $(CURDIR)/$(CMAC_TRIAL)/$*/rtl/,$(notdir $(RTL_FILES)))" \
+	    VERILOG_FILES="$(abspath $(RTL_FILES))" VERILOG_INCLUDE_DIRS="$(abspath $(RTL_DIR))" \
+	    VERILOG_DEFINES="-DSRS_CMAC_COUNT=$*" \
 	    DONT_USE_CELLS="$(ORFS_DONT_USE)" NUM_CORES=$(THREADS) synth > $(CMAC_TRIAL)/$*/synth.log 2>&1
 	cp $(CMAC_TRIAL)/$*/orfs/reports/asap7/srs_lane/base/synth_stat.txt $@
 

@@ -21,6 +21,8 @@ module srs_ahb_regs (
     input  wire        status_loaded
 );
 
+    `include "srs_params.vh"
+
     // ========================================================================
     // Register map
     // ========================================================================
@@ -145,10 +147,10 @@ module srs_ahb_regs (
         if (logic_reset) begin
             control    <= 3'd0;
             irq_status <= 3'd0;
-            lag_shift  <= 5'd20;
-            avg_shift  <= 2'd2;
-            threshold  <= 8'd32;
-            age_slope  <= 8'd4;
+            lag_shift  <= DEFAULT_LAG_SHIFT;
+            avg_shift  <= DEFAULT_AVG_SHIFT;
+            threshold  <= DEFAULT_THRESHOLD;
+            age_slope  <= DEFAULT_AGE_SLOPE;
             pass_count <= 16'd0;
             drop_count <= 16'd0;
             csi_count  <= 16'd0;

@@ -44,8 +44,8 @@ module srs_lane (
     output wire [15:0]  scan_out
 );
 
-    // Complex MAC units, set from synthesis (1 to 3)
-    localparam CMAC_COUNT = 1;
+    // Complex MAC count
+    `include "srs_params.vh"
 
     assign ctl_cmacs = CMAC_COUNT[1:0];
 

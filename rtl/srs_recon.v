@@ -41,6 +41,8 @@ module srs_recon (
     output wire [87:0]  scan_out
 );
 
+    `include "srs_params.vh"
+
     // ========================================================================
     // Resets
     // ========================================================================
@@ -116,7 +118,7 @@ module srs_recon (
 
     srs_image_cdc #(
         .WIDTH       (23),
-        .RESET_IMAGE ({8'd4, 8'd32, 2'd2, 5'd20})
+        .RESET_IMAGE (DEFAULT_SETTINGS)
     ) u_settings_cdc (
         .tx_clk    (hclk),
         .tx_reset  (fabric_logic_reset),
@@ -130,7 +132,7 @@ module srs_recon (
 
     srs_image_cdc #(
         .WIDTH       (50),
-        .RESET_IMAGE ({2'd2, 48'd0})
+        .RESET_IMAGE ({CMAC_COUNT[1:0], 48'd0})
     ) u_status_cdc (
         .tx_clk    (clk),
         .tx_reset  (core_logic_copies[1]),

@@ -67,7 +67,7 @@ module srs_scheduler (
     localparam [1:0] READY     = 2'd2;
     localparam [1:0] READING   = 2'd3;
 
-    localparam [22:0] DEFAULT_SETTINGS = {8'd4, 8'd32, 2'd2, 5'd20};
+    `include "srs_params.vh"
 
     // ========================================================================
     // Hop buffer halves and the queue of complete hops

@@ -14,8 +14,9 @@ ifeq ($(SRS_ROOT),)
 endif
 export SRS_ROOT
 
-export VERILOG_FILES ?= $(sort $(wildcard $(SRS_ROOT)/rtl/*.v))
-export SDC_FILE      = $(SRS_ROOT)/flow/sdc/srs_lane.sdc
+export VERILOG_FILES        ?= $(sort $(wildcard $(SRS_ROOT)/rtl/*.v))
+export VERILOG_INCLUDE_DIRS ?= $(SRS_ROOT)/rtl
+export SDC_FILE             = $(SRS_ROOT)/flow/sdc/srs_lane.sdc
 
 # Two 64x256 hop buffers and eight 256x128 estimate stores
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \

@@ -14,8 +14,9 @@ ifeq ($(SRS_ROOT),)
 endif
 export SRS_ROOT
 
-export VERILOG_FILES ?= $(sort $(wildcard $(SRS_ROOT)/rtl/*.v))
-export SDC_FILE      = $(SRS_ROOT)/flow/sdc/srs_recon.sdc
+export VERILOG_FILES        ?= $(sort $(wildcard $(SRS_ROOT)/rtl/*.v))
+export VERILOG_INCLUDE_DIRS ?= $(SRS_ROOT)/rtl
+export SDC_FILE             = $(SRS_ROOT)/flow/sdc/srs_recon.sdc
 
 # The filter table; the lanes and the solver are hardened partitions, kept as
 # black boxes here and read from their own views in the later stages

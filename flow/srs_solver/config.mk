@@ -14,8 +14,9 @@ ifeq ($(SRS_ROOT),)
 endif
 export SRS_ROOT
 
-export VERILOG_FILES ?= $(sort $(wildcard $(SRS_ROOT)/rtl/*.v))
-export SDC_FILE      = $(SRS_ROOT)/flow/sdc/srs_solver.sdc
+export VERILOG_FILES        ?= $(sort $(wildcard $(SRS_ROOT)/rtl/*.v))
+export VERILOG_INCLUDE_DIRS ?= $(SRS_ROOT)/rtl
+export SDC_FILE             = $(SRS_ROOT)/flow/sdc/srs_solver.sdc
 
 # One 256x32 profile memory and one 256x128 factor memory
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \

@@ -8,7 +8,7 @@ set -u
 cd "$(dirname "$0")/../.."
 out=build/top/unit
 mkdir -p "$out"
-flags="--binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT"
+flags="--binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Irtl"
 gate=tb/unit/models/ICGx1_ASAP7_75t_R.v
 top_rtl="rtl/srs_recon.v rtl/srs_skid.v rtl/srs_image_cdc.v rtl/srs_ahb_regs.v rtl/srs_est_framing.v
     rtl/srs_scheduler.v rtl/srs_readout.v rtl/srs_strip_lane.v rtl/srs_strip_centre.v rtl/srs_lag_adder.v

@@ -31,7 +31,7 @@ for file in rtl/*.v; do
 done
 
 SECONDS=0
-if ! iverilog -g2005 -s srs_recon_xcheck_tb -o "$out/xcheck.vvp" tb/xcheck/srs_recon_xcheck_tb.v \
+if ! iverilog -g2005 -I rtl -s srs_recon_xcheck_tb -o "$out/xcheck.vvp" tb/xcheck/srs_recon_xcheck_tb.v \
         "${files[@]}" rtl/models/*.v tb/scan/ICGx1_ASAP7_75t_R.v > "$out/build.log" 2>&1; then
     tail -20 "$out/build.log"
     echo "XCHECK FAIL: iverilog could not build the bench, see $out/build.log"
