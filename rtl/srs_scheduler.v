@@ -125,7 +125,10 @@ module srs_scheduler (
 
     wire start_now = (queue_count != 2'd0) & ~pass_active & ~(|lane_busy) & ~free_pending & ~solve_due & fetched & ~readout_blocks & settings_ok;
 
-    wire readout_now = request_pending & ~readout_reading & settings_ok & ~(pass_active & (pass_user_q == request_user));
+    // A readout carries the applied age slope with its start command, so it
+    // waits only for the first image after a core reset, never for a pending
+    // one
+    wire readout_now = request_pending & ~readout_reading & settings_seen & ~(pass_active & (pass_user_q == request_user));
 
     // Settings change only between passes, after the lags of the last pass
     // have reached the solver
@@ -313,9 +316,11 @@ module srs_scheduler (
     // Settings
     // ========================================================================
     // settings_valid comes from the far end of the strip, so it is registered
-    // here. It rises only with settings_loaded, which blocks the same cycle,
-    // and image_pending blocks the cycles after it, so the register never
-    // delays settings_ok.
+    // here. It rises only with settings_loaded, which blocks passes in the
+    // same cycle, and image_pending blocks them in the cycles after it, so the
+    // register never delays settings_ok. No pass runs before the first image,
+    // so apply_now takes that image in the cycle it arrives, and settings_seen
+    // lets a readout start only once settings_applied holds it.
     always @(posedge clk) begin
         if (logic_reset) begin
             settings_applied <= DEFAULT_SETTINGS;
