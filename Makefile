@@ -19,6 +19,7 @@ help:
 	@echo "vectors:  vectors (rewrites tests/cases from the reference model)"
 	@echo "checks:   model-selftest vectors-check signoff-function signoff-early"
 	@echo "          scan-flush scan-flush-LEVEL scan-flush-global-lane xcheck xcheck-broken"
+	@echo "          bench-cmac3 (the top bench's reset_fabric run at three complex MACs per lane)"
 	@echo "          formal-mutants formal-mutants-broken (proofs of the top's mutant survivors)"
 	@echo "          flat-timing flat-timing-routed flat-timing-placed flat-timing-broken check-targets check-targets-placed check-targets-broken"
 	@echo "          signoff (every level to GDS, the sign-off command, flat timing, targets, scan flush of the routed netlists)"
@@ -173,6 +174,27 @@ scan-flush-final: $(foreach level,$(LEVELS),build/$(level)/final.v)
 
 xcheck:
 	tb/xcheck/run_xcheck.sh
+
+# ----------------------------------------------------------------------------
+# Top bench at three complex MACs per lane
+# ----------------------------------------------------------------------------
+# The bench takes its expected CONFIG value from the same define as the RTL.
+# Verilator prints its own report lines, starting with "- ", after the
+# bench's last line.
+BENCH_CMAC3       := build/bench_cmac3
+BENCH_CMAC3_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                     -j 4 +define+SRS_CMAC_COUNT=3 -Irtl
+
+.PHONY: bench-cmac3
+bench-cmac3:
+	rm -rf $(BENCH_CMAC3)
+	mkdir -p $(BENCH_CMAC3)
+	verilator $(BENCH_CMAC3_FLAGS) --top-module srs_recon_tb --Mdir $(BENCH_CMAC3)/obj -o bench \
+	    rtl/srs_*.v rtl/models/*.v tb/scan/ICGx1_ASAP7_75t_R.v tb/srs_recon_tb.v > $(BENCH_CMAC3)/build.log 2>&1 \
+	    || (tail -20 $(BENCH_CMAC3)/build.log; exit 1)
+	timeout 600 $(BENCH_CMAC3)/obj/bench +test=reset_fabric +period_ns=1.111 > $(BENCH_CMAC3)/run.log 2>&1; \
+	    grep -E "BENCH|FIGURE" $(BENCH_CMAC3)/run.log | tail -3; \
+	    test "$$(grep -v '^- ' $(BENCH_CMAC3)/run.log | tail -1)" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(BENCH_CMAC3)/run.log
 
 # The four-state check must fail when one control flip-flop loses its reset.
 XCHECK_BROKEN := build/xcheck/broken
@@ -543,5 +565,5 @@ ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-jobs SIGNOFF_NICE=10 \
 	    SIGNOFF_JOBS_srs_recon=7 SIGNOFF_JOBS_srs_lane=6 SIGNOFF_JOBS_srs_solver=4
 
-ci-jobs: model-selftest vectors-check xcheck xcheck-broken signoff-function signoff-early \
+ci-jobs: model-selftest vectors-check xcheck xcheck-broken bench-cmac3 signoff-function signoff-early \
     ci-flow check-floorplan-global-lane check-floorplan-broken scan-flush-global-lane check-targets-broken

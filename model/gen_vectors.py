@@ -46,6 +46,7 @@ SETTING_REGISTERS = {"LAG_SHIFT": "lag_shift", "AVG_SHIFT": "avg_shift", "THRESH
 END, SEND, WAIT_SENT, WAIT_BEAT, REQUEST, WAIT_ACCEPT, WAIT_FIRST, WAIT_RESP = 0, 1, 2, 3, 4, 5, 6, 7
 WRITE, READ, POLL, DELAY, TREADY, GAPS, RESET, AHB_SUITE = 8, 9, 10, 11, 12, 13, 14, 15
 IRQ_CHECK, FIGURE_HOP, FIGURE_CMAC, CHECK_RATE = 16, 17, 18, 19
+CONFIG, FIRST_BEAT, CORE_HOLD = 20, 21, 22
 
 RESET_CORE, RESET_FABRIC = 1, 2
 RESET_WRITE_BEFORE, RESET_WRITE_AFTER, RESET_ARM_PACKET, RESET_ARM_REQUEST = 1 << 2, 1 << 3, 1 << 8, 1 << 9
@@ -64,6 +65,10 @@ CONTENTS = {
 
 SETTLE_CYCLES = 200
 CYCLES_PER_PASS = 6000
+FIRST_BEAT_CYCLES = 40
+PASS_QUARTER_CYCLES = 1200
+REQUEST_DELAY_CYCLES = 135  # 60 hclk cycles
+CONFIG_READS = 12
 
 # ============================================================================
 # Channels
@@ -216,6 +221,13 @@ class Run:
         self.snapshots = [[m.snapshot() for m in self.models]]
         self.known = 0
         self.released = 0
+        self.held_slopes = None
+
+    def hold_slopes(self):
+        # A settings image that arrives during a pass is applied when the pass
+        # ends, so readouts until then keep the age slope applied before it.
+        if self.held_slopes is None:
+            self.held_slopes = [block.settings["age_slope"] for block in self.models]
 
     def command(self, op, a=0, b=0):
         assert 0 <= a < (1 << 24) and 0 <= b < (1 << 32)
@@ -260,6 +272,8 @@ class Run:
         assert count <= self.released
         self.command(POLL, ADDRESS["PASS_COUNT"] | POLL_STABLE, count)
         self.known = count
+        if count == self.released:
+            self.held_slopes = None
 
     # readout
     def request(self, user, window=None, slopes=None, abandoned=False):
@@ -268,8 +282,9 @@ class Run:
         first = len(self.candidates)
         found = {}
         for b, block in enumerate(self.models):
+            applied = self.held_slopes[b] if self.held_slopes else block.settings["age_slope"]
             for count in range(low, high + 1):
-                for slope in slopes or [block.settings["age_slope"]]:
+                for slope in slopes or [applied]:
                     words = tuple(block.readout(user, self.snapshots[count][b], slope))
                     found[words] = found.get(words, 0) | (1 << b)
         for words, mask in found.items():
@@ -293,6 +308,8 @@ class Run:
     def write(self, name_or_address, value, settle=True, during_pass=False):
         address = ADDRESS.get(name_or_address, name_or_address)
         self.command(WRITE, address, value)
+        if during_pass:
+            self.hold_slopes()
         self.register_write(address, value, check=not during_pass)
         if settle and any(ADDRESS[n] == address for n in SETTING_REGISTERS):
             self.command(DELAY, SETTLE_CYCLES)
@@ -329,8 +346,10 @@ class Run:
             for name, key in SETTING_REGISTERS.items():
                 block.settings[key] = self.registers[name]
 
-    def reset(self, kind, flags=0, address=0, data=0, delay=0):
+    def reset(self, kind, flags=0, address=0, data=0, delay=0, during_pass=False):
         self.command(RESET, kind | flags | (delay << 4) | (address << 12), data)
+        if during_pass:
+            self.hold_slopes()
         if flags & RESET_WRITE_BEFORE:
             self.register_write_raw(address, data)
         if kind & RESET_CORE:
@@ -345,6 +364,21 @@ class Run:
 
     def register_write_raw(self, address, value):
         self.register_write(address, value, check=False)
+
+    def config_reads(self, fabric_reset):
+        # CONFIG is checked by the bench against its own CMAC_COUNT
+        self.command(CONFIG, int(fabric_reset), CONFIG_READS)
+        if fabric_reset:
+            self.fabric_defaults()
+        self.budget += 200
+
+    def hold_core(self, held):
+        self.command(CORE_HOLD, int(held))
+        if not held:
+            for block in self.models:
+                block.reset_core()
+            self.new_epoch()
+        self.budget += 100
 
     def models_drop(self):
         # the tail of a packet cut by a core reset arrives as a short packet
@@ -523,6 +557,32 @@ def run_csi_order():
         run.readout(1, window=(run.known, run.known))
         run.wait_passes()
     run.counters()
+
+    # A settings change or an hresetn a quarter into a pass of another user
+    # must not hold a readout of user 3 back. The readout starts within its
+    # bound, long before the pass ends, so it reads the ages from before the
+    # pass and the age slope applied before the change.
+    changes = [("AGE_SLOPE", 16), ("LAG_SHIFT", 18), ("THRESHOLD", 48), ("AVG_SHIFT", 1), (None, None)]
+    for other, (name, value) in zip((4, 5, 6, 7, 8), changes):
+        run.channel(other, amplitude=1100.0, noise=50.0)
+        run.wait_sent(run.send(other, 0))
+        run.delay(PASS_QUARTER_CYCLES)
+        if name:
+            run.write(name, value, settle=False, during_pass=True)
+        else:
+            run.reset(RESET_FABRIC, during_pass=True)
+        # the held slope shows in the data
+        if name in ("AGE_SLOPE", None):
+            snapshot = run.snapshots[run.known][0]
+            assert run.models[0].readout(3, snapshot) != run.models[0].readout(3, snapshot, run.held_slopes[0])
+        run.delay(REQUEST_DELAY_CYCLES)
+        request = run.request(3, window=(run.known, run.known))
+        run.command(REQUEST, request)
+        run.command(FIRST_BEAT, request, FIRST_BEAT_CYCLES)
+        run.command(WAIT_RESP, request)
+        run.wait_passes()
+        run.readout(3)
+    run.counters()
     return run
 
 
@@ -691,6 +751,18 @@ def run_reset_fabric():
     run.readout(4)
     run.readout(5)
     run.counters()
+
+    # CONFIG from the first cycle in which the register file answers after
+    # hresetn, then with the fabric out of reset and the core held in it
+    run.config_reads(True)
+    run.hold_core(True)
+    run.config_reads(True)
+    run.delay(400)
+    run.config_reads(False)
+    run.hold_core(False)
+    run.config_reads(False)
+    run.counters()
+    run.readout(4)
     return run
 
 

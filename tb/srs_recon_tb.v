@@ -23,6 +23,12 @@ localparam WAIT_LIMIT     = 60000;
 localparam AHB_WAIT_LIMIT = 64;
 localparam RESET_LATENCY  = 4;
 
+`ifdef SRS_CMAC_COUNT
+localparam CMAC_COUNT     = `SRS_CMAC_COUNT;
+`else
+localparam CMAC_COUNT     = 1;
+`endif
+
 localparam OP_END         = 8'd0;
 localparam OP_SEND        = 8'd1;
 localparam OP_WAIT_SENT   = 8'd2;
@@ -43,6 +49,9 @@ localparam OP_IRQ_CHECK   = 8'd16;
 localparam OP_FIGURE_HOP  = 8'd17;
 localparam OP_FIGURE_CMAC = 8'd18;
 localparam OP_CHECK_RATE  = 8'd19;
+localparam OP_CONFIG      = 8'd20;
+localparam OP_FIRST_BEAT  = 8'd21;
+localparam OP_CORE_HOLD   = 8'd22;
 
 localparam TRANS_IDLE   = 2'd0;
 localparam TRANS_BUSY   = 2'd1;
@@ -319,10 +328,11 @@ end
 // CSI requests
 // ============================================================================
 
-integer request_target = 0;
-integer request_next = 0;
-integer requests_accepted = 0;
-integer responses_finished = 0;
+integer    request_target = 0;
+integer    request_next = 0;
+integer    requests_accepted = 0;
+integer    responses_finished = 0;
+reg [31:0] request_cycle [0:MAX_REQUESTS-1];
 
 always @(posedge clk) begin : requester
     reg accepted;
@@ -332,6 +342,7 @@ always @(posedge clk) begin : requester
             `FAIL(("request %0d accepted while response %0d is outstanding, cycle %0d",
                    requests_accepted, responses_finished, cycle))
         requests_accepted <= requests_accepted + 1;
+        request_cycle[requests_accepted] <= cycle;
     end
     if (!csi_req_valid || accepted) begin
         if (request_next < request_target && request_next < request_count) begin
@@ -358,6 +369,7 @@ reg [7:0]   feasible = 8'd0;
 reg [7:0]   branches = 8'hFF;
 reg [1:0]   response_state [0:MAX_REQUESTS-1];
 reg [0:0]   response_seen  [0:MAX_REQUESTS-1];
+reg [31:0]  response_first [0:MAX_REQUESTS-1];
 reg         holding = 1'b0;
 reg [272:0] held_beat = 273'd0;
 
@@ -385,8 +397,11 @@ always @(posedge clk) begin : response_check
         responses_finished <= requests_accepted;
         response_active = 1'b0;
     end else if (rst_n) begin
-        if (m_axis_csi_tvalid && !response_active && responses_finished < requests_accepted)
+        if (m_axis_csi_tvalid && !response_active && responses_finished < requests_accepted) begin
             response_seen[responses_finished] <= 1'b1;
+            if (!response_seen[responses_finished])
+                response_first[responses_finished] <= cycle;
+        end
         if (m_axis_csi_tvalid && m_axis_csi_tready) begin
             if (!response_active) begin
                 if (responses_finished >= requests_accepted)
@@ -843,6 +858,52 @@ task apply_reset;
 endtask
 
 // ============================================================================
+// CONFIG reads
+// ============================================================================
+
+task config_reads;
+    input         pulse;
+    input integer count;
+    integer       read;
+    integer       wrong;
+    begin
+        @(posedge hclk);
+        #(0.1);
+        if (pulse) begin
+            hresetn = 1'b0;
+            repeat (8)
+                @(posedge hclk);
+            #(0.1);
+            hresetn = 1'b1;
+        end
+
+        // back to back, the first address phase in the first cycle after hresetn rises
+        transfer_count = 0;
+        for (read = 0; read < count; read = read + 1)
+            add_transfer(TRANS_NONSEQ, 1'b1, ADDRESS_CONFIG, 1'b0, 32'd0, 1'b0, 32'd0);
+        if (pulse)
+            transfer_waits[0] = ANY_WAITS;
+        drive_address(0);
+        ahb_run(1'b1);
+
+        wrong = 0;
+        for (read = 0; read < count; read = read + 1)
+            if (transfer_result[read] !== CMAC_COUNT)
+                wrong = wrong + 1;
+        if (wrong != 0) begin
+            $write("CONFIG reads");
+            for (read = 0; read < count; read = read + 1)
+                $write(" %h", transfer_result[read]);
+            $display("");
+            if (pulse)
+                `FAIL(("CONFIG differs from CMAC_COUNT %0d on %0d of %0d reads after hresetn", CMAC_COUNT, wrong, count))
+            else
+                `FAIL(("CONFIG differs from CMAC_COUNT %0d on %0d of %0d reads", CMAC_COUNT, wrong, count))
+        end
+    end
+endtask
+
+// ============================================================================
 // Sequencer
 // ============================================================================
 
@@ -877,6 +938,8 @@ initial begin : sequencer
     for (c = 0; c < MAX_REQUESTS; c = c + 1) begin
         response_state[c] = 2'd0;
         response_seen[c] = 1'b0;
+        request_cycle[c] = 32'd0;
+        response_first[c] = 32'd0;
     end
     source_random = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     ready_random = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
@@ -1056,6 +1119,32 @@ initial begin : sequencer
                 if (packet_end[argument_a] - packet_start[argument_a] != packets[argument_a][31:16] - 1)
                     `FAIL(("packet %0d took %0d cycles for %0d beats with a free buffer half", argument_a,
                            packet_end[argument_a] - packet_start[argument_a] + 1, packets[argument_a][31:16]))
+            end
+            OP_CONFIG: begin
+                config_reads(argument_a[0], argument_b);
+            end
+            OP_FIRST_BEAT: begin
+                while (requests_accepted <= argument_a) begin
+                    @(posedge clk);
+                    timeout = timeout + 1;
+                    if (timeout > WAIT_LIMIT)
+                        `FAIL(("request %0d not accepted", argument_a))
+                end
+                while (response_seen[argument_a] == 1'b0 && cycle - request_cycle[argument_a] <= argument_b + 2)
+                    @(posedge clk);
+                @(posedge clk);
+                if (response_seen[argument_a] == 1'b0 || response_first[argument_a] - request_cycle[argument_a] > argument_b)
+                    `FAIL(("response %0d to user %0d shows no beat within %0d cycles of its request at cycle %0d",
+                           argument_a, requests[argument_a][3:0], argument_b, request_cycle[argument_a]))
+                $display("response %0d first beat %0d cycles after its request", argument_a,
+                         response_first[argument_a] - request_cycle[argument_a]);
+            end
+            OP_CORE_HOLD: begin
+                @(posedge clk);
+                #(0.1);
+                rst_n = !argument_a[0];
+                repeat (2 * RESET_LATENCY)
+                    @(posedge clk);
             end
             default: begin
                 `FAIL(("unknown command %h at %0d", op, pc))
