@@ -64,18 +64,27 @@ block counts beats from zero and restarts at each beat with tlast. A packet
 is processed only when tlast is on beat 255. Any other packet is discarded
 through its tlast, starts no pass and increments DROP_COUNT.
 
-tready is low while both hop buffer halves are in use and while the core
-logic is in reset. Otherwise the block accepts one beat per cycle.
+The port is a two-entry buffer with a registered tready. Once both hop
+buffer halves are in use, the first beat of the next packet waits in that
+buffer, and tready falls when the buffer is full, so up to two beats more
+are accepted. They wait there in order until a half is free, and a packet
+that ends among them is counted when it is framed. tready is also low while
+the core logic is in reset. Otherwise the block accepts one beat per cycle.
 
 2.2 CSI request and response
 ----------------------------
 
 A request is one handshake on csi_req. The block accepts one request at a
-time. csi_req_ready is low from the accepted request until its response has
-sent its last beat, and while the core logic is in reset.
+time. csi_req_ready falls in the cycle after a request is accepted and rises
+in the cycle after the handshake of its response's last beat. It is also
+low while the core logic is in reset, and high at every other time. A
+request made while the core waits for its first settings image after rst_n
+is accepted and answered once the image has arrived.
 
 A response is 256 beats. Beat 4q + l carries point q (q = 16h + p, hop h and
-grid point p) of antennas 8l to 8l+7, with tlast on beat 255. Each point is
+grid point p) of antennas 8l to 8l+7, antenna a of the beat in bits
+32a+31:32a with I in the low half as on the input, and tlast is on beat 255.
+Each point is
 weighted by its hop's age as the specification's section 8 defines, and a
 hop that was never written since the core reset gives zero points. The tuser
 field is given in the following table.
@@ -121,10 +130,18 @@ Offset    Name         Access  Reset       Fields
 ========  ===========  ======  ==========  ===========================================
 
 Unused bits read as zero. The counters wrap at 65,536. They are kept in the
-core clock domain and reach the registers by the status crossing, so a read
-returns a value at most about 20 hclk cycles old. An IRQ_STATUS bit is set
-when the matching counter, as received, changes. ahb_irq is high while any
-IRQ_STATUS bit and its enable are both 1.
+core clock domain and reach the registers by the status crossing. At the
+rated clocks a read returns every count whose event (the end of a pass, the
+tlast of a dropped packet, the handshake of a response's last beat) came at
+least 13 hclk cycles before the end of the read's address phase, including
+the wait for a handshake of the crossing that is already under way. After
+hresetn the counters read 0 and CONFIG reads 2, and after rst_n alone the
+counters keep their previous values, until the core's image arrives, within
+13 hclk cycles of the reset's end.
+
+An IRQ_STATUS bit is set when the matching counter, as received, changes.
+A counter change received in the cycle of a clear sets the bit again.
+ahb_irq is high while any IRQ_STATUS bit and its enable are both 1.
 
 4. AHB-Lite transfers
 =====================
@@ -139,7 +156,7 @@ Read                                           Zero wait states, the register's 
 Write                                          Zero wait states. The register takes the
                                                value at the end of the data phase.
 Read whose address phase is the data phase     One wait state. The read returns the
-of a write                                     value just written.
+of a write                                     register's value after the write.
 Back-to-back writes                            Zero wait states each
 Transfer whose address phase falls while the   The address phase is captured. The data
 register file is still in reset after          phase has wait states until the register
@@ -179,4 +196,6 @@ hresetn alone          The register file returns to its reset values, IRQ_STATUS
 
 The minimum reset length is 16 clk cycles and 4 hclk cycles for rst_n, and
 8 hclk cycles for hresetn. No port accepts a transfer while the logic behind
-it is in reset.
+it is in reset. s_axis_est_tready, csi_req_ready and m_axis_csi_tvalid fall
+at the fourth rising edge of clk after rst_n falls. A transfer that
+completes at or before that edge is abandoned with its packet or response.
