@@ -251,6 +251,10 @@ hclk   2.5 ns (400 MHz)    10 ns         5 / 10 ps           160 / 110 ps       
                                                                                 register file
 =====  ==================  ============  ==================  =================  =================
 
+hclk may stop once the first settings image after rst_n has reached the
+core, and clk may stop while the core is idle. The crossings resume when the
+clock runs again.
+
 4.2 Insertion delay
 -------------------
 

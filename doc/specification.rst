@@ -174,8 +174,8 @@ therefore the number of passes that have completed since the hop was written.
 The top adds the four lanes' lag sums component by component into 44-bit
 sums L(k), which cannot overflow. The solver processes one user-hop in at most
 1,500 cycles from its first lag word to its last tap, at any CMAC_COUNT. The
-steps below are written as integer pseudo-code. Settings come from the
-registers of section 10 as sampled at the solve's first lag word.
+steps below are written as integer pseudo-code. A solve uses the settings
+image of the pass whose lags it takes.
 
 6.1 Profile
 -----------
@@ -357,7 +357,11 @@ The hop scheduler in the top runs the passes in the order in which valid hops
 complete. All four lanes run each pass together. A pass starts when its hop is
 complete, the lanes are idle, the previous pass's lag sums have been handed to
 the solver, the filter fetch for its user is done, and no readout of the same
-user is running.
+user is running. When nothing else holds it, the pass starts 31 cycles after
+the estimate port accepts the last beat of its hop, most of them taken by
+the fetch. A
+readout of the same user accepted up to 30 cycles after that beat then goes
+first, and one accepted 31 cycles or more after it follows the pass.
 
 These rules decide every case in which requests meet.
 
