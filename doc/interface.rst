@@ -135,9 +135,9 @@ rated clocks a read returns every count whose event (the end of a pass, the
 tlast of a dropped packet, the handshake of a response's last beat) came at
 least 13 hclk cycles before the end of the read's address phase, including
 the wait for a handshake of the crossing that is already under way. After
-hresetn the counters read 0 and CONFIG reads 2, and after rst_n alone the
-counters keep their previous values, until the core's image arrives, within
-13 hclk cycles of the reset's end.
+hresetn the counters read 0, and after rst_n alone they keep their previous
+values, until the core's image arrives, within 13 hclk cycles of the reset's
+end. CONFIG reads CMAC_COUNT at all times, in reset too.
 
 An IRQ_STATUS bit is set when the matching counter, as received, changes.
 A counter change received in the cycle of a clear sets the bit again.

@@ -378,14 +378,14 @@ Readout of user u while a pass of user v runs  Both proceed. A pass write wins t
                                                next free cycle.
 Request for a user never sounded               All 256 beats are zero, with the valid bit of
                                                tuser clear.
-Settings image reaching the core               With no pass running or waiting and the last
-                                               pass's lags handed to the solver, the core
-                                               applies an image in the cycle after it
-                                               arrives. An image that arrives while a pass
-                                               runs or waits, or before its lag hand-off, is
-                                               applied after that hand-off. A readout uses
-                                               the age slope of the image applied when it
-                                               starts.
+Settings image reaching the core               With no pass running and the last pass's lags
+                                               handed to the solver, the core applies an
+                                               image as soon as it arrives, and otherwise
+                                               after that hand-off. A pass waiting to start
+                                               is held until a pending image is applied, so
+                                               it runs with that image. A readout uses the
+                                               age slope of the image applied when it
+                                               starts, and never waits for a pending one.
 =============================================  ==============================================
 
 A readout therefore returns, for each hop, either wholly the estimate before
