@@ -137,7 +137,7 @@ least 13 hclk cycles before the end of the read's address phase, including
 the wait for a handshake of the crossing that is already under way. After
 hresetn the counters read 0, and after rst_n alone they keep their previous
 values, until the core's image arrives, within 13 hclk cycles of the reset's
-end. CONFIG reads CMAC_COUNT at all times, in reset too.
+end. CONFIG reads CMAC_COUNT at every read, also while rst_n is low.
 
 An IRQ_STATUS bit is set when the matching counter, as received, changes.
 A counter change received in the cycle of a clear sets the bit again.
