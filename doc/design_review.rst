@@ -7,7 +7,8 @@ srs_recon: design review table
 
 The architecture plan was reviewed before design work by reviewers who saw
 only the statement of work and the plan. A second review of the plan added
-cases C1 to C6, and the project's own work added D1 to D9.
+cases C1 to C6, and the project's own work added D1 to D12. The change of the
+solve in D12 was reviewed in the same way, which added R1 to R5.
 Each row gives the failing case, its severity, the fix taken and the test or
 run that covers it. Runs are named as the sign-off command names them
 (test=NAME), and partition benches as tb/unit files.
@@ -268,3 +269,78 @@ run that covers it. Runs are named as the sign-off command names them
      - Run recon_route_10, build 4 (the report that calls for it); builds
        6 and 7 of the same run: flat timing holds at SS and FF on the
        global route
+   * - D10
+     - hresetn alone, with the core running: CONFIG read 0x00000002 on its
+       first five reads after the reset and on every read while rst_n was
+       held low, because the status crossing's reset image held a literal 2
+       in the CMAC field. The settings defaults stood as three more literal
+       copies.
+     - Serious
+     - One include file holds CMAC_COUNT and the settings defaults, and
+       the lane, the crossings' reset images, the scheduler and the
+       register file take them from it.
+     - Bench run test=reset_fabric (24 CONFIG reads after hresetn, with
+       and without rst_n); make bench-cmac3 (the same run built at
+       CMAC_COUNT 3)
+   * - D11
+     - A write of AGE_SLOPE, LAG_SHIFT, THRESHOLD or AVG_SHIFT, or an
+       hresetn, during a pass of user v held a readout of user u until
+       that pass ended (first beat 3,602 cycles after the request instead
+       of 23), since every pending image held readouts.
+     - Serious
+     - A readout waits only for the first image after a core reset and
+       carries the applied age slope (specification, section 9).
+     - Bench run test=csi_order (five such changes, first beat within 40
+       cycles, data with the applied slope)
+   * - D12
+     - A four-path channel of delay spread 0.1 cycle per RB at 10 dB SNR:
+       the solved filters left 9.7 to 10.7 dB of error against 12.6 to
+       13.3 dB of the default interpolator. The clamped sidelobes of the
+       eight-lag transform made the floor zero, and the floor left in the
+       profile rebuilt to a false correlation at the half-integer lags.
+     - Serious
+     - The lags are windowed before the transform, the floor is the lowest
+       mean of four aligned bins, and the kept bins lose the floor, which
+       returns only as the loading (specification, 6.1 to 6.3).
+     - Bench run test=smoothing (hops 2 and 3 at least 1 dB below hops 0
+       and 1, two channels through the RTL, six more on the model); model
+       selftest
+   * - R1
+     - Four paths at 30 dB SNR and X(0) = 256: the floor rounds to zero,
+       the loading Rr(0) >> 12 is one LSB, the last pivot reaches the
+       clamp and the taps saturate, up to 41.8 dB worse than the default.
+     - Serious
+     - The lag loading is Rr(0) >> 8, and section 6.1 gives the X(0) range
+       that LAG_SHIFT is chosen for.
+     - Model selftest (a weak user of one path at 30 dB SNR within 1 dB of
+       the default; it fails with Rr(0) >> 12)
+   * - R2
+     - A noise-free single path at delay 0: the rebuilt correlation falls
+       with the window (0.95 at lag 1, 0.04 at lag 7), and the solved
+       filters stay 3.0, 5.0 and 6.2 dB short of the Wiener filter of the
+       true statistics at 10, 20 and 30 dB SNR.
+     - Minor
+     - None. Dividing by the window makes A indefinite, and a wider window
+       loses to the default at 30 dB. Listed in the specification's known
+       limitations.
+     - Specification, section 17
+   * - R3
+     - 30 dB SNR on near-flat channels (delay spread 0.05 cycle per RB or
+       less): the default interpolator is better by 0.16 to 0.35 dB.
+     - Minor
+     - None that holds over the whole range of channels. Listed in the
+       specification's known limitations.
+     - Specification, section 17
+   * - R4
+     - Above about 20 dB SNR the floor is set by the window's leakage (6.7
+       times the noise at 30 dB), while section 6.3 called nf << 5 the
+       noise power.
+     - Minor
+     - Section 6.3 says that the loading holds the leakage there.
+     - Specification, section 6.3
+   * - R5
+     - Section 6.2 said "four adjacent bins" while its formula takes
+       aligned groups, and section 17 still described the old floor.
+     - Minor
+     - Both corrected.
+     - Specification, sections 6.2 and 17
