@@ -137,13 +137,6 @@ class Channel:
         return pack_beats(samples, hop)
 
 
-def impulse_beats(rb, value):
-    # one sample (value, 0) on antenna 0 of lane 0, every other sample zero
-    beats = [0] * model.BEATS
-    beats[4 * rb] = model.pack_iq((value, 0))
-    return beats
-
-
 def pair_beats(first, second):
     # samples first and second on RBs 0 and 1 of antenna 0 of lane 0, every other sample zero
     beats = [0] * model.BEATS
@@ -191,10 +184,6 @@ def probe(beats, settings):
     block = model.Block(dict(model.DEFAULT_SETTINGS, **settings))
     block.packet(beats, 0)
     return block.pass_log[-1]["lags"], block.last_debug, block.pass_log[-1]["taps"]
-
-
-def threshold_level(noise_floor, threshold):
-    return min(65535, (noise_floor * threshold) >> 4)
 
 
 # ============================================================================
@@ -830,12 +819,15 @@ def run_numeric():
     # Profile edges. Each case is the first hop of its user, and that user's
     # next hop, two passes later, is filtered with the taps solved from it.
 
-    # A single sample of 1024 gives X(0) = 1 and a flat profile of one LSB. At
-    # threshold 15 the level is 15/16, floored to 0, so every bin is kept.
+    # Samples of 2688 and 1536 on neighbouring RBs give X(0) = 9, X(1) = 3
+    # and a profile of one to three LSB with a floor of 1. At threshold 15 the
+    # level is 15/16, floored to 0, so the floor decides, and bins of 2 and 3
+    # are kept as 1 and 2.
     run.write("THRESHOLD", 15)
-    beats = impulse_beats(20, 1024)
+    beats = pair_beats((2688, 0), (1536, 0))
     _, debug, taps = probe(beats, run.models[0].settings)
-    assert debug["P"] == [1] * model.BINS and debug["nf"] * 15 == 15 and debug["thr"] == 0
+    assert debug["X"][:2] == [(9, 0), (3, 0)] and debug["nf"] == 1 and debug["thr"] == 0
+    assert debug["Q"] == [p - 1 if p > 1 else 0 for p in debug["P"]] and set(debug["Q"]) == {0, 1, 2}
     assert any(tap != (0, 0) for row in taps for tap in row)
     run.wait_sent(run.send(12, 0, beats=beats))
     run.wait_passes()
@@ -852,22 +844,20 @@ def run_numeric():
     run.wait_passes()
     run.write("LAG_SHIFT", 20)
 
-    # A single path whose first negative sidelobe falls on bin 31, so the
-    # noise floor is the last bin alone, and a floor taken without it would
-    # keep other bins.
-    threshold = run.models[0].settings["threshold"]
+    # A single path in bins 11 to 14 over noise whose lowest group of four
+    # bins is the last (bins 28 to 31), so the floor comes from that group
+    # alone, and at least four kept bins would change with a floor taken
+    # without it.
     for _ in range(100):
-        channel = Channel(random.Random(run.rng.getrandbits(32)), kind="single", amplitude=300.0, noise=600.0,
-                          delay=2.4)
+        channel = Channel(random.Random(run.rng.getrandbits(32)), kind="single", amplitude=600.0, noise=600.0,
+                          delay=12.4)
         beats = channel.sound(0)
         _, debug, _ = probe(beats, run.models[0].settings)
-        profile = debug["P"]
-        rest = min(profile[:model.BINS - 1])
-        moved = [p for p in profile if threshold_level(profile[-1], threshold) < p <= threshold_level(rest, threshold)]
-        if profile[-1] < rest and len(moved) >= 4:
+        means = [sum(debug["P"][4 * j:4 * j + 4]) >> 2 for j in range(model.BINS // 4)]
+        if debug["nf"] == means[-1] < min(means[:-1]) and sum(1 for q in debug["Q"] if q) >= 4:
             break
     else:
-        raise AssertionError("no profile with its floor in bin 31")
+        raise AssertionError("no profile with its floor in bins 28 to 31")
     run.channels[14] = channel
     run.send(14, 0, beats=beats)
 
@@ -883,15 +873,22 @@ def run_numeric():
 
     # Saturation corners of the solver, read back the same way.
 
-    # One sample of 245 at lag_shift 0 gives a flat profile of 60,025. Its
-    # level of 120,050 saturates at 65,535, so every bin is dropped and the
-    # taps are zero, where a level wrapped to 16 bits would keep every bin.
-    run.write("LAG_SHIFT", 0)
-    beats = impulse_beats(9, 245)
+    # Samples of 400 and 200 on neighbouring RBs at lag_shift 1 give a
+    # profile of 5,742 to 44,257 with a floor of 7,012. At threshold 150 its
+    # level of 65,737 saturates at 65,535, so every bin is dropped and the
+    # taps are zero, where a level wrapped to 16 bits (201) would keep most.
+    run.write("LAG_SHIFT", 1)
+    run.write("THRESHOLD", 150)
+    beats = pair_beats((400, 0), (200, 0))
     _, debug, taps = probe(beats, run.models[0].settings)
-    assert debug["P"] == [60025] * model.BINS and debug["thr"] == 65535 and not any(debug["Q"])
+    wrapped = (debug["nf"] * 150 >> 4) & 0xFFFF
+    assert debug["nf"] == 7012 and debug["thr"] == 65535 and not any(debug["Q"])
+    assert sum(1 for p in debug["P"] if p > max(wrapped, debug["nf"])) > model.BINS // 2
     assert all(tap == (0, 0) for row in taps for tap in row)
-    run.send(8, 0, beats=beats)
+    run.wait_sent(run.send(8, 0, beats=beats))
+    run.wait_passes()
+    run.write("THRESHOLD", 32)
+    run.write("LAG_SHIFT", 0)
 
     # Samples 400 and -400j on neighbouring RBs give L(1) = -160,000j, which
     # saturates to -131,072 at lag_shift 0.
@@ -906,7 +903,7 @@ def run_numeric():
     # give an ill-conditioned system. Row sums and scaled results saturate at
     # both signs. The seed is the first from 0 up that does this at this
     # amplitude and noise.
-    channel = Channel(random.Random(1299), kind="spread", amplitude=1000.0, noise=5.0)
+    channel = Channel(random.Random(0), kind="spread", amplitude=1000.0, noise=5.0)
     beats = channel.sound(0)
     lags, _, _ = probe(beats, run.models[0].settings)
     shift = (lags[0][0] // 3).bit_length() - 1
@@ -962,8 +959,8 @@ def run_settings():
         image[SETTING_REGISTERS[name]] = value
         images.append(dict(image))
     run = Run("settings", 1010, branches=len(images))
-    # a weak user keeps the noise floor above the profile's sidelobes, so the threshold acts
-    run.channel(4, amplitude=500.0, noise=1200.0)
+    # a user at about 4 dB SNR, whose taps differ under every image
+    run.channel(4, amplitude=1000.0, noise=600.0)
     run.send(4, 0)
     run.wait_sent(run.send(4, 1))
     run.wait_passes()
@@ -984,6 +981,7 @@ def run_settings():
     run.wait_passes()
     run.readout(4)
     run.counters()
+    assert all(count == len(images) for _, _, count in run.requests)
     return run
 
 
