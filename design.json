@@ -49,6 +49,7 @@
       "+test=reset_fabric",
       "+test=reset_sweep +seed=2",
       "+test=numeric",
+      "+test=smoothing",
       "+test=misframe",
       "+test=settings"
     ]

@@ -927,6 +927,102 @@ def run_numeric():
     return run
 
 
+# ============================================================================
+# Smoothing of the solved filters
+# ============================================================================
+
+SMOOTHING_AMPLITUDE = 6000.0
+SMOOTHING_SNR_DB = 10.0
+SMOOTHING_PATHS = 4
+SMOOTHING_SPREAD = 0.1
+SMOOTHING_MARGIN_DB = 1.0
+SMOOTHING_USERS = (3, 11)
+SMOOTHING_MODEL_CHANNELS = 6
+
+
+class StaticChannel:
+    """Multipath channel over the 64 RB of a hop, the same in every hop."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.delays = [rng.uniform(0.0, SMOOTHING_SPREAD) for _ in range(SMOOTHING_PATHS)]
+        deviation = math.sqrt(0.5 / SMOOTHING_PATHS)
+        self.gains = [[complex(rng.gauss(0, deviation), rng.gauss(0, deviation)) for _ in range(SMOOTHING_PATHS)]
+                      for _ in range(model.ANTENNAS)]
+        self.noise = SMOOTHING_AMPLITUDE * math.sqrt(0.5 * 10 ** (-SMOOTHING_SNR_DB / 10))
+
+    def response(self, antenna, rb):
+        # delays in cycles per RB
+        value = sum(gain * cmath.exp(-2j * math.pi * delay * rb) for gain, delay in zip(self.gains[antenna], self.delays))
+        return SMOOTHING_AMPLITUDE * value
+
+    def sound(self):
+        rng = self.rng
+        samples = []
+        for antenna in range(model.ANTENNAS):
+            row = []
+            for rb in range(model.RBS):
+                noise = complex(rng.gauss(0, self.noise), rng.gauss(0, self.noise))
+                row.append(quantise(self.response(antenna, rb) + noise))
+            samples.append(row)
+        return pack_beats(samples, 0)
+
+
+def grid_error(channel, words):
+    # error of each hop's grid points against the channel at RB 4p + 1.5, in dB of its power
+    figures = []
+    for hop in range(model.HOPS):
+        error = 0.0
+        power = 0.0
+        for point in range(model.POINTS):
+            for lane in range(model.LANES):
+                tuser, data = words[model.LANES * (model.POINTS * hop + point) + lane]
+                assert (tuser >> 4) & 3 == hop and (tuser >> 6) & 15 == point and (tuser >> 10) & 3 == lane
+                assert (tuser >> 12) & 1, "hop %d of the readout is not valid" % hop
+                for a in range(model.LANE_ANTENNAS):
+                    estimate = complex(*model.unpack_iq(data >> (32 * a)))
+                    truth = channel.response(model.LANE_ANTENNAS * lane + a, 4 * point + 1.5)
+                    error += abs(estimate - truth) ** 2
+                    power += abs(truth) ** 2
+        figures.append(10 * math.log10(error / power))
+    return figures
+
+
+def check_smoothing(label, figures):
+    # Hops 0 and 1 are filtered with the default taps, hops 2 and 3 with the
+    # taps solved from hops 0 and 1.
+    print("smoothing %-9s hops 0 to 3 %s dB" % (label, " ".join("%6.2f" % value for value in figures)))
+    if max(figures[2:]) > min(figures[:2]) - SMOOTHING_MARGIN_DB:
+        raise AssertionError("%s: the solved filters of hops 2 and 3 (%.2f, %.2f dB) are not %.1f dB below the "
+                             "default taps of hops 0 and 1 (%.2f, %.2f dB)"
+                             % ((label,) + tuple(figures[2:]) + (SMOOTHING_MARGIN_DB,) + tuple(figures[:2])))
+
+
+def run_smoothing():
+    run = Run("smoothing", 1111)
+    run.write("AGE_SLOPE", 0)
+    for user in SMOOTHING_USERS:
+        channel = StaticChannel(random.Random(run.rng.getrandbits(32)))
+        for hop in range(model.HOPS):
+            run.send(user, hop, beats=channel.sound())
+        run.wait_sent(len(run.packets) - 1)
+        run.wait_passes()
+        _, first, count = run.requests[run.readout(user)]
+        assert count == 1
+        check_smoothing("user %d" % user, grid_error(channel, run.candidates[first][1]))
+    run.counters()
+
+    # Further channels go through the model alone, because the bench has no
+    # time for them.
+    for trial in range(SMOOTHING_MODEL_CHANNELS):
+        channel = StaticChannel(random.Random(run.rng.getrandbits(32)))
+        block = model.Block(dict(model.DEFAULT_SETTINGS, age_slope=0))
+        for hop in range(model.HOPS):
+            block.packet(channel.sound(), hop << 4)
+        check_smoothing("model %d" % trial, grid_error(channel, block.readout(0)))
+    return run
+
+
 def run_misframe():
     run = Run("misframe", 909)
     for user in (0, 1):
@@ -986,7 +1082,7 @@ def run_settings():
 
 
 RUNS = [run_workload, run_backpressure, run_csi_order, run_ahb, run_reset_core, run_reset_fabric,
-        run_reset_sweep, run_numeric, run_misframe, run_settings]
+        run_reset_sweep, run_numeric, run_smoothing, run_misframe, run_settings]
 
 
 def main():
