@@ -1,5 +1,5 @@
 // ============================================================================
-// srs_solver_input.v : lag scaling, settings sample and lag words
+// srs_solver_input.v : lag scaling, window, settings sample and lag words
 // ============================================================================
 module srs_solver_input (
     input  wire        clk,
@@ -57,16 +57,18 @@ module srs_solver_input (
     end
 
     // ------------------------------------------------------------------------
-    // Shift and saturate
+    // Shift, saturate and window weight
     // ------------------------------------------------------------------------
-    reg collecting;
+    reg       collecting;
+    reg       product_valid;
+    reg [2:0] product_index;
 
     always @(posedge clk) begin
         if (reset)
             collecting <= 1'b0;
         else if (take)
             collecting <= 1'b1;
-        else if (lags_done)
+        else if (product_valid && (product_index == 3'd7))
             collecting <= 1'b0;
     end
 
@@ -76,6 +78,7 @@ module srs_solver_input (
 
     reg        scaled_valid;
     reg [2:0]  scaled_index;
+    reg [8:0]  scaled_window;
     reg [17:0] scaled_re;
     reg [17:0] scaled_im;
 
@@ -90,20 +93,60 @@ module srs_solver_input (
         scaled_index <= lag_index;
         scaled_re    <= sat18(shifted_re);
         scaled_im    <= sat18(shifted_im);
+        case (lag_index)
+            3'd0:    scaled_window <= 9'd256;
+            3'd1:    scaled_window <= 9'd493;
+            3'd2:    scaled_window <= 9'd437;
+            3'd3:    scaled_window <= 9'd354;
+            3'd4:    scaled_window <= 9'd256;
+            3'd5:    scaled_window <= 9'd158;
+            3'd6:    scaled_window <= 9'd75;
+            default: scaled_window <= 9'd19;
+        endcase
     end
 
     // ------------------------------------------------------------------------
-    // Weight and pair lags 2q and 2q+1 into one word
+    // Window product in two stages
     // ------------------------------------------------------------------------
-    wire        doubled    = scaled_index != 3'd0;
-    wire [19:0] weighted_re = doubled ? {scaled_re[17], scaled_re, 1'b0} : {{2{scaled_re[17]}}, scaled_re};
-    wire [19:0] weighted_im = doubled ? {scaled_im[17], scaled_im, 1'b0} : {{2{scaled_im[17]}}, scaled_im};
+    // The 18x9 product is split at bit 4 of the window, so that each stage
+    // holds one short product or one add.
+    wire signed [5:0] window_low  = {2'b0, scaled_window[3:0]};
+    wire signed [5:0] window_high = {1'b0, scaled_window[8:4]};
+
+    reg signed [23:0] low_re;
+    reg signed [23:0] low_im;
+    reg signed [23:0] high_re;
+    reg signed [23:0] high_im;
+
+    always @(posedge clk) begin
+        if (reset)
+            product_valid <= 1'b0;
+        else
+            product_valid <= scaled_valid;
+    end
+
+    always @(posedge clk) begin
+        product_index <= scaled_index;
+        low_re        <= $signed(scaled_re) * window_low;
+        low_im        <= $signed(scaled_im) * window_low;
+        high_re       <= $signed(scaled_re) * window_high;
+        high_im       <= $signed(scaled_im) * window_high;
+    end
+
+    wire signed [27:0] windowed_re = {{4{low_re[23]}}, low_re} + {high_re, 4'b0};
+    wire signed [27:0] windowed_im = {{4{low_im[23]}}, low_im} + {high_im, 4'b0};
+
+    // ------------------------------------------------------------------------
+    // Pair lags 2q and 2q+1 into one word
+    // ------------------------------------------------------------------------
+    wire [19:0] tapered_re = windowed_re[27:8];
+    wire [19:0] tapered_im = windowed_im[27:8];
 
     wire pair_clk;
 
     srs_clock_gate u_pair_gate (
         .clk         (clk),
-        .enable      (scaled_valid && !scaled_index[0]),
+        .enable      (product_valid && !product_index[0]),
         .test_enable (scan_mode),
         .gated_clk   (pair_clk)
     );
@@ -112,19 +155,19 @@ module srs_solver_input (
     reg [19:0] even_im;
 
     always @(posedge pair_clk) begin
-        even_re <= weighted_re;
-        even_im <= weighted_im;
+        even_re <= tapered_re;
+        even_im <= tapered_im;
     end
 
-    assign lag_write   = scaled_valid && scaled_index[0];
-    assign lag_address = scaled_index[2:1];
-    assign lag_wdata   = {weighted_im, even_im, weighted_re, even_re};
+    assign lag_write   = product_valid && product_index[0];
+    assign lag_address = product_index[2:1];
+    assign lag_wdata   = {tapered_im, even_im, tapered_re, even_re};
 
     always @(posedge clk) begin
         if (reset)
             lags_done <= 1'b0;
         else
-            lags_done <= lag_write && (scaled_index == 3'd7);
+            lags_done <= lag_write && (product_index == 3'd7);
     end
 
 endmodule

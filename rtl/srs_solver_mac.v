@@ -131,8 +131,10 @@ module srs_solver_mac (
 
     wire [15:0] bin_0   = profile_data[15:0];
     wire [15:0] bin_1   = profile_data[31:16];
-    wire [19:0] kept_0  = (bin_0 > level) ? {4'b0, bin_0} : 20'b0;
-    wire [19:0] kept_1  = (bin_1 > level) ? {4'b0, bin_1} : 20'b0;
+    wire [15:0] above_0 = bin_0 - noise_floor;
+    wire [15:0] above_1 = bin_1 - noise_floor;
+    wire [19:0] kept_0  = (bin_0 > level) ? {4'b0, above_0} : 20'b0;
+    wire [19:0] kept_1  = (bin_1 > level) ? {4'b0, above_1} : 20'b0;
 
     wire [19:0] cos_0   = {{4{cosine_0[15]}}, cosine_0};
     wire [19:0] cos_1   = {{4{cosine_1[15]}}, cosine_1};

@@ -137,7 +137,7 @@ module srs_solver_post (
         end
     end
 
-    wire signed [29:0] scaled    = difference_1[43:14];
+    wire signed [27:0] scaled    = difference_1[43:16];
     wire [15:0]        old_bin   = bin_3[0] ? profile_data[31:16] : profile_data[15:0];
     wire signed [16:0] fraction  = step_4 >>> avg_shift;
     wire signed [16:0] blended   = $signed({1'b0, old_4}) + fraction;
@@ -147,9 +147,9 @@ module srs_solver_post (
         difference_1 <= acc_re - acc_im;
 
         bin_2 <= bin_1;
-        if (scaled[29])
+        if (scaled[27])
             fresh_2 <= 16'd0;
-        else if (scaled > 30'sd65535)
+        else if (scaled > 28'sd65535)
             fresh_2 <= 16'hffff;
         else
             fresh_2 <= scaled[15:0];
@@ -175,11 +175,30 @@ module srs_solver_post (
         store_data    <= {averaged_5, even_bin};
     end
 
+    // Floor from the mean of each group of four bins
+    reg [17:0] group_sum;
+    reg        group_done;
+
+    wire [17:0] group_base = (bin_5[1:0] == 2'd0) ? 18'd0 : group_sum;
+    wire [15:0] group_mean = group_sum[17:2];
+
+    always @(posedge clk) begin
+        if (reset)
+            group_done <= 1'b0;
+        else
+            group_done <= bin_valid_5 && (bin_5[1:0] == 2'd3);
+    end
+
+    always @(posedge clk) begin
+        if (bin_valid_5)
+            group_sum <= group_base + {2'b0, averaged_5};
+    end
+
     always @(posedge clk) begin
         if (solve_start)
             noise_floor <= 16'hffff;
-        else if (bin_valid_5 && (averaged_5 < noise_floor))
-            noise_floor <= averaged_5;
+        else if (group_done && (group_mean < noise_floor))
+            noise_floor <= group_mean;
     end
 
     // Old word read for even bins, store of both bins after odd ones
@@ -200,14 +219,17 @@ module srs_solver_post (
     // ========================================================================
     // Threshold level
     // ========================================================================
+    // The level is max(thr, nf), so a kept bin lies above the floor it loses
     wire level_result = finished && (acc_kind == KIND_LEVEL);
+
+    wire [15:0] threshold_level = (acc_re[43:4] > 40'sd65535) ? 16'hffff : acc_re[19:4];
 
     always @(posedge clk) begin
         if (level_result) begin
-            if (acc_re[43:4] > 40'sd65535)
-                level <= 16'hffff;
+            if (threshold_level > noise_floor)
+                level <= threshold_level;
             else
-                level <= acc_re[19:4];
+                level <= noise_floor;
         end
     end
 
