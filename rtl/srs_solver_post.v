@@ -303,7 +303,7 @@ module srs_solver_post (
     end
 
     wire [21:0] floor_load = {1'b0, noise_floor, 5'b0};
-    wire [21:0] lag_load   = {12'b0, lag_re[21:12]};
+    wire [21:0] lag_load   = {8'b0, lag_re[21:8]};
     wire [21:0] wide_load  = (floor_load > lag_load) ? floor_load : lag_load;
 
     reg [4:0] top_bit;
