@@ -78,7 +78,9 @@ module srs_solver_input (
 
     reg        scaled_valid;
     reg [2:0]  scaled_index;
-    reg [8:0]  scaled_window;
+    reg [4:0]  digit_one;
+    reg [4:0]  digit_two;
+    reg [4:0]  digit_negative;
     reg [17:0] scaled_re;
     reg [17:0] scaled_im;
 
@@ -89,34 +91,98 @@ module srs_solver_input (
             scaled_valid <= lag_valid && (take || collecting);
     end
 
+    // V(k) as radix-4 digits d4 to d0 of -2 to 2, bit d of each field for digit d
     always @(posedge clk) begin
         scaled_index <= lag_index;
         scaled_re    <= sat18(shifted_re);
         scaled_im    <= sat18(shifted_im);
         case (lag_index)
-            3'd0:    scaled_window <= 9'd256;
-            3'd1:    scaled_window <= 9'd493;
-            3'd2:    scaled_window <= 9'd437;
-            3'd3:    scaled_window <= 9'd354;
-            3'd4:    scaled_window <= 9'd256;
-            3'd5:    scaled_window <= 9'd158;
-            3'd6:    scaled_window <= 9'd75;
-            default: scaled_window <= 9'd19;
+            // 493 = 2 0 -1 -1 1
+            3'd1: begin
+                digit_one      <= 5'b00111;
+                digit_two      <= 5'b10000;
+                digit_negative <= 5'b00110;
+            end
+            // 437 = 2 -1 -1 1 1
+            3'd2: begin
+                digit_one      <= 5'b01111;
+                digit_two      <= 5'b10000;
+                digit_negative <= 5'b01100;
+            end
+            // 354 = 1 2 -2 1 -2
+            3'd3: begin
+                digit_one      <= 5'b10010;
+                digit_two      <= 5'b01101;
+                digit_negative <= 5'b00101;
+            end
+            // 158 = 1 -2 2 0 -2
+            3'd5: begin
+                digit_one      <= 5'b10000;
+                digit_two      <= 5'b01101;
+                digit_negative <= 5'b01001;
+            end
+            // 75 = 0 1 1 -1 -1
+            3'd6: begin
+                digit_one      <= 5'b01111;
+                digit_two      <= 5'b00000;
+                digit_negative <= 5'b00011;
+            end
+            // 19 = 0 0 1 1 -1
+            3'd7: begin
+                digit_one      <= 5'b00111;
+                digit_two      <= 5'b00000;
+                digit_negative <= 5'b00001;
+            end
+            // 256 = 1 0 0 0 0 for lags 0 and 4
+            default: begin
+                digit_one      <= 5'b10000;
+                digit_two      <= 5'b00000;
+                digit_negative <= 5'b00000;
+            end
         endcase
     end
 
     // ------------------------------------------------------------------------
     // Window product in two stages
     // ------------------------------------------------------------------------
-    // The 18x9 product is split at bit 4 of the window, so that each stage
-    // holds one short product or one add.
-    wire signed [5:0] window_low  = {2'b0, scaled_window[3:0]};
-    wire signed [5:0] window_high = {1'b0, scaled_window[8:4]};
+    // Each digit selects 0, X or 2X, inverted when negative. The ones that
+    // complete the negations are added as digit_negative spread over the
+    // even bits.
+    function [27:0] digit_row;
+        input [17:0] value;
+        input        one;
+        input        two;
+        input        negative;
+        reg   [27:0] multiple;
+        begin
+            if (one)
+                multiple = {{10{value[17]}}, value};
+            else if (two)
+                multiple = {{9{value[17]}}, value, 1'b0};
+            else
+                multiple = 28'd0;
+            digit_row = negative ? ~multiple : multiple;
+        end
+    endfunction
 
-    reg signed [23:0] low_re;
-    reg signed [23:0] low_im;
-    reg signed [23:0] high_re;
-    reg signed [23:0] high_im;
+    wire [27:0] row_re [0:4];
+    wire [27:0] row_im [0:4];
+
+    genvar d;
+    generate
+        for (d = 0; d < 5; d = d + 1) begin : g_row
+            assign row_re[d] = digit_row(scaled_re, digit_one[d], digit_two[d], digit_negative[d]) << (2 * d);
+            assign row_im[d] = digit_row(scaled_im, digit_one[d], digit_two[d], digit_negative[d]) << (2 * d);
+        end
+    endgenerate
+
+    wire [27:0] completion = {19'b0, digit_negative[4], 1'b0, digit_negative[3], 1'b0, digit_negative[2], 1'b0,
+                              digit_negative[1], 1'b0, digit_negative[0]};
+
+    reg [27:0] low_re;
+    reg [27:0] low_im;
+    reg [27:0] high_re;
+    reg [27:0] high_im;
 
     always @(posedge clk) begin
         if (reset)
@@ -127,14 +193,14 @@ module srs_solver_input (
 
     always @(posedge clk) begin
         product_index <= scaled_index;
-        low_re        <= $signed(scaled_re) * window_low;
-        low_im        <= $signed(scaled_im) * window_low;
-        high_re       <= $signed(scaled_re) * window_high;
-        high_im       <= $signed(scaled_im) * window_high;
+        low_re        <= row_re[0] + row_re[1] + row_re[2] + completion;
+        low_im        <= row_im[0] + row_im[1] + row_im[2] + completion;
+        high_re       <= row_re[3] + row_re[4];
+        high_im       <= row_im[3] + row_im[4];
     end
 
-    wire signed [27:0] windowed_re = {{4{low_re[23]}}, low_re} + {high_re, 4'b0};
-    wire signed [27:0] windowed_im = {{4{low_im[23]}}, low_im} + {high_im, 4'b0};
+    wire [27:0] windowed_re = low_re + high_re;
+    wire [27:0] windowed_im = low_im + high_im;
 
     // ------------------------------------------------------------------------
     // Pair lags 2q and 2q+1 into one word
