@@ -637,24 +637,25 @@ those figures. Every level synthesises to more, and the plan's figures are
 replaced by the measured ones in the following table. They are the
 standard cells of the flow's flat synthesis. The synthesis reports count
 the SRAM macros and, at the top, the partition instances as cells too
-(29,957, 27,734 and 24,962 cells).
+(29,957, 29,217 and 24,962 cells).
 
 ==========  ========  ========  =====  ==========  ======================
 Level       Estimate  Measured  Ratio  Flip-flops  Run
 ==========  ========  ========  =====  ==========  ======================
 srs_lane    21,000    29,947    1.43   8,938       recon_route_8, build 3
-srs_solver  20,000    27,732    1.39   3,036       recon_route_8, build 3
+srs_solver  20,000    29,215    1.46   3,159       solver_synth
 srs_recon   12,000    24,956    2.08   8,795       recon_route_9, build 3
 ==========  ========  ========  =====  ==========  ======================
 
-The lane and solver figures are those of their sign-off records too. The
-sign-off's size check passed on the last sign-off run of each level
+The lane figure is that of its sign-off record too. The solver figure is
+that of run solver_synth on the present RTL, which has not been laid out
+yet. The sign-off's size check passed on the last sign-off run of each level
 (lane_eco_4, eco_2 and recon_route_7).
 
 The estimates were given per level only, and the flat synthesis keeps no
 unit boundaries. The units' cells therefore come from a second synthesis
 of each level with its hierarchy kept (see the note below). Its totals are
-8% (lane), 10% (solver) and 11% (top) above the flat figures, because no
+8% (lane), 12% (solver) and 11% (top) above the flat figures, because no
 logic is shared or removed across unit boundaries there. Each unit is
 counted with its clock gates and without its SRAM macros. The lane's
 units are given in the following table.
@@ -687,18 +688,18 @@ the following table.
 ===================  ======  ==========  ==============================================
 Unit                 Cells   Flip-flops  Content
 ===================  ======  ==========  ==============================================
-srs_solver_mac       19,901  1,408       operand select, four 20x20 multipliers
+srs_solver_mac       20,072  1,408       operand select, four 20x20 multipliers
                                          (13,380 cells), accumulators
-srs_solver_post      3,995   562         profile, threshold, rebuild and tap results
-srs_solver_pivot     2,044   317         pivot clamp, reciprocal square root, file
-srs_solver_input     1,267   99          lag scaling and settings sample
+srs_solver_post      4,475   579         profile, floor, threshold, rebuild, taps
+srs_solver_input     2,830   203         lag scaling, window product, settings
+srs_solver_pivot     2,081   317         pivot clamp, reciprocal square root, file
 srs_solver_control   1,123   194         solve sequencer
-srs_solver_twiddle   1,000   64          two cosine and sine tables
+srs_solver_twiddle   976     64          two cosine and sine tables
 srs_solver           1,098   398         input registers and memory ports
-Total                30,428  3,042
+Total                32,655  3,163
 ===================  ======  ==========  ==============================================
 
-The four multipliers of the MAC hold 44% of the solver's cells. The
+The four multipliers of the MAC hold 41% of the solver's cells. The
 top's units are given in the following table.
 
 ===================  ======  ==========  ==============================================
@@ -722,9 +723,10 @@ Total                27,617  9,085
 The strip slices, with their beat and CSI registers and merge chain, hold
 half of the top's cells and 55% of its flip-flops.
 
-Note. The units' figures were made on the RTL of commit a95857a with the
-flow's synthesis settings of each level (flow/LEVEL/config.mk), hierarchy
-kept, on one core, by the following command for each LEVEL. Each unit's
+Note. The lane's and the top's units' figures were made on the RTL of
+commit a95857a and the solver's on the present RTL, with the flow's
+synthesis settings of each level (flow/LEVEL/config.mk), hierarchy kept, on
+one core, by the following command for each LEVEL. Each unit's
 count is the sum over its module and its submodules in
 reports/asap7/LEVEL/base/synth_stat.txt under build/hier/LEVEL.
 
@@ -732,7 +734,7 @@ reports/asap7/LEVEL/base/synth_stat.txt under build/hier/LEVEL.
 
    make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/LEVEL/config.mk \
        WORK_HOME=$PWD/build/hier/LEVEL SRS_ROOT=$PWD \
-       VERILOG_FILES="$(ls $PWD/rtl/*.v)" \
+       VERILOG_FILES="$(echo $PWD/rtl/*.v)" \
        DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
        NUM_CORES=1 SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE= \
        $PWD/build/hier/LEVEL/results/asap7/LEVEL/base/1_2_yosys.v

@@ -38,7 +38,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Top own cells | 24,000 planned (1.5x allowed) | 24,956 synthesised (specification, section 16) | recon_route_9 |
 | Lane utilisation | 52% | 50.6% placed, present floorplan | lane_route_6 |
 | Solver utilisation | 55% | 53.6% placed | solver_place_3 |
-| Solve time | at most 1,500 cycles | 1,062 cycles | tb/unit/srs_solver_tb.v |
+| Solve time | at most 1,500 cycles | 1,063 cycles | tb/unit/srs_solver_tb.v |
 | Reciprocal square root turn | at most 8 cycles | 6 cycles to the file, proved within 8 | formal/srs_rsqrt_latency.sby |
 | Mutants, every level | 85% and 70% | pass at every level; the lane's own bench (the top bench) catches 26 of 30 (86.7%) and 19 of 20 in control logic; at the top 29 of 30 and 17 of 20; the top's four survivors (17, 94, 104, 107) are proved by SBY to change no port or register under the documented input rules (make formal-mutants) | mutants_2, mutants_4, mutants_5 |
 | Coverage, every level | 90% lines and branches | 100% lines, at least 99.6% branches | coverage_1 |
