@@ -542,14 +542,14 @@ filter table is not used (design review D1).
 Every level has more cells than the statement of work estimates, as the
 following table gives. The counts are standard cells of the flow's flat
 synthesis. The synthesis reports also count the SRAM macros and, at the
-top, the partition instances as cells (29,957, 29,217 and 24,962). The
+top, the partition instances as cells (29,957, 29,227 and 24,962). The
 specification (section 16) shows which units hold the cells.
 
 ==========  ========  ===========  =====  =======================
 Level       Estimate  Synthesised  Ratio  Run
 ==========  ========  ===========  =====  =======================
 srs_lane    21,000    29,947       1.43   recon_route_8, build 3
-srs_solver  20,000    29,215       1.46   solver_synth
+srs_solver  20,000    29,225       1.46   signoff_2
 srs_recon   12,000    24,956       2.08   recon_route_9, build 3
 ==========  ========  ===========  =====  =======================
 

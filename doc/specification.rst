@@ -637,18 +637,18 @@ those figures. Every level synthesises to more, and the plan's figures are
 replaced by the measured ones in the following table. They are the
 standard cells of the flow's flat synthesis. The synthesis reports count
 the SRAM macros and, at the top, the partition instances as cells too
-(29,957, 29,217 and 24,962 cells).
+(29,957, 29,227 and 24,962 cells).
 
 ==========  ========  ========  =====  ==========  ======================
 Level       Estimate  Measured  Ratio  Flip-flops  Run
 ==========  ========  ========  =====  ==========  ======================
 srs_lane    21,000    29,947    1.43   8,938       recon_route_8, build 3
-srs_solver  20,000    29,215    1.46   3,159       solver_synth
+srs_solver  20,000    29,225    1.46   3,159       signoff_2
 srs_recon   12,000    24,956    2.08   8,795       recon_route_9, build 3
 ==========  ========  ========  =====  ==========  ======================
 
 The lane figure is that of its sign-off record too. The solver figure is
-that of run solver_synth on the present RTL, which has not been laid out
+that of run signoff_2 on the present RTL, which has not been laid out
 yet. The sign-off's size check passed on the last sign-off run of each level
 (lane_eco_4, eco_2 and recon_route_7).
 
