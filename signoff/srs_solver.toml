@@ -57,4 +57,4 @@ reason = "scan flip-flops are swapped in and chains stitched by the project's fl
 [[coverage.exclude]]
 module = "srs_solver_post"
 text   = ["if (floor_wide[15:0] == 16'd0)"]
-reason = "load is at least max(R(0) >> 12, 1) and at most a0 = R(0) + load, so N(load) is at least 1 where a0 < 65536 and at least 7 where the shift is to the right, and below N(a0) < 65536; the low 16 bits of floor_wide are never zero and only the else arm of this line is taken (specification, sections 6.3 and 6.4)"
+reason = "load is at least max(R(0) >> 8, 1) and at most a0 = R(0) + load, so N(load) is at least 1 where a0 < 65536 and at least 127 where the shift is to the right, and below N(a0) < 65536; the low 16 bits of floor_wide are never zero and only the else arm of this line is taken (specification, sections 6.3 and 6.4)"

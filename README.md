@@ -15,8 +15,13 @@ The picture shows the placed top (run recon_place_2): the four lanes and the
 centre column with the filter table over the solver in one row, and the
 top's own cells in the strip along the north edge and in the channels.
 
-The block is not signed off. The state of every open item is listed in
-signoff/pending.
+The block is not signed off. Three RTL defects were repaired after the last
+layout runs (design review D10 to D12): CONFIG read 2 after hresetn, a
+pending settings image held every readout, and the solved filters did not
+smooth. The layout figures in the table below that come from runs before
+signoff_2 were measured on the RTL before those repairs (commit d29e337 and
+earlier). Run signoff_2 lays every level out again on the present RTL. The
+open items of the earlier layouts are listed in signoff/pending.
 
 ## Targets and measured results
 
@@ -61,65 +66,33 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Top tree finished on the global route | clock spread within 50 ps at SS, clock-pin slew within 60 ps at TT, partitions clocked within 30 ps of the top, flat timing in every mode and corner | fine passes on a fixed target; clock drivers over 65 ps at SS made larger; partition feeds trimmed by delay buffers and aligned again on the last global route (lanes within -3.9 to +7.8 ps of their lead); the partitions' view arcs derated by 0.92 for early paths (design review D9). Build 9 on its global route: setup -24.5 ps at SS (u_framing into u_status.drop_count), hold +8.1 ps at SS and +8.3 ps at FF, ungated clk registers within 35.3 ps and the worst gate's within 27.7 ps, no clock pin over 60 ps at TT (worst 58.6 ps), hold buffers 3.58%; flat timing func SS setup -19.3 ps on the top's own paths, hold +4.7 ps, no partition pin over budget; func FF hold -1.8 ps on input ports into u_est_skid, where flat timing takes the port budgets' mean over the partitions' flip-flops too, and 3 solver pins over budget; not yet routed | recon_route_10 |
 | Complete make signoff of a clean checkout | SIGNOFF PASS at every level, then flat timing, targets and scan flush | in progress in one build folder (signoff_1): lane SIGNOFF PASS (27 checks) on its new floorplan, routed clean in 2 h 19 min (8 iterations, against 4 h 43 min): setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver SIGNOFF PASS (27 checks) and its change order SIGNOFF PASS (28 checks, 14 buffers added, 0.05%); their rows in runs/signoff.csv written by the sign-off command; the top reached its global route on the new views (setup -26.0 ps, hold +8.7 ps at FF) and its detailed route was stopped at 4,408 markers, three quarters of them in one dense spot of the strip; the top's route and sign-off, the flat timing, the target check, the scan flush and the lane's and top's change orders are still to run | signoff_1 |
 
-The lane and the solver are routed to GDS and run through every sign-off
-check; both are signed off (SIGNOFF PASS, their rows in runs/signoff.csv
-written by the sign-off command), and both were signed off again, 29
-checks each, on the RTL of design review D7. The lane finishes from a change order of
-threshold-voltage swaps on its routed database (lane_eco_4). Its floorplan
-has changed since that sign-off: the hop buffers face each other across one
-channel and the placement density is 0.45. Run lane_route_6 judged it at
-the global route, and the complete make signoff (signoff_1) has routed it
-clean in 2 h 19 min and signed it off again (SIGNOFF PASS, 27 checks);
-its change order is still to be run again. The top was
-rebuilt on the lane's final views, routed clean, streamed to GDS and run
-through every sign-off check (recon_route_7): DRC, LVS and most checks
-pass, and the items still open are listed in signoff/pending with their
-figures. It misses setup by 20.3 ps at SS and hold by 3.2 ps at FF, its
-scan nets break the slew limit, and its hold buffers take 10.4% of its
-cell area. The rebuild without cell rows beside the partitions
-(recon_route_8) clears the scan nets' slew and the hold-buffer area on its
-global route. Its clock tree is now drawn for the strip (recon_route_9):
-on the global route every register of the core clock is clocked within
-31.2 ps, setup misses by 21.1 ps and hold by 0.9 ps at FF there, and no
-partition pin is over its setup budget. The top is not yet routed with it.
-Run recon_route_10 finishes that tree on the global route: the clock pins
-stay under 60 ps at TT, the partitions' feeds are aligned on
-the last route, and with the partitions' view arcs derated for early paths
-(design review D9) flat timing holds at SS and passes every partition
-budget there. Five RTL changes after
-the freeze came from the top's runs (design review D4 to D8). The scan
-flush passes on the hand-off netlists of all three levels.
+## State of the layout
 
-The complete `make signoff` of a clean checkout (run signoff_1) has begun
-in a build folder of its own and resumes from its stamps. The solver and
-its change order are signed off there, and the lane, rebuilt on its new
-floorplan, is routed clean in 2 h 19 min. The top reached its global
-route there on the partitions' new views (setup -26.0 ps, hold +13.2 ps
-at SS and +8.7 ps at FF, no clock pin over 60 ps at TT on the stored
-guides). Its detailed route was stopped in its sixth iteration at 4,408
-markers, three quarters of them in one spot of the strip above u_lane0
-and u_lane1, where cells take 86% of the area and registers alone 53%:
-340 of u_strip0's registers lie there, at the east end of their band,
-and the tree's leaf and delay buffers join them. The bands now place a
-register that the placer left beside them over its lane pins, and the
-densest 15 x 15 um of the strip falls from 86.1% to 52.8% of cell area at
-placement (signoff_1, section 3); the top is to be built again from its
-global placement. The lane's change order, judged on its global
-route on the new base (lane_eco_6), adds 291 buffers (0.79%) and holds
-+2.0 ps at FF with the 10 ps uncertainty; its detailed route has not run. `make signoff` builds the lane
-and the solver side by side, signs them off while the top builds, and
-records every level's sign-off in runs/signoff.csv. `make handoff` writes
-the hand-off views of both revisions (build/handoff/rev_a and rev_b); it
-has not been run, since no revision is complete at every level.
+The last layouts on the earlier RTL reached the following. The lane and the
+solver were signed off (SIGNOFF PASS, their rows in runs/signoff.csv
+written by the sign-off command), the lane on its present floorplan in run
+signoff_1, routed clean in 2 h 19 min, and the solver's change order too
+(eco_3). The top was routed clean and run through every sign-off check on
+the lane's earlier views (recon_route_7), with setup, hold, slew, port skew
+and clock slew open (signoff/pending). Its clock tree drawn for the strip
+(recon_route_9, recon_route_10) and its rebuild on the partitions' present
+views reached the global route in signoff_1 (setup -26.0 ps, hold +8.7 ps
+at FF). That run's detailed route was stopped at 4,408 markers in one dense
+spot of the strip, which the strip bands' fix thins at placement (densest
+15 x 15 um from 86.1% to 52.8% of cell area, signoff_1, section 3). The
+lane's change order held +2.0 ps at FF on its global route (lane_eco_6).
 
-The second stepping's change order (10 ps hold uncertainty, 110 ps
-transition) is a stage on each level's final database, with its own
-sign-off configuration (signoff/LEVEL_eco.toml). The solver's change order
-is signed off (SIGNOFF PASS, eco_3, and again in signoff_1), after a
-first build whose repeaters stayed at BUFx2 and missed slew and setup. The
-lane's change order has no routed database yet (lane_eco_5), and the top's
-has not run. The top's change order places the partitions' change-order
-views, which make now writes ahead of it.
+SIGNOFF_2_STATE
+
+`make signoff` builds the lane and the solver side by side, signs them off
+while the top builds, and records every level's sign-off in
+runs/signoff.csv. `make handoff` writes the hand-off views of both
+revisions (build/handoff/rev_a and rev_b); it has not been run, since no
+revision is complete at every level. The second stepping's change order
+(10 ps hold uncertainty, 110 ps transition) is a stage on each level's final
+database, with its own sign-off configuration (signoff/LEVEL_eco.toml). The
+top's change order places the partitions' change-order views, which make
+writes ahead of it.
 
 ## RTL freeze
 
