@@ -39,14 +39,17 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | User-hop period x CMAC_COUNT | at most 5,200 cycles | 4,913 x 1 | bench test=workload |
 | CMAC_COUNT | lane nearest 21,000 cells | 1 (29,773 cells; 37,146 at 2) | synth_cmac |
 | Lane cells | 42,000 planned (1.5x allowed) | 29,947 synthesised | recon_route_8 |
-| Solver cells | 40,000 planned | 27,732 synthesised | recon_route_8 |
+| Solver cells | 40,000 planned | 29,225 synthesised on the present RTL (27,732 before the window product) | signoff_2 |
 | Top own cells | 24,000 planned (1.5x allowed) | 24,956 synthesised (specification, section 16) | recon_route_9 |
 | Lane utilisation | 52% | 50.6% placed, present floorplan | lane_route_6 |
 | Solver utilisation | 55% | 53.6% placed | solver_place_3 |
 | Solve time | at most 1,500 cycles | 1,063 cycles | tb/unit/srs_solver_tb.v |
+| Solved filters | no worse than the default interpolator (specification, section 17) | four paths of delay spread 0.1 cycle per RB at 10 dB SNR: hops filtered with solved taps at -16.42 and -16.55 dB (user 3) and -15.87 and -15.64 dB (user 11) against -13.70, -13.75, -13.24 and -13.12 dB with the default taps; the same through the reference model on six more channels (-14.8 to -16.4 dB) | bench test=smoothing |
+| CONFIG after either reset | CMAC_COUNT on every read (interface specification, section 3) | 1 on all 24 reads after hresetn, with rst_n high and held low; 3 when built at CMAC_COUNT 3 | bench test=reset_fabric, make bench-cmac3 |
+| Readout during a pass of another user | not held by a settings change or hresetn (specification, section 9) | first beat 23 cycles after the request after each of four settings writes and an hresetn (the bench's bound is 40 cycles) | bench test=csi_order |
 | Reciprocal square root turn | at most 8 cycles | 6 cycles to the file, proved within 8 | formal/srs_rsqrt_latency.sby |
-| Mutants, every level | 85% and 70% | pass at every level; the lane's own bench (the top bench) catches 26 of 30 (86.7%) and 19 of 20 in control logic; at the top 29 of 30 and 17 of 20; the top's four survivors (17, 94, 104, 107) are proved by SBY to change no port or register under the documented input rules (make formal-mutants) | mutants_2, mutants_4, mutants_5 |
-| Coverage, every level | 90% lines and branches | 100% lines, at least 99.6% branches | coverage_1 |
+| Mutants, every level | 85% and 70% | pass at every level on the present RTL (CI on commit 539385f): lane 26 of 30 (86.7%) and 19 of 20 in control logic, solver 26 of 30 and 17 of 20, top 29 of 30 and 16 of 20, each on the design's own bench; four of the top's five survivors (17, 94, 105, 108) are proved by SBY to change no port or register under the documented input rules (make formal-mutants), and survivor 100 (the solver's profile_done on every profile store) has no test or proof yet | mutants_2, mutants_4, mutants_5, CI |
+| Coverage, every level | 90% lines and branches | 100% lines, at least 99.8% branches on the present RTL (CI on commit 539385f) | coverage_1, CI |
 | Solver, routed and signed off in every mode | every check | SIGNOFF PASS after the change order: setup +5.9 ps, hold +6.6 ps at FF, port skew 49.5 ps, clock slew 30.6 ps, DRC 0, IR 0.34%, 16.2 mW; rebuilt from the commits with the same figures | eco_2, solver_route_3 |
 | Solver utilisation, final | 55% | 55.2% | eco_2 |
 | Lane, routed and signed off in every mode | every check | on the previous floorplan, superseded by signoff_1: SIGNOFF PASS (29 checks) after a change order of 101 threshold-voltage swaps on the routed database, with no wire changed: setup +3.8 ps at SS, hold +1.5 ps at FF, DRC 0 (sign-off drc on its drawn windows), IR 0.47%, 68.4 mW, mutants pass (86.7% on the lane's own bench); routed clean before it (0 router violations after 16 iterations, 4 h 42 min on 8 threads); its row in runs/signoff.csv written by the sign-off command | lane_route_5, lane_eco_4 |
