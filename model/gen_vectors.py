@@ -924,6 +924,34 @@ def run_numeric():
     for user in (8, 9, 10):
         run.readout(user)
     run.counters()
+
+    # A floor from bins 28 to 31 again, now with a bin between the level of
+    # that floor and the level of the floor of bins 0 to 27 alone. Which bins
+    # are kept then depends on the last group, so a level taken before that
+    # group's mean has reached the floor drops the bin. The next hop follows
+    # one pass of another user, so it is filtered with these taps.
+    threshold = run.models[0].settings["threshold"]
+    for _ in range(200):
+        channel = Channel(random.Random(run.rng.getrandbits(32)), kind="single", amplitude=600.0, noise=600.0,
+                          delay=12.4)
+        beats = channel.sound(0)
+        _, debug, _ = probe(beats, run.models[0].settings)
+        means = [sum(debug["P"][4 * j:4 * j + 4]) >> 2 for j in range(model.BINS // 4)]
+        level = max(debug["thr"], debug["nf"])
+        early_level = max(min(65535, min(means[:-1]) * threshold >> 4), debug["nf"])
+        if debug["nf"] == means[-1] and any(level < p <= early_level for p in debug["P"]):
+            break
+    else:
+        raise AssertionError("no profile with a bin between the levels of both floors")
+    run.channels[11] = channel
+    run.send(11, 0, beats=beats)
+    run.channel(15, amplitude=1000.0, noise=40.0)
+    run.send(15, 0)
+    run.send(11, 1)
+    run.wait_sent(len(run.packets) - 1)
+    run.wait_passes()
+    run.readout(11)
+    run.counters()
     return run
 
 
