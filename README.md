@@ -48,7 +48,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | CONFIG after either reset | CMAC_COUNT on every read (interface specification, section 3) | 1 on all 24 reads after hresetn, with rst_n high and held low; 3 when built at CMAC_COUNT 3 | bench test=reset_fabric, make bench-cmac3 |
 | Readout during a pass of another user | not held by a settings change or hresetn (specification, section 9) | first beat 23 cycles after the request after each of four settings writes and an hresetn (the bench's bound is 40 cycles) | bench test=csi_order |
 | Reciprocal square root turn | at most 8 cycles | 6 cycles to the file, proved within 8 | formal/srs_rsqrt_latency.sby |
-| Mutants, every level | 85% and 70% | pass at every level on the present RTL (CI on commit 539385f): lane 26 of 30 (86.7%) and 19 of 20 in control logic, solver 26 of 30 and 17 of 20, top 29 of 30 and 16 of 20, each on the design's own bench; four of the top's five survivors (17, 94, 105, 108) are proved by SBY to change no port or register under the documented input rules (make formal-mutants), and survivor 100 (the solver's profile_done on every profile store) has no test or proof yet | mutants_2, mutants_4, mutants_5, CI |
+| Mutants, every level | 85% and 70% | pass at every level on the present RTL (CI on commit 539385f): lane 26 of 30 (86.7%) and 19 of 20 in control logic, solver 26 of 30 and 17 of 20, top 29 of 30 and 16 of 20, each on the design's own bench; four of the top's five survivors (17, 94, 105, 108) are proved by SBY to change no port or register under the documented input rules (make formal-mutants), and survivor 100 (the solver's profile_done on every profile store) is killed by a case of the numeric run added after that CI run, shown with the mutant applied by hand (the sign-off's mutants check has not run since) | mutants_2, mutants_4, mutants_5, CI |
 | Coverage, every level | 90% lines and branches | 100% lines, at least 99.8% branches on the present RTL (CI on commit 539385f) | coverage_1, CI |
 | Solver, routed and signed off in every mode | every check | SIGNOFF PASS after the change order: setup +5.9 ps, hold +6.6 ps at FF, port skew 49.5 ps, clock slew 30.6 ps, DRC 0, IR 0.34%, 16.2 mW; rebuilt from the commits with the same figures | eco_2, solver_route_3 |
 | Solver utilisation, final | 55% | 55.2% | eco_2 |
