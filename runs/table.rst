@@ -80,6 +80,10 @@ signoff_1           srs_lane    sign-off      +11.1     0          +3.4   0     
 signoff_1           srs_recon   global route  -26.0     -178.4     +8.7   0         n/m     n/m        signoff_1.rst (36)
 signoff_1           srs_recon   routing       n/m       n/m        n/m    n/m       4,408   n/m        signoff_1.rst (37)
 lane_eco_6          srs_lane    change order  +8.3      0          +2.0   0         n/m     n/m        lane_eco_6.rst (38)
+signoff_2           srs_lane    global route  +1.3      0          +9.5   0         n/m     n/m        signoff_2.rst (39)
+signoff_2           srs_lane    routing       +18.2     0          +3.4   0         0       n/m        signoff_2.rst (39)
+signoff_2           srs_solver  global route  0.0       0          +10.1  0         n/m     n/m        signoff_2.rst (39)
+signoff_2           srs_solver  sign-off      -8.1      -8.1       +4.4   0         0       4,705      signoff_2.rst (40)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -219,6 +223,13 @@ router's marker count after iteration 4, not the sign-off deck's.
 
 (38) The lane's change order on the signoff_1 base, judged on its
 incremental global route with the 10 ps hold uncertainty; not routed.
+
+(39) The present RTL (design review D10 to D12); global-route figures from
+the stage's reports, the lane's routed figures from its views, DRC the
+router's count.
+
+(40) The sign-off command's figures on the final database; SIGNOFF FAIL on
+slack and on the die-area goal (12,442 um2).
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get

@@ -1,0 +1,154 @@
+=========================================================
+Run signoff_2: every level laid out on the repaired RTL
+=========================================================
+
+1. Run
+======
+
+A fresh clone of the repository was built into a new, empty build folder
+(``make gds-lane views-lane``, then ``make gds-solver views-solver`` with
+the top's synthesis, then ``make signoff-solver``). The run continues in
+later sessions from the same folder, since the content stamps keep every
+finished stage. Each level's stages run on four threads and its detailed
+route on eight, as the flow pins them. The two detailed routes and a CI
+run shared the machine for about an hour, so the stage times below are
+longer than those of signoff_1 and say nothing of the flow's own speed.
+
+The clone started from commit d29e337, the RTL before the repairs of
+design review D10 to D12, and was brought forward before any stage that
+the new commits touch had run:
+
+=============  ========================================================
+Commit         What happened to the run
+=============  ========================================================
+d29e337        Clone. The lane's synthesis to its detailed route.
+61e17e4        Pulled with the lane's detailed route running (no layout
+               script of the lane changed). The solver's build started
+               and was stopped in its global placement when the window
+               product was rewritten (fa5fa5e).
+0dbc8de        The solver's build from synthesis, then the top's
+               synthesis.
+5096df0        Pulled before the solver's sign-off (vectors, documents
+               and sign-off reasons only).
+=============  ========================================================
+
+The lane's netlist does not change with the repaired RTL. The include file
+that now defines CMAC_COUNT leaves its logic as it was, and its synthesis
+gives the same 29,957 cells as signoff_1, so its later stages rebuild the
+database of signoff_1. Its detailed route gave the same violation counts
+after each iteration (15,733, 2,773, 2,119, 232 and 10 after iterations 0
+to 4).
+
+2. Synthesis
+============
+
+The following table gives the flow's synthesis of each level, macros
+included in the cell counts.
+
+==========  ======  ==========  =========  =======================================
+Level       Cells   Flip-flops  signoff_1  Change
+==========  ======  ==========  =========  =======================================
+srs_lane    29,957  8,938       29,957     none
+srs_solver  29,227  3,159       27,734     window product, floor of group means
+==========  ======  ==========  =========  =======================================
+
+3. Solver
+=========
+
+The solver's stages, in the flow's mode at SS unless named:
+
+==============================  ===========  ===========  ============
+Figure                          Global       Change on    Final
+                                route        the wires
+==============================  ===========  ===========  ============
+Setup WNS                       0.0 ps       -5.5 ps      -8.1 ps
+Hold WNS, SS / FF               +12.9 /      +11.4 /      +11.4 /
+                                +10.1 ps     +4.6 ps      +3.4 ps
+Nets over 110 ps                1            n/m          2
+Port registers over 55.6 ps     28 (57.1)    n/m          n/m
+==============================  ===========  ===========  ============
+
+The detailed route ended with no violation after five iterations (6,681,
+908, 386, 4 and 0) in 45 minutes. The change on the wires then moved 90
+port registers onto the port clock nets, added 97 cells and routed 221
+nets again, and setup fell from +6.9 ps on the routed database to -8.1 ps.
+The final worst path runs from u_post.lag_half[1] to factor_wdata[22]
+(SDFHx4 at the factor memory's data pins): the capture clock arrives
+222.5 ps after the root against 392.7 ps for the launch, and the path
+carries about 180 ps of wire repeaters to the memory's edge. The hold
+buffers after the tree take 1.55% of the cell area (1,012 cells). The
+placed solver on its stretched outline, 60.00 x 207.36 um, with both SRAMs
+against the north edge:
+
+.. image:: signoff_2_solver_layout.png
+   :width: 200px
+
+.. image:: signoff_2_solver_congestion.png
+   :width: 200px
+
+The solver's sign-off (``make signoff-solver``, six cores, build/signoff/
+srs_solver) ended with SIGNOFF FAIL, 26 checks passed and two failed:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 129 s
+           fail setup/func/SS: -0.008082 ns (at least 0), u_post.lag_half[1]$_DFF_P_/QN
+           to factor_wdata[22]$_DFF_P_/D; 1 of 6469 endpoints miss, by 0.008082 ns in all
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2/max: 12442 (at most 12100)
+
+Hold holds at +4.4 ps, 16.4 mW, 4,705.2 um2 of cells. The floorplan derives
+the solver's outline from its synthesis (specification, section 19), so the
+window product's cells stretched the die to 60.00 x 207.36 um, past the
+outline's goal of 11,750 to 12,100 um2 that the limits hold from the RTL
+freeze on. The outline must be held at 60.00 x 198.72 um (11,923 um2), as
+the lane's is, which puts the placed utilisation near 57% against the
+target of 55%. The --record figures of this failed run are not copied into
+the repository's runs/signoff.csv, whose solver row stays that of the
+signed-off run of signoff_1 on the earlier RTL.
+
+4. Lane
+=======
+
+The lane's global route gave setup +1.3 ps at SS and hold +16.7 ps at SS
+and +9.5 ps at FF, no overflow and no net over 110 ps. The hold buffers
+after the tree take 2.66% of the cell area (1,942 cells). The detailed
+route ended with no violation after the same eight iterations as in
+signoff_1 (15,733, 2,773, 2,119, 232, 10, 4, 4 and 0), in 3 h 53 min
+beside the solver's route and a CI run, against 2 h 19 min alone. The
+views give the same figures as those of signoff_1:
+
+==========  =============  ============  ============  =================
+Level       Setup SS       Hold SS       Hold FF       Insertion SS / FF
+==========  =============  ============  ============  =================
+srs_lane    +18.2 ps       +1.7 ps       +3.4 ps       466.3 / 285.2 ps
+srs_solver  -8.1 ps        +11.4 ps      -2.3 ps       231.6 / 147.3 ps
+==========  =============  ============  ============  =================
+
+Its final utilisation is 52.2% (21,875.9 um2 of cells, taps and macros,
+fillers excluded, on a core of 41,943.7 um2), read from final.odb.
+Before the lane's sign-off the lane was synthesised again on the present
+RTL, and the netlist was byte-identical to that of the clone's first
+commit (md5 91ec02a6), so no later stage of the lane ran again.
+
+LANE_SIGNOFF_RECORD
+
+5. Top
+======
+
+The top was synthesised (25,049 cells in the synthesis report, which
+counts the partitions and the filter table as cells) and floorplanned on
+the lane's and the solver's views of this run. The channels, read from the
+floorplan's instance boxes, are 10.37 um between u_lane0 and u_lane1, 9.94
+um between u_lane1 and the centre column, 10.41 um between the centre
+column and u_lane2 and 10.37 um between u_lane2 and u_lane3, with 11.47 um
+and 10.56 um between the row's ends and the west and east edges of the die.
+The floorplan stands on the solver's stretched outline, so it is done again
+once the solver is built on its held outline.
+
+6. Not yet run
+==============
+
+The solver on its held outline, the top's placement, tree, routes and
+sign-off, flat timing, the target check and the scan flush on the final
+netlists, and the change orders of every level.

@@ -34,8 +34,8 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Core clock, lane, placed | 1.111 ns, WNS >= -55 ps in this phase | WNS -20.6 ps | lane_place_3 |
 | Core clock, solver, placed | 1.111 ns, WNS >= -55 ps in this phase | WNS -4.7 ps | solver_place_3 |
 | Core clock, top, placed | 1.111 ns, WNS >= -55 ps in this phase | WNS +2.6 ps in func (estimate on placed abstracts) | recon_place_2 |
-| Die aspect | about 1.6:1 | 632.88 x 395.28 um (250,165 um2), 1.601, first built in recon_route_4 and the top's outline from recon_route_7 on (specification, section 19) | recon_route_4 |
-| Top channels | at most 12 um | 9.94 to 10.42 um on the previous outline (624.24 x 388.80 um), not recorded on the present floorplan | recon_place_2 |
+| Die aspect | about 1.6:1 | 632.88 x 395.28 um (250,165 um2), 1.601 (specification, section 19), built again in signoff_2 | recon_route_4, signoff_2 |
+| Top channels | at most 12 um | 9.94 to 10.41 um between the partitions and 11.47 and 10.56 um at the west and east ends of the row, on the present floorplan | signoff_2 (top floorplan) |
 | User-hop period x CMAC_COUNT | at most 5,200 cycles | 4,913 x 1 | bench test=workload |
 | CMAC_COUNT | lane nearest 21,000 cells | 1 (29,773 cells; 37,146 at 2) | synth_cmac |
 | Lane cells | 42,000 planned (1.5x allowed) | 29,947 synthesised | recon_route_8 |
@@ -53,7 +53,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Solver, routed and signed off in every mode | every check | SIGNOFF PASS after the change order: setup +5.9 ps, hold +6.6 ps at FF, port skew 49.5 ps, clock slew 30.6 ps, DRC 0, IR 0.34%, 16.2 mW; rebuilt from the commits with the same figures | eco_2, solver_route_3 |
 | Solver utilisation, final | 55% | 55.2% | eco_2 |
 | Lane, routed and signed off in every mode | every check | on the previous floorplan, superseded by signoff_1: SIGNOFF PASS (29 checks) after a change order of 101 threshold-voltage swaps on the routed database, with no wire changed: setup +3.8 ps at SS, hold +1.5 ps at FF, DRC 0 (sign-off drc on its drawn windows), IR 0.47%, 68.4 mW, mutants pass (86.7% on the lane's own bench); routed clean before it (0 router violations after 16 iterations, 4 h 42 min on 8 threads); its row in runs/signoff.csv written by the sign-off command | lane_route_5, lane_eco_4 |
-| Lane utilisation, final | 52% | 52.9% on the first outline (125.28 x 337.00 um), not recorded on the present floorplan | lane_route_3 |
+| Lane utilisation, final | 52% | 52.2% on the present floorplan (127.44 x 337.00 um) | signoff_2 |
 | Die area, lane and solver | held as goals from here | lane 127.44 x 337.00 um (42,947 um2, derived from lane_route_3's final figures and built from lane_route_4 on), solver 60.00 x 198.72 um (11,923 um2) | lane_route_4, solver_route_2 |
 | Hold-buffer area, SLVT share and IR drop on the final databases | hold buffers under 5% of cell area, SLVT at most 25%, IR drop of a partition and the top together at most 3% | hold buffers lane 2.39%, solver 1.45%, top 10.40%, over the target, from a hold repair towards 25 ps on the top's global route (signoff/pending); SLVT 3.6%, 5.4%, 3.1%; IR drop lane 0.466%, solver 0.339%, top 0.832%, largest sum 1.298% (lane and top, VDD); every other item passes | recon_route_7 (check_targets final_s11) |
 | Top clock tree | partitions clocked within 30 ps of the top (design review B1) | timed and balanced on a global route: lanes' leads 374 to 417 ps against 408 ps (u_lane2 34 ps late), solver 217 ps against 220 ps; clock-gate groups' means 937 to 955 ps at SS; 6.0% hold buffers | recon_route_3 |
@@ -85,7 +85,18 @@ spot of the strip, which the strip bands' fix thins at placement (densest
 15 x 15 um from 86.1% to 52.8% of cell area, signoff_1, section 3). The
 lane's change order held +2.0 ps at FF on its global route (lane_eco_6).
 
-SIGNOFF_2_STATE
+Run signoff_2 (runs/signoff_2.rst) lays every level out again on the
+present RTL in a build folder of its own and resumes from its stamps. The
+lane's netlist is unchanged by the repairs, and its layout repeats that of
+signoff_1 exactly: routed clean after the same eight iterations, setup
++18.2 ps at SS and hold +3.4 ps at FF in its views. LANE_SIGNOFF The solver's
+layout fails its sign-off (SIGNOFF FAIL, 26 checks passed): setup misses
+by 8.1 ps at SS on one path into the factor memory's data registers, and
+the floorplan, which derives the outline from synthesis, stretched the die
+to 12,442 um2 for the window product's cells, past the outline goal of
+12,100 um2. The outline is to be held at 60.00 x 198.72 um (about 57%
+utilisation) and the solver built again. The top is synthesised and
+floorplanned on these views; its placement waits for the solver.
 
 `make signoff` builds the lane and the solver side by side, signs them off
 while the top builds, and records every level's sign-off in
