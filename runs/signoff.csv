@@ -9,7 +9,7 @@ srs_lane,excepted_endpoints,0
 srs_lane,exceptions,4
 srs_lane,hold_slack_ns,0.003366
 srs_lane,period_ns,1.111
-srs_lane,power_mw,68.1345
+srs_lane,power_mw,68.0969
 srs_lane,setup_slack_ns,0.011075
 srs_lane,synth_cells,29947
 srs_lane,timed_endpoints,40028

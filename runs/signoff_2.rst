@@ -131,7 +131,20 @@ Before the lane's sign-off the lane was synthesised again on the present
 RTL, and the netlist was byte-identical to that of the clone's first
 commit (md5 91ec02a6), so no later stage of the lane ran again.
 
-LANE_SIGNOFF_RECORD
+The lane's sign-off (``make signoff-lane`` with ten cores, 30 minutes,
+build/signoff/srs_lane) ended with SIGNOFF PASS, 28 checks passed, and its
+figures replace the lane's row in runs/signoff.csv: setup +11.1 ps, hold
++3.4 ps, 68.1 mW (the bench's activity, 68.13 mW in signoff_1), IR drop
+0.468% on VSS and 0.464% on VDD, no DRC marker judged on the 89 windows
+that the deck ran on, mutants 86.7% and 95.0% in control logic on the
+design's own bench. The lock check passed (the locked limits are unchanged).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1462 s
+   PASS  mutants      2 of 2 items passed, 1669 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS srs_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 5. Top
 ======

@@ -82,6 +82,7 @@ signoff_1           srs_recon   routing       n/m       n/m        n/m    n/m   
 lane_eco_6          srs_lane    change order  +8.3      0          +2.0   0         n/m     n/m        lane_eco_6.rst (38)
 signoff_2           srs_lane    global route  +1.3      0          +9.5   0         n/m     n/m        signoff_2.rst (39)
 signoff_2           srs_lane    routing       +18.2     0          +3.4   0         0       n/m        signoff_2.rst (39)
+signoff_2           srs_lane    sign-off      +11.1     0          +3.4   0         0       7,329      signoff_2.rst (33)
 signoff_2           srs_solver  global route  0.0       0          +10.1  0         n/m     n/m        signoff_2.rst (39)
 signoff_2           srs_solver  sign-off      -8.1      -8.1       +4.4   0         0       4,705      signoff_2.rst (40)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================

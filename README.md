@@ -48,8 +48,8 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | CONFIG after either reset | CMAC_COUNT on every read (interface specification, section 3) | 1 on all 24 reads after hresetn, with rst_n high and held low; 3 when built at CMAC_COUNT 3 | bench test=reset_fabric, make bench-cmac3 |
 | Readout during a pass of another user | not held by a settings change or hresetn (specification, section 9) | first beat 23 cycles after the request after each of four settings writes and an hresetn (the bench's bound is 40 cycles) | bench test=csi_order |
 | Reciprocal square root turn | at most 8 cycles | 6 cycles to the file, proved within 8 | formal/srs_rsqrt_latency.sby |
-| Mutants, every level | 85% and 70% | pass at every level on the present RTL (CI on commit 539385f): lane 26 of 30 (86.7%) and 19 of 20 in control logic, solver 26 of 30 and 17 of 20, top 29 of 30 and 16 of 20, each on the design's own bench; four of the top's five survivors (17, 94, 105, 108) are proved by SBY to change no port or register under the documented input rules (make formal-mutants), and survivor 100 (the solver's profile_done on every profile store) is killed by a case of the numeric run added after that CI run, shown with the mutant applied by hand (the sign-off's mutants check has not run since) | mutants_2, mutants_4, mutants_5, CI |
-| Coverage, every level | 90% lines and branches | 100% lines, at least 99.8% branches on the present RTL (CI on commit 539385f) | coverage_1, CI |
+| Mutants, every level | 85% and 70% | pass at every level on the present RTL (CI on commit 5096df0): lane 26 of 30 (86.7%) and 19 of 20 in control logic, solver 26 of 30 and 17 of 20, top 29 of 30 and 17 of 20, each on the design's own bench; the top's four survivors (17, 94, 105, 108) are proved by SBY to change no port or register under the documented input rules (make formal-mutants, which passes on commit 5096df0) | mutants_2, mutants_4, mutants_5, CI |
+| Coverage, every level | 90% lines and branches | 100% lines, at least 99.8% branches on the present RTL (CI on commit 5096df0) | coverage_1, CI |
 | Solver, routed and signed off in every mode | every check | SIGNOFF PASS after the change order: setup +5.9 ps, hold +6.6 ps at FF, port skew 49.5 ps, clock slew 30.6 ps, DRC 0, IR 0.34%, 16.2 mW; rebuilt from the commits with the same figures | eco_2, solver_route_3 |
 | Solver utilisation, final | 55% | 55.2% | eco_2 |
 | Lane, routed and signed off in every mode | every check | on the previous floorplan, superseded by signoff_1: SIGNOFF PASS (29 checks) after a change order of 101 threshold-voltage swaps on the routed database, with no wire changed: setup +3.8 ps at SS, hold +1.5 ps at FF, DRC 0 (sign-off drc on its drawn windows), IR 0.47%, 68.4 mW, mutants pass (86.7% on the lane's own bench); routed clean before it (0 router violations after 16 iterations, 4 h 42 min on 8 threads); its row in runs/signoff.csv written by the sign-off command | lane_route_5, lane_eco_4 |
@@ -68,6 +68,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Change order, lane (second stepping) | as for the solver | not built: 378 buffers added and 16 cells resized (1.05%), none moved, hold +2.0 ps at FF on its global route; its detailed route was stopped in its first iteration (signoff/pending) | lane_eco_5 |
 | Top tree finished on the global route | clock spread within 50 ps at SS, clock-pin slew within 60 ps at TT, partitions clocked within 30 ps of the top, flat timing in every mode and corner | fine passes on a fixed target; clock drivers over 65 ps at SS made larger; partition feeds trimmed by delay buffers and aligned again on the last global route (lanes within -3.9 to +7.8 ps of their lead); the partitions' view arcs derated by 0.92 for early paths (design review D9). Build 9 on its global route: setup -24.5 ps at SS (u_framing into u_status.drop_count), hold +8.1 ps at SS and +8.3 ps at FF, ungated clk registers within 35.3 ps and the worst gate's within 27.7 ps, no clock pin over 60 ps at TT (worst 58.6 ps), hold buffers 3.58%; flat timing func SS setup -19.3 ps on the top's own paths, hold +4.7 ps, no partition pin over budget; func FF hold -1.8 ps on input ports into u_est_skid, where flat timing takes the port budgets' mean over the partitions' flip-flops too, and 3 solver pins over budget; not yet routed | recon_route_10 |
 | Complete make signoff of a clean checkout | SIGNOFF PASS at every level, then flat timing, targets and scan flush | in progress in one build folder (signoff_1): lane SIGNOFF PASS (27 checks) on its new floorplan, routed clean in 2 h 19 min (8 iterations, against 4 h 43 min): setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver SIGNOFF PASS (27 checks) and its change order SIGNOFF PASS (28 checks, 14 buffers added, 0.05%); their rows in runs/signoff.csv written by the sign-off command; the top reached its global route on the new views (setup -26.0 ps, hold +8.7 ps at FF) and its detailed route was stopped at 4,408 markers, three quarters of them in one dense spot of the strip; the top's route and sign-off, the flat timing, the target check, the scan flush and the lane's and top's change orders are still to run | signoff_1 |
+| Layout on the repaired RTL | SIGNOFF PASS at every level, then flat timing, targets and scan flush | lane SIGNOFF PASS (28 checks), its layout identical to signoff_1's: setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver SIGNOFF FAIL (26 checks passed): setup -8.1 ps at SS into the factor memory's data registers, die 12,442 um2 over its goal of 12,100 um2 (outline derived from the grown synthesis); top synthesised and floorplanned; the rest not yet run | signoff_2 |
 
 ## State of the layout
 
@@ -89,7 +90,10 @@ Run signoff_2 (runs/signoff_2.rst) lays every level out again on the
 present RTL in a build folder of its own and resumes from its stamps. The
 lane's netlist is unchanged by the repairs, and its layout repeats that of
 signoff_1 exactly: routed clean after the same eight iterations, setup
-+18.2 ps at SS and hold +3.4 ps at FF in its views. LANE_SIGNOFF The solver's
++18.2 ps at SS and hold +3.4 ps at FF in its views. Its sign-off on the present RTL ends with
+SIGNOFF PASS (28 checks, its row in runs/signoff.csv written by the
+sign-off command): setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR drop 0.468%,
+mutants 86.7% on the design's own bench. The solver's
 layout fails its sign-off (SIGNOFF FAIL, 26 checks passed): setup misses
 by 8.1 ps at SS on one path into the factor memory's data registers, and
 the floorplan, which derives the outline from synthesis, stretched the die
