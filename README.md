@@ -13,7 +13,8 @@ implemented in ASAP7 at 900 MHz with 43 SRAM macros.
 
 The picture shows the placed top (run recon_place_2): the four lanes and the
 centre column with the filter table over the solver in one row, and the
-top's own cells in the strip along the north edge and in the channels.
+top's own cells in the strip along the north edge and, on that earlier
+floorplan, in the channels, which have no cell rows now.
 
 The block is not signed off. Three RTL defects were repaired after the last
 layout runs (design review D10 to D12): CONFIG read 2 after hresetn, a
