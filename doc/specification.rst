@@ -832,7 +832,10 @@ die grows to 632.88 x 395.28 um and the strip to about 56 um, as the top
 has been built from run recon_route_7 on.
 These die areas are held as goals from the freeze on. The lane is built
 on its derived outline, 127.44 x 337.00 um, from run lane_route_4 on; the
-runs recorded before it have the first outline.
+runs recorded before it have the first outline. The solver's outline is
+held by the flow from run signoff_2 on: the window product of design
+review D12 grew its synthesis by 5%, and an outline derived from that
+synthesis, 60.00 x 207.36 um, would exceed the die-area goal.
 
 The top's registers that face a partition, with the inverters on their
 scan flip-flops' outputs, stand in a band of the strip 20 um high directly

@@ -14,9 +14,12 @@ set macro_libs [list $kit_dir/lib/NLDM/fakeram7_256x32.lib $kit_dir/lib/NLDM/fak
 # Floorplan
 # ----------------------------------------------------------------------------
 # The solver stands in the top's centre column under the filter table, so
-# its width is fixed and its height follows from the area.
+# its width is fixed. Its height is held by outline.tcl from the final
+# figures at RTL freeze; the target and the allowance below are those that
+# the outline was derived with, and the floorplan check judges the placed
+# utilisation against the target.
 set target_utilisation 0.55
-set fixed_side         width
+set fixed_side         outline
 set fixed_length       60.0
 # The cells grew 19% from synthesis to placement in run solver_place_2, and
 # the clock tree and hold repair take about 5% more.
