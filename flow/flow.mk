@@ -191,17 +191,12 @@ ROUTE_THREADS_srs_recon  := 12
 # change order that reroutes did not finish: its incremental global route
 # took the wires off 214 untouched nets in overflowing gcells (lane_eco_1),
 # and each of the detailed router's first iterations visits the whole block,
-# about half an hour each (lane_eco_1, lane_eco_3). Every level therefore
-# finishes from a change order of threshold-voltage swaps alone, which
-# leaves its wires as routed (8_vt). On the top's routed wires such a
-# change order took setup from -83.3 to +1.2 ps (recon_route_6). The
-# solver's change order that reroutes (8_eco, target eco-solver) changed
-# the wires of 32,238 untouched nets and took setup from +6.9 to -8.1 ps
-# (signoff_2); the solver has finished from 8_vt since, with its port
-# registers and scan_mode net mended on the global route, and 8_eco stays
-# outside the build.
+# about half an hour each (lane_eco_1, lane_eco_3). The lane and the top
+# therefore finish from a change order of threshold-voltage swaps alone,
+# which leaves their wires as routed (8_vt). On the top's routed wires such
+# a change order took setup from -83.3 to +1.2 ps (recon_route_6).
 FINISH_FROM_srs_lane   := 8_vt
-FINISH_FROM_srs_solver := 8_vt
+FINISH_FROM_srs_solver := 8_eco
 FINISH_FROM_srs_recon  := 8_vt
 
 # $(1) short name (lane), $(2) design (srs_lane)

@@ -28,6 +28,13 @@ if {[info exists ::env(ROUTE_THREADS)]} {
 # Hold on the routed wires is repaired towards this margin.
 set hold_margin       10
 
+# Setup is repaired towards this margin. Each round's detailed route also
+# changes the wires of untouched nets: on the solver of run signoff_2 it
+# changed 32,238 of them, and setup fell from +6.9 ps on the routed
+# database to -5.5 ps after the first round and -8.1 ps after the second,
+# with the repair aiming at 0.
+set setup_margin      15
+
 # ----------------------------------------------------------------------------
 # Routed parasitics
 # ----------------------------------------------------------------------------
@@ -88,7 +95,7 @@ report_step "port registers"
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 report_step "timing repair"
 
@@ -220,7 +227,7 @@ file delete $round_db
 slack_figures [report_file slack_round_1.txt]
 take_snapshot
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 report_step "timing repair, round 2"
 set routed_second [route_changes 2]
