@@ -647,10 +647,10 @@ srs_solver  20,000    29,225    1.46   3,159       signoff_2
 srs_recon   12,000    24,956    2.08   8,795       recon_route_9, build 3
 ==========  ========  ========  =====  ==========  ======================
 
-The lane figure is that of its sign-off record too. The solver figure is
-that of run signoff_2 on the present RTL, which has not been laid out
-yet. The sign-off's size check passed on the last sign-off run of each level
-(lane_eco_4, eco_2 and recon_route_7).
+The lane and solver figures are those of their sign-off records too
+(run signoff_2, on the present RTL). The sign-off's size check passed on
+the last sign-off run of each level (signoff_2 for the lane and the
+solver, recon_route_7 for the top).
 
 The estimates were given per level only, and the flat synthesis keeps no
 unit boundaries. The units' cells therefore come from a second synthesis

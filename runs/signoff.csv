@@ -17,18 +17,18 @@ srs_lane,wire_length_um,446748
 srs_solver,bench_cmacs_per_lane,1
 srs_solver,bench_cycles,335856
 srs_solver,bench_user_hop_cycles,4913
-srs_solver,cell_area_um2,4444.06
+srs_solver,cell_area_um2,4707.23
 srs_solver,core_area_um2,11367.9
 srs_solver,die_area_um2,11923.2
 srs_solver,excepted_endpoints,0
 srs_solver,exceptions,4
-srs_solver,hold_slack_ns,0.007162
+srs_solver,hold_slack_ns,0.004147
 srs_solver,period_ns,1.111
-srs_solver,power_mw,16.1789
-srs_solver,setup_slack_ns,0.00617
-srs_solver,synth_cells,27732
-srs_solver,timed_endpoints,12542
-srs_solver,wire_length_um,195337
+srs_solver,power_mw,16.4512
+srs_solver,setup_slack_ns,0.016342
+srs_solver,synth_cells,29225
+srs_solver,timed_endpoints,13034
+srs_solver,wire_length_um,200362
 srs_solver_eco,bench_cmacs_per_lane,1
 srs_solver_eco,bench_cycles,335856
 srs_solver_eco,bench_user_hop_cycles,4913

@@ -30,6 +30,11 @@ d29e337        Clone. The lane's synthesis to its detailed route.
                synthesis.
 5096df0        Pulled before the solver's sign-off (vectors, documents
                and sign-off reasons only).
+d81c371        The solver's outline held; the solver again from its
+               floorplan, to its global route.
+bede46a        The solver's mends back in its change order; the solver
+               again from its tree to its sign-off, then the top from its
+               floorplan on the solver's new views.
 =============  ========================================================
 
 The lane's netlist does not change with the repaired RTL. The include file
@@ -55,6 +60,9 @@ srs_solver  29,227  3,159       27,734     window product, floor of group means
 3. Solver
 =========
 
+3.1 First build, outline from synthesis
+---------------------------------------
+
 The solver's stages, in the flow's mode at SS unless named:
 
 ==============================  ===========  ===========  ============
@@ -71,12 +79,13 @@ Port registers over 55.6 ps     28 (57.1)    n/m          n/m
 The detailed route ended with no violation after five iterations (6,681,
 908, 386, 4 and 0) in 45 minutes. The change on the wires then moved 90
 port registers onto the port clock nets, added 97 cells and routed 221
-nets again, and setup fell from +6.9 ps on the routed database to -8.1 ps.
-The final worst path runs from u_post.lag_half[1] to factor_wdata[22]
-(SDFHx4 at the factor memory's data pins): the capture clock arrives
-222.5 ps after the root against 392.7 ps for the launch, and the path
-carries about 180 ps of wire repeaters to the memory's edge. The hold
-buffers after the tree take 1.55% of the cell area (1,012 cells). The
+nets again, but its two detailed routes also changed the wires of 32,238
+untouched nets, and setup fell from +6.9 ps on the routed database to
+-8.1 ps. The final worst path runs from u_post.lag_half[1] to
+factor_wdata[22] (SDFHx4 at the factor memory's data pins): the capture
+clock arrives 222.5 ps after the root against 392.7 ps for the launch, and
+the path carries about 180 ps of wire repeaters to the memory's edge. The
+hold buffers after the tree take 1.55% of the cell area (1,012 cells). The
 placed solver on its stretched outline, 60.00 x 207.36 um, with both SRAMs
 against the north edge:
 
@@ -97,15 +106,88 @@ srs_solver) ended with SIGNOFF FAIL, 26 checks passed and two failed:
    FAIL  goals        3 of 4 items passed, 0 s
            fail die_area_um2/max: 12442 (at most 12100)
 
-Hold holds at +4.4 ps, 16.4 mW, 4,705.2 um2 of cells. The floorplan derives
-the solver's outline from its synthesis (specification, section 19), so the
-window product's cells stretched the die to 60.00 x 207.36 um, past the
-outline's goal of 11,750 to 12,100 um2 that the limits hold from the RTL
-freeze on. The outline must be held at 60.00 x 198.72 um (11,923 um2), as
-the lane's is, which puts the placed utilisation near 57% against the
-target of 55%. The --record figures of this failed run are not copied into
-the repository's runs/signoff.csv, whose solver row stays that of the
-signed-off run of signoff_1 on the earlier RTL.
+Hold held at +4.4 ps, 16.4 mW, 4,705.2 um2 of cells. The floorplan derived
+the solver's outline from its synthesis, so the window product's cells
+stretched the die to 60.00 x 207.36 um, past the outline's goal of 11,750
+to 12,100 um2 that the limits hold from the RTL freeze on.
+
+3.2 Build on the held outline
+-----------------------------
+
+From commit d81c371 the solver's outline is held at 60.00 x 198.72 um
+(flow/srs_solver/outline.tcl, specification section 19), as the lane's
+is. The build restarted from the floorplan; synthesis kept its stamp
+(29,225 cells, 3,159 flip-flops). The placed utilisation is 55.8% against
+the target of 55% (floorplan check passed).
+
+The first global route of this outline made the change order's two mends
+on the global route's wires, as the lane does (commit d81c371). The 96
+port registers beside the north edge were 62 ps after the mean arrival of
+261.3 ps at SS; each cluster's new clock buffer stood 5 um from its tree
+net, 45 to 66 um from the cluster, and the registers came out 40 to 50 ps
+late, with 56 clock pins over 60 ps at TT (87.0 ps worst, a probe on the
+stage's database with the global route's parasitics). Two probes on the
+same database read 16 clock pins over 60 ps at TT (98.8 ps) with the
+buffers moved to their clusters' centres, and 75 port registers over
+55.6 ps (60.1 ps) with a second buffer at each centre. The mends were
+therefore left to the change order on the routed wires again (commit
+bede46a, flow/srs_solver/route_settings.tcl), which repairs setup towards
+15 ps there in place of 0, since its detailed routes lost 15 ps in the
+first build. The solver's stages from the tree on, in the flow's mode at
+SS unless named:
+
+==============================  ===========  ===========  ============
+Figure                          Global       Routed       Final
+                                route        database
+==============================  ===========  ===========  ============
+Setup WNS                       -0.2 ps      +12.8 ps     +16.3 ps
+Hold WNS, SS / FF               +14.2 /      +9.1 /       n/m /
+                                +10.0 ps     +5.1 ps      +10.0 ps
+Nets over 110 ps                1            n/m          3
+Port registers over 55.6 ps     93 (64.6)    n/m          n/m
+==============================  ===========  ===========  ============
+
+The routed database's figures are the change order's extraction before
+its changes; the final hold at FF is that of the FF view. The detailed
+route ended with no violation after five iterations (6,256, 728, 478, 7
+and 0) in 39 minutes on eight threads. The change order moved 93 port
+registers onto 7 new clock buffers at their clusters' centres (tree nets
+up to 75.7 um away), added 103 cells and routed 229 nets again; its
+detailed routes again changed the wires of 32,179 untouched nets, and
+setup ended at +16.3 ps (+10.7 ps after its first round). It took 58
+minutes. The final utilisation is 57.5% (6,535.9 um2 of cells, taps and
+macros, fillers excluded, on a core of 11,367.9 um2), read from final.odb.
+The views give setup +16.3 ps at SS, hold +10.0 ps at FF and +10.2 ps at
+TT, and insertion delays of 219.2 ps at SS, 168.3 ps at TT and 140.4 ps
+at FF. The placed solver on the held outline:
+
+.. image:: signoff_2_solver_held_layout.png
+   :width: 200px
+
+.. image:: signoff_2_solver_held_congestion.png
+   :width: 200px
+
+The solver's sign-off (``make SIGNOFF_PART_JOBS=8 signoff-solver``, 25
+minutes, build/signoff/srs_solver) ended with SIGNOFF PASS, 28 checks
+passed, and its --record figures replace the solver's row in
+runs/signoff.csv: setup +16.3 ps at SS, hold +4.1 ps, port skew 42.6 ps,
+clock slew 38.6 ps, IR drop 0.339% on VSS and 0.283% on VDD (static, with
+ideal supplies at the 37 pin shapes of each rail on M6), 16.45 mW, no DRC
+marker judged (9,254 markers lie in 12 rules that stock blocks break too,
+and the command does not judge them), mutants 86.7% and 85.0% in control
+logic on the design's own bench, with survivors 12, 15, 16 and 21 of all
+and 97, 99 and 101 of control. The lock check passed.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 121 s
+   PASS  clocks       10 of 10 items passed, 423 s
+   PASS  drc          3 of 3 items passed, 1226 s
+   PASS  mutants      2 of 2 items passed, 1478 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS srs_solver: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The bench runs took 64 s in all, over the 40 s that the command advises.
 
 4. Lane
 =======

@@ -85,6 +85,9 @@ signoff_2           srs_lane    routing       +18.2     0          +3.4   0     
 signoff_2           srs_lane    sign-off      +11.1     0          +3.4   0         0       7,329      signoff_2.rst (33)
 signoff_2           srs_solver  global route  0.0       0          +10.1  0         n/m     n/m        signoff_2.rst (39)
 signoff_2           srs_solver  sign-off      -8.1      -8.1       +4.4   0         0       4,705      signoff_2.rst (40)
+signoff_2           srs_solver  global route  -0.2      -0.2       +10.0  0         n/m     n/m        signoff_2.rst (41)
+signoff_2           srs_solver  routing       +12.8     0          +5.1   0         0       n/m        signoff_2.rst (41)
+signoff_2           srs_solver  sign-off      +16.3     0          +4.1   0         0       4,707      signoff_2.rst (33)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -231,6 +234,11 @@ router's count.
 
 (40) The sign-off command's figures on the final database; SIGNOFF FAIL on
 slack and on the die-area goal (12,442 um2).
+
+(41) The solver on its held outline, 60.00 x 198.72 um; global-route
+figures from the stage's reports, routed figures from the change order's
+extraction of the routed database before its changes, DRC the router's
+count.
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get

@@ -51,8 +51,8 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Reciprocal square root turn | at most 8 cycles | 6 cycles to the file, proved within 8 | formal/srs_rsqrt_latency.sby |
 | Mutants, every level | 85% and 70% | pass at every level on the present RTL (CI on commit 5096df0): lane 26 of 30 (86.7%) and 19 of 20 in control logic, solver 26 of 30 and 17 of 20, top 29 of 30 and 17 of 20, each on the design's own bench; the top's four survivors (17, 94, 105, 108) are proved by SBY to change no port or register under the documented input rules (make formal-mutants, which passes on commit 5096df0) | mutants_2, mutants_4, mutants_5, CI |
 | Coverage, every level | 90% lines and branches | 100% lines, at least 99.8% branches on the present RTL (CI on commit 5096df0) | coverage_1, CI |
-| Solver, routed and signed off in every mode | every check | SIGNOFF PASS after the change order: setup +5.9 ps, hold +6.6 ps at FF, port skew 49.5 ps, clock slew 30.6 ps, DRC 0, IR 0.34%, 16.2 mW; rebuilt from the commits with the same figures | eco_2, solver_route_3 |
-| Solver utilisation, final | 55% | 55.2% | eco_2 |
+| Solver, routed and signed off in every mode | every check | SIGNOFF PASS on the present RTL (28 checks) after the change order on its routed wires: setup +16.3 ps, hold +4.1 ps, port skew 42.6 ps, clock slew 38.6 ps, no DRC marker judged, IR 0.339%, 16.45 mW | signoff_2 |
+| Solver utilisation, final | 55% | 57.5% on the held outline (60.00 x 198.72 um), 2.5 points over; placed 55.8% | signoff_2 |
 | Lane, routed and signed off in every mode | every check | on the previous floorplan, superseded by signoff_1: SIGNOFF PASS (29 checks) after a change order of 101 threshold-voltage swaps on the routed database, with no wire changed: setup +3.8 ps at SS, hold +1.5 ps at FF, DRC 0 (sign-off drc on its drawn windows), IR 0.47%, 68.4 mW, mutants pass (86.7% on the lane's own bench); routed clean before it (0 router violations after 16 iterations, 4 h 42 min on 8 threads); its row in runs/signoff.csv written by the sign-off command | lane_route_5, lane_eco_4 |
 | Lane utilisation, final | 52% | 52.2% on the present floorplan (127.44 x 337.00 um) | signoff_2 |
 | Die area, lane and solver | held as goals from here | lane 127.44 x 337.00 um (42,947 um2, derived from lane_route_3's final figures and built from lane_route_4 on), solver 60.00 x 198.72 um (11,923 um2) | lane_route_4, solver_route_2 |
@@ -69,7 +69,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Change order, lane (second stepping) | as for the solver | not built: 378 buffers added and 16 cells resized (1.05%), none moved, hold +2.0 ps at FF on its global route; its detailed route was stopped in its first iteration (signoff/pending) | lane_eco_5 |
 | Top tree finished on the global route | clock spread within 50 ps at SS, clock-pin slew within 60 ps at TT, partitions clocked within 30 ps of the top, flat timing in every mode and corner | fine passes on a fixed target; clock drivers over 65 ps at SS made larger; partition feeds trimmed by delay buffers and aligned again on the last global route (lanes within -3.9 to +7.8 ps of their lead); the partitions' view arcs derated by 0.92 for early paths (design review D9). Build 9 on its global route: setup -24.5 ps at SS (u_framing into u_status.drop_count), hold +8.1 ps at SS and +8.3 ps at FF, ungated clk registers within 35.3 ps and the worst gate's within 27.7 ps, no clock pin over 60 ps at TT (worst 58.6 ps), hold buffers 3.58%; flat timing func SS setup -19.3 ps on the top's own paths, hold +4.7 ps, no partition pin over budget; func FF hold -1.8 ps on input ports into u_est_skid, where flat timing takes the port budgets' mean over the partitions' flip-flops too, and 3 solver pins over budget; not yet routed | recon_route_10 |
 | Complete make signoff of a clean checkout | SIGNOFF PASS at every level, then flat timing, targets and scan flush | in progress in one build folder (signoff_1): lane SIGNOFF PASS (27 checks) on its new floorplan, routed clean in 2 h 19 min (8 iterations, against 4 h 43 min): setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver SIGNOFF PASS (27 checks) and its change order SIGNOFF PASS (28 checks, 14 buffers added, 0.05%); their rows in runs/signoff.csv written by the sign-off command; the top reached its global route on the new views (setup -26.0 ps, hold +8.7 ps at FF) and its detailed route was stopped at 4,408 markers, three quarters of them in one dense spot of the strip; the top's route and sign-off, the flat timing, the target check, the scan flush and the lane's and top's change orders are still to run | signoff_1 |
-| Layout on the repaired RTL | SIGNOFF PASS at every level, then flat timing, targets and scan flush | lane SIGNOFF PASS (28 checks), its layout identical to signoff_1's: setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver SIGNOFF FAIL (26 checks passed): setup -8.1 ps at SS into the factor memory's data registers, die 12,442 um2 over its goal of 12,100 um2 (outline derived from the grown synthesis); top synthesised and floorplanned; the rest not yet run | signoff_2 |
+| Layout on the repaired RTL | SIGNOFF PASS at every level, then flat timing, targets and scan flush | lane SIGNOFF PASS (28 checks), its layout identical to signoff_1's: setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver on its held outline (60.00 x 198.72 um) SIGNOFF PASS (28 checks), its row in runs/signoff.csv written by the sign-off command: setup +16.3 ps, hold +4.1 ps, port skew 42.6 ps, clock slew 38.6 ps, IR 0.339%, 16.45 mW, 57.5% final utilisation (its first build, on an outline derived from the grown synthesis, failed on setup by 8.1 ps and on the die-area goal); top synthesised and floorplanned; the rest not yet run | signoff_2 |
 
 ## State of the layout
 
@@ -94,14 +94,15 @@ signoff_1 exactly: routed clean after the same eight iterations, setup
 +18.2 ps at SS and hold +3.4 ps at FF in its views. Its sign-off on the present RTL ends with
 SIGNOFF PASS (28 checks, its row in runs/signoff.csv written by the
 sign-off command): setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR drop 0.468%,
-mutants 86.7% on the design's own bench. The solver's
-layout fails its sign-off (SIGNOFF FAIL, 26 checks passed): setup misses
-by 8.1 ps at SS on one path into the factor memory's data registers, and
-the floorplan, which derives the outline from synthesis, stretched the die
-to 12,442 um2 for the window product's cells, past the outline goal of
-12,100 um2. The outline is to be held at 60.00 x 198.72 um (about 57%
-utilisation) and the solver built again. The top is synthesised and
-floorplanned on these views; its placement waits for the solver.
+mutants 86.7% on the design's own bench. The solver's first layout
+failed its sign-off (setup -8.1 ps at SS, and a die of 12,442 um2 past the
+outline goal of 12,100 um2, since the floorplan derived the outline from
+the grown synthesis). Rebuilt on its outline held at 60.00 x 198.72 um,
+the solver's sign-off ends with SIGNOFF PASS (28 checks, its row in
+runs/signoff.csv written by the sign-off command): setup +16.3 ps, hold
++4.1 ps, port skew 42.6 ps, clock slew 38.6 ps, IR drop 0.339%, 16.45 mW,
+mutants 86.7% on the design's own bench. The top is synthesised and
+floorplanned on these views.
 
 `make signoff` builds the lane and the solver side by side, signs them off
 while the top builds, and records every level's sign-off in
