@@ -9,12 +9,13 @@ by Cholesky factorisation, and the top (srs_recon) holds the filter table, the
 hop scheduler, the stream ports and the AHB-Lite registers. The block is
 implemented in ASAP7 at 900 MHz with 43 SRAM macros.
 
-![Placed top level](runs/recon_place_2_layout.png)
+![Placed top level](runs/signoff_2_recon_layout.png)
 
-The picture shows the placed top (run recon_place_2): the four lanes and the
-centre column with the filter table over the solver in one row, and the
-top's own cells in the strip along the north edge and, on that earlier
-floorplan, in the channels, which have no cell rows now.
+The picture shows the placed top on the present RTL and floorplan (run
+signoff_2): the four lanes and the centre column with the filter table over
+the solver in one row, and the top's own cells in the strip along the north
+edge and in the centre column around the filter table. The channels beside
+the partitions have no cell rows.
 
 The block is not signed off. Three RTL defects were repaired after the last
 layout runs (design review D10 to D12): CONFIG read 2 after hresetn, a
