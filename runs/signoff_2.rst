@@ -232,18 +232,69 @@ design's own bench. The lock check passed (the locked limits are unchanged).
 ======
 
 The top was synthesised (25,049 cells in the synthesis report, which
-counts the partitions and the filter table as cells) and floorplanned on
-the lane's and the solver's views of this run. The channels, read from the
-floorplan's instance boxes, are 10.37 um between u_lane0 and u_lane1, 9.94
-um between u_lane1 and the centre column, 10.41 um between the centre
-column and u_lane2 and 10.37 um between u_lane2 and u_lane3, with 11.47 um
-and 10.56 um between the row's ends and the west and east edges of the die.
-The floorplan stands on the solver's stretched outline, so it is done again
-once the solver is built on its held outline.
+counts the partitions and the filter table as cells). Its first floorplan
+stood on the solver's stretched view and was done again on the solver's
+views from its held outline. The channels, read from the floorplan's
+instance boxes, are 10.37 um between u_lane0 and u_lane1, 9.94 um between
+u_lane1 and the centre column, 10.41 um between the centre column and
+u_lane2 and 10.37 um between u_lane2 and u_lane3, with 11.47 um and 10.56
+um between the row's ends and the west and east edges of the die; the
+solver stands from y = 81.00 to 279.72 um under the filter table.
+
+Stage times on four threads: global placement 38 minutes, detailed
+placement 5, tree 26, global route 25. On the detailed placement the
+densest 15 x 15 um window of the strip above y = 330 um holds 51.8% of
+its area in cells (28.4% in registers), at (240, 345) um, against 86.1%
+in signoff_1 before the strip bands' fix (a probe that sums the cell
+area of each window). The placed top:
+
+.. image:: signoff_2_recon_layout.png
+   :width: 600px
+
+.. image:: signoff_2_recon_congestion.png
+   :width: 600px
+
+The tree stage left 3,085 hold buffers (3.77% of 8,239 um2 of cell area)
+and 2,659 group delay buffers. Its global route, in the flow's mode at SS
+unless named (build/srs_recon/reports/7_global_route):
+
+=================================  ==================  ==================
+Figure                             signoff_1           signoff_2
+=================================  ==================  ==================
+Setup WNS / TNS                    -26.0 / -178.4 ps   -53.3 / -343.0 ps
+Hold WNS, SS / FF                  +13.2 / +8.7 ps     +17.6 / +8.5 ps
+Overflow                           0                   0
+Nets over 110 ps                   112                 122
+Clock pins over 60 ps, SS (worst)  59 (64.8 ps)        42 (63.2 ps)
+Port registers from the mean       10.1 ps             10.9 ps
+Lanes' lead, after alignment       493.6 to 500.0 ps   494.0 to 499.9 ps
+Solver's lead                      n/m                 244.7 ps (254.2)
+=================================  ==================  ==================
+
+The worst path runs from u_framing.beat_count[7] to u_status.drop_count[14],
+as in recon_route_10: an increment's carry chain of eight OR gates and
+four wire buffers (about 170 ps) between the two units. Its launch clock
+reads 1,168.1 ps and its capture clock 1,013.6 ps, with 86.6 ps of
+reconvergence pessimism given back, so the clock costs the path 67.9 ps.
+The constraints' derates (0.95 early, 1.05 late) on a tree of about
+1,070 ps make about 107 ps of that apparent skew, and the pessimism given
+back shows that the two registers share about 870 ps of the tree. A probe
+that routed the database again from scratch, and read the arrivals as the
+mean of early and late as sign-off does, put every clk register between
+1,055.3 and 1,079.6 ps at the 0th and 99th percentiles (8,576 registers,
+mean 1,070.9 ps), the launch register at 1,078.4 ps and the capture
+register at 1,072.7 ps. That probe's ten worst
+endpoints miss by 17.7 to 49.2 ps: u_status.drop_count[14] and [15],
+u_readout.request_user[0] to [3], u_core_port_tree.copy[1] and [2].reset_q,
+and u_scheduler.settings_applied[5] and [9]. Why the path reads 29 ps
+worse than in signoff_1 was not measured. The detailed route was not
+started in this part of the run.
 
 6. Not yet run
 ==============
 
-The solver on its held outline, the top's placement, tree, routes and
-sign-off, flat timing, the target check and the scan flush on the final
-netlists, and the change orders of every level.
+The top's detailed route, its change order of threshold-voltage swaps,
+its final database and sign-off; flat timing, the target check and the
+scan flush on the final netlists; and the change orders of every level.
+The build folder keeps every stage's stamp, so the top resumes from its
+global route.

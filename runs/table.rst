@@ -88,6 +88,7 @@ signoff_2           srs_solver  sign-off      -8.1      -8.1       +4.4   0     
 signoff_2           srs_solver  global route  -0.2      -0.2       +10.0  0         n/m     n/m        signoff_2.rst (41)
 signoff_2           srs_solver  routing       +12.8     0          +5.1   0         0       n/m        signoff_2.rst (41)
 signoff_2           srs_solver  sign-off      +16.3     0          +4.1   0         0       4,707      signoff_2.rst (33)
+signoff_2           srs_recon   global route  -53.3     -343.0     +8.5   0         n/m     n/m        signoff_2.rst (42)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -239,6 +240,9 @@ slack and on the die-area goal (12,442 um2).
 figures from the stage's reports, routed figures from the change order's
 extraction of the routed database before its changes, DRC the router's
 count.
+
+(42) The top on the present RTL and on the partitions' views of signoff_2,
+figures from the global-route stage's reports; not routed.
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get
