@@ -290,6 +290,33 @@ and u_scheduler.settings_applied[5] and [9]. Why the path reads 29 ps
 worse than in signoff_1 was not measured. The detailed route was not
 started in this part of the run.
 
+Flat timing on this global route (``make flat-timing-routed``: the top's
+parasitics estimated from its global route, the partitions' final
+netlists with their extracted parasitics, so every figure is an
+estimate):
+
+============  ============  ==========  ===========================
+Mode, corner  Setup clk     Hold clk    Partition pins over budget
+============  ============  ==========  ===========================
+func SS       -44.6 ps (6)  +10.0 ps    0
+func FF       +237.3 ps     +3.4 ps     32 (u_solver 20, u_lane1 8,
+                                        u_lane0 4)
+shift SS      +5,020.6 ps   +13.1 ps    0
+shift FF      +5,368.5 ps   +3.4 ps     131 (u_lane1 53, u_lane0 43,
+                                        u_solver 20, u_lane3 15)
+============  ============  ==========  ===========================
+
+The six setup misses at SS are all between the top's own registers:
+u_status.drop_count[14] and [15], u_core_port_tree.copy[1] and
+[2].reset_q, u_lag_adder.pair23_re[38] and u_status.pass_count[14]. The
+pins over budget at FF are on the hold side: the earliest arrival at the
+solver's lag and settings inputs (from u_strip_centre) comes up to 9.8 ps
+before the mean register clock arrival, which the budget takes as the
+earliest allowed, and in shift mode the lanes' scan_in inputs up to 1.8 ps
+before it, while hold at every timed endpoint holds. Flat timing takes
+that mean over every flip-flop, the partitions' included (listed before
+as a weakness of the check).
+
 6. Not yet run
 ==============
 
