@@ -70,7 +70,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Change order, lane (second stepping) | as for the solver | not built: 378 buffers added and 16 cells resized (1.05%), none moved, hold +2.0 ps at FF on its global route; its detailed route was stopped in its first iteration (signoff/pending) | lane_eco_5 |
 | Top tree finished on the global route | clock spread within 50 ps at SS, clock-pin slew within 60 ps at TT, partitions clocked within 30 ps of the top, flat timing in every mode and corner | fine passes on a fixed target; clock drivers over 65 ps at SS made larger; partition feeds trimmed by delay buffers and aligned again on the last global route (lanes within -3.9 to +7.8 ps of their lead); the partitions' view arcs derated by 0.92 for early paths (design review D9). Build 9 on its global route: setup -24.5 ps at SS (u_framing into u_status.drop_count), hold +8.1 ps at SS and +8.3 ps at FF, ungated clk registers within 35.3 ps and the worst gate's within 27.7 ps, no clock pin over 60 ps at TT (worst 58.6 ps), hold buffers 3.58%; flat timing func SS setup -19.3 ps on the top's own paths, hold +4.7 ps, no partition pin over budget; func FF hold -1.8 ps on input ports into u_est_skid, where flat timing takes the port budgets' mean over the partitions' flip-flops too, and 3 solver pins over budget; not yet routed | recon_route_10 |
 | Complete make signoff of a clean checkout | SIGNOFF PASS at every level, then flat timing, targets and scan flush | in progress in one build folder (signoff_1): lane SIGNOFF PASS (27 checks) on its new floorplan, routed clean in 2 h 19 min (8 iterations, against 4 h 43 min): setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver SIGNOFF PASS (27 checks) and its change order SIGNOFF PASS (28 checks, 14 buffers added, 0.05%); their rows in runs/signoff.csv written by the sign-off command; the top reached its global route on the new views (setup -26.0 ps, hold +8.7 ps at FF) and its detailed route was stopped at 4,408 markers, three quarters of them in one dense spot of the strip; the top's route and sign-off, the flat timing, the target check, the scan flush and the lane's and top's change orders are still to run | signoff_1 |
-| Layout on the repaired RTL | SIGNOFF PASS at every level, then flat timing, targets and scan flush | lane SIGNOFF PASS (28 checks), its layout identical to signoff_1's: setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver on its held outline (60.00 x 198.72 um) SIGNOFF PASS (28 checks), its row in runs/signoff.csv written by the sign-off command: setup +16.3 ps, hold +4.1 ps, port skew 42.6 ps, clock slew 38.6 ps, IR 0.339%, 16.45 mW, 57.5% final utilisation (its first build, on an outline derived from the grown synthesis, failed on setup by 8.1 ps and on the die-area goal); top to its global route on these views: setup -53.3 ps at SS (u_framing.beat_count into u_status.drop_count), hold +8.5 ps at FF, no overflow, 122 nets over 110 ps, densest strip window 51.8% of cell area; not routed; the top's sign-off, flat timing on final netlists, targets and scan flush not yet run | signoff_2 |
+| Layout on the repaired RTL | SIGNOFF PASS at every level, then flat timing, targets and scan flush | lane SIGNOFF PASS (28 checks), its layout identical to signoff_1's: setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver on its held outline (60.00 x 198.72 um) SIGNOFF PASS (28 checks), its row in runs/signoff.csv written by the sign-off command: setup +16.3 ps, hold +4.1 ps, port skew 42.6 ps, clock slew 38.6 ps, IR 0.339%, 16.45 mW, 57.5% final utilisation (its first build, on an outline derived from the grown synthesis, failed on setup by 8.1 ps and on the die-area goal); top to its global route on these views: setup -53.3 ps at SS (u_framing.beat_count into u_status.drop_count), hold +8.5 ps at FF, no overflow, 122 nets over 110 ps, densest strip window 51.8% of cell area; flat timing there (estimate) func SS setup -44.6 ps on six of the top's own endpoints, hold holding at every endpoint, 32 and 131 partition pins before the mean clock arrival at FF in func and shift; not routed; the top's sign-off, flat timing on final netlists, targets and scan flush not yet run | signoff_2 |
 
 ## State of the layout
 
