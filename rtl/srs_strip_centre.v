@@ -83,6 +83,8 @@ module srs_strip_centre (
             chain_out_valid <= chain_in_valid;
     end
 
+    // Kept apart from u_strip0's beat registers, which hold the same beat
+    (* keep *)
     always @(posedge clk) begin
         beat_out_info <= beat_in_info;
         beat_out_data <= beat_in_data;

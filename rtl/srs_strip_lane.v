@@ -101,6 +101,10 @@ module srs_strip_lane #(
         end
     end
 
+    // u_strip0 and u_strip_centre register the same beat. Synthesis merged
+    // the two into one register, which then drove u_lane0 and u_strip2
+    // from the west end of the strip (signoff_2)
+    (* keep *)
     always @(posedge clk) begin
         beat_info_q <= beat_in_info;
         beat_data_q <= beat_in_data;
