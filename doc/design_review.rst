@@ -7,7 +7,7 @@ srs_recon: design review table
 
 The architecture plan was reviewed before design work by reviewers who saw
 only the statement of work and the plan. A second review of the plan added
-cases C1 to C6, and the project's own work added D1 to D12. The change of the
+cases C1 to C6, and the project's own work added D1 to D13. The change of the
 solve in D12 was reviewed in the same way, which added R1 to R5.
 Each row gives the failing case, its severity, the fix taken and the test or
 run that covers it. Runs are named as the sign-off command names them
@@ -305,6 +305,22 @@ run that covers it. Runs are named as the sign-off command names them
      - Bench run test=smoothing (hops 2 and 3 at least 1 dB below hops 0
        and 1, two channels through the RTL, six more on the model); model
        selftest
+   * - D13
+     - Synthesis merged u_strip0's beat registers (beat_info_q and
+       beat_data_q) with u_strip_centre's beat_out registers, which
+       register the same beat from u_strip1, into one copy of each. The
+       placer held the copy above u_lane0, whose est_data it drove, and its
+       256 data nets then ran along the strip to u_strip2 beside 256 from
+       u_strip1: the top's global route missed setup by 53.3 ps at SS, and
+       after iteration 2 of its detailed route 4,100 of the router's 11,053
+       markers lay in the strip above u_lane0's east end, x 100 to 160 um
+       (run signoff_2, top build 1).
+     - Serious
+     - Both strips keep their own beat registers, so that each stands by
+       the partition that it feeds.
+     - Run signoff_2, top build 1 (the report that calls for it); the top
+       bench (CI's function check); top build 2 of the same run: setup
+       -6.8 ps at SS on the global route, 84 nets over 110 ps against 122
    * - R1
      - Four paths at 30 dB SNR and X(0) = 256: the floor rounds to zero,
        the loading Rr(0) >> 12 is one LSB, the last pivot reaches the

@@ -894,7 +894,10 @@ flag, which comes from the far end of the strip, before it gates the start
 of a pass or readout (design review D7). The flat timing of the top with its tree drawn
 for the strip (run recon_route_9) called for a fifth: each strip slice
 keeps its own command registers, which synthesis had merged into one copy
-that drove all four lanes (design review D8).
+that drove all four lanes (design review D8). The top's first build on the
+repaired RTL (run signoff_2) called for a sixth: u_strip0 and
+u_strip_centre keep their own beat registers, which synthesis had merged
+into one copy above u_lane0 that also fed u_strip2 (design review D13).
 
 21. Second-stepping change order
 ================================

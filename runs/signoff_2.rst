@@ -35,7 +35,22 @@ d81c371        The solver's outline held; the solver again from its
 bede46a        The solver's mends back in its change order; the solver
                again from its tree to its sign-off, then the top from its
                floorplan on the solver's new views.
+8dfd67f        Pulled before the top's detailed route (documents only).
+               The detailed route of the top's first build was stopped
+               in its sixth iteration (section 5.1).
+dd04ce7        u_strip0's and u_strip_centre's beat registers kept apart
+               (design review D13). The top's second build, from its
+               synthesis (section 5.2).
 =============  ========================================================
+
+The top's second build ran in a copy of the build folder, which kept every
+stamp, with the new checkout mounted at the first checkout's path until the
+first build's route had stopped: the synthesised netlists name their
+source files by absolute path, so a checkout elsewhere would have changed
+every level's netlist text. The lane's and the solver's synthesis ran again
+on the new RTL and wrote byte-identical netlists, so none of their later
+stages ran again. The first checkout was then moved aside and the new one
+put at its path.
 
 The lane's netlist does not change with the repaired RTL. The include file
 that now defines CMAC_COUNT leaves its logic as it was, and its synthesis
@@ -231,6 +246,9 @@ design's own bench. The lock check passed (the locked limits are unchanged).
 5. Top
 ======
 
+5.1 First build
+---------------
+
 The top was synthesised (25,049 cells in the synthesis report, which
 counts the partitions and the filter table as cells). Its first floorplan
 stood on the solver's stretched view and was done again on the solver's
@@ -272,7 +290,7 @@ Solver's lead                      n/m                 244.7 ps (254.2)
 =================================  ==================  ==================
 
 The worst path runs from u_framing.beat_count[7] to u_status.drop_count[14],
-as in recon_route_10: an increment's carry chain of eight OR gates and
+as in recon_route_10: an increment's carry chain of seven OR gates and
 four wire buffers (about 170 ps) between the two units. Its launch clock
 reads 1,168.1 ps and its capture clock 1,013.6 ps, with 86.6 ps of
 reconvergence pessimism given back, so the clock costs the path 67.9 ps.
@@ -286,9 +304,15 @@ mean 1,070.9 ps), the launch register at 1,078.4 ps and the capture
 register at 1,072.7 ps. That probe's ten worst
 endpoints miss by 17.7 to 49.2 ps: u_status.drop_count[14] and [15],
 u_readout.request_user[0] to [3], u_core_port_tree.copy[1] and [2].reset_q,
-and u_scheduler.settings_applied[5] and [9]. Why the path reads 29 ps
-worse than in signoff_1 was not measured. The detailed route was not
-started in this part of the run.
+and u_scheduler.settings_applied[5] and [9]. On the global route's
+database, u_framing's 26 cells stand at x = 209.7 to 285.2 um (median
+277.8 um) and u_status's 49 at x = 24.5 to 281.4 um (median 37.1 um).
+The path's gates run from x = 213 um east to 278 um and back west to
+x = 28 um beside the capture register; its four wire buffers stand at
+x = 120.4 to 245.4 um, and six of its seven OR gates at x = 30 to 46 um.
+Why the path reads 29 ps worse than in
+signoff_1 was not measured, since signoff_1's database is no longer at
+hand.
 
 Flat timing on this global route (``make flat-timing-routed``: the top's
 parasitics estimated from its global route, the partitions' final
@@ -316,6 +340,67 @@ earliest allowed, and in shift mode the lanes' scan_in inputs up to 1.8 ps
 before it, while hold at every timed endpoint holds. Flat timing takes
 that mean over every flip-flop, the partitions' included (listed before
 as a weakness of the check).
+
+The first build's detailed route (``make gds-recon`` from 03:10, twelve
+threads, alone on the machine) gave these counts, from the router's log
+and its reports (reports/8_route/drc.rpt-N.rpt):
+
+=========  ==========  ===========  ============  ================
+Iteration  Violations  Elapsed      signoff_1     recon_route_7
+=========  ==========  ===========  ============  ================
+0          32,029      32.4 min     30,992        26,998
+1          12,218      46.5 min     14,448        8,631
+2          11,053      35.3 min     14,326        7,564
+3          2,577       28.6 min     6,258         972
+4          1,579       16 min       4,408         216
+=========  ==========  ===========  ============  ================
+
+After iteration 2, 4,100 of the 11,053 markers lay in x = 100 to 160 um,
+y = 340 to 360 um: the strip above u_lane0's east end, the channel and
+u_lane1's west end. That window holds 58.6% of its area in cells and 6.8
+signal pins per um2, less than the window at x = 220 to 280 um (66.7%, 9.0
+pins per um2), which had few markers, so cell density does not explain the
+spot (a probe that sums the cells and pins of each window on the global
+route's database). Of the 1,552 nets other than the supplies that the
+markers there name, the probe found 1,300 by name in the database (it
+missed the escaped bus names) and traced those that a wire buffer drives
+back to the first gate ahead of the buffers: 251 of them carry the beat, 131 from u_strip1's beat
+registers into u_strip_centre's and 120 from u_strip_centre's beat_out
+registers into u_strip2. Synthesis had merged u_strip0's beat registers (beat_info_q and
+beat_data_q, 265 bits) with u_strip_centre's beat_out registers, which
+register the same beat: the netlist has no u_strip0.beat_data_q. The
+merged copy drove u_lane0's est_data inputs and stood in u_lane0's band
+of the strip (154 of its 256 data registers at x < 50 um, the rest below
+x = 150 um), so that its nets ran west to it from u_strip1's beat
+registers (mostly at x = 150 to 200 um) and east from it to u_strip2's
+(x = 350 to 400 um). The route was stopped in its sixth iteration
+(06:04) once the second build, with the registers kept apart (design review
+D13), had reached its global route; no routed database of the first build
+was written.
+
+5.2 Second build, beat registers kept apart
+-------------------------------------------
+
+On commit dd04ce7 the top's synthesis gives 25,589 cells (25,049 before):
+u_strip0 keeps its 265 beat registers. The build ran from the synthesis to
+the global route on the same partitions' views, beside the first build's
+route (stage times on four threads: global placement 14 minutes, tree 13,
+global route 10). Its global route, in the flow's mode at SS unless named
+(build/srs_recon/reports/7_global_route):
+
+=================================  ==================  ==================
+Figure                             First build         Second build
+=================================  ==================  ==================
+Setup WNS / TNS                    -53.3 / -343.0 ps   -6.8 / -19.5 ps
+Hold WNS, SS / FF                  +17.6 / +8.5 ps     +14.7 / +8.7 ps
+Overflow                           0                   0
+Nets over 110 ps / over 100 ps     122 / 271           84 / 185
+Clock pins over 60 ps, SS (worst)  42 (63.2 ps)        23 (64.4 ps)
+Port registers from the mean       10.9 ps             11.6 ps
+=================================  ==================  ==================
+
+The worst setup path now runs from u_strip0.status_lag_im[7] into
+u_lag_adder.pair01_im[31] (-6.8 ps).
 
 6. Not yet run
 ==============

@@ -89,6 +89,8 @@ signoff_2           srs_solver  global route  -0.2      -0.2       +10.0  0     
 signoff_2           srs_solver  routing       +12.8     0          +5.1   0         0       n/m        signoff_2.rst (41)
 signoff_2           srs_solver  sign-off      +16.3     0          +4.1   0         0       4,707      signoff_2.rst (33)
 signoff_2           srs_recon   global route  -53.3     -343.0     +8.5   0         n/m     n/m        signoff_2.rst (42)
+signoff_2           srs_recon   routing       n/m       n/m        n/m    n/m       1,579   n/m        signoff_2.rst (43)
+signoff_2           srs_recon   global route  -6.8      -19.5      +8.7   0         n/m     n/m        signoff_2.rst (44)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -241,8 +243,16 @@ figures from the stage's reports, routed figures from the change order's
 extraction of the routed database before its changes, DRC the router's
 count.
 
-(42) The top on the present RTL and on the partitions' views of signoff_2,
-figures from the global-route stage's reports; not routed.
+(42) The top's first build in signoff_2, on the repaired RTL before
+design review D13 and on the partitions' views of signoff_2; figures from
+the global-route stage's reports.
+
+(43) The same build's detailed route, stopped in its sixth iteration; DRC
+is the router's marker count after iteration 4, not the sign-off deck's.
+
+(44) The top's second build, with u_strip0's and u_strip_centre's beat
+registers kept apart (design review D13); figures from the global-route
+stage's reports.
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get
