@@ -400,13 +400,65 @@ Port registers from the mean       10.9 ps             11.6 ps
 =================================  ==================  ==================
 
 The worst setup path now runs from u_strip0.status_lag_im[7] into
-u_lag_adder.pair01_im[31] (-6.8 ps).
+u_lag_adder.pair01_im[31] (-6.8 ps). On the detailed placement the
+densest 15 x 15 um window of the strip holds 55.3% of its area in cells
+(28.6% in registers), at (360, 345) um, by the same probe as in 5.1. The
+placed top (``make images-recon``):
+
+.. image:: signoff_2_recon2_layout.png
+   :width: 600px
+
+.. image:: signoff_2_recon2_congestion.png
+   :width: 600px
+
+Flat timing on this global route (``make flat-timing-routed``, estimates
+as in 5.1):
+
+============  ============  ============  ===========================
+Mode, corner  Setup clk     Hold clk      Partition pins over budget
+============  ============  ============  ===========================
+func SS       +0.8 ps       +6.5 ps       0
+func FF       +240.8 ps     -1.8 ps (10)  5 (u_solver)
+shift SS      +5,009.6 ps   +10.1 ps      0
+shift FF      +5,369.0 ps   +3.4 ps       6 (u_solver)
+============  ============  ============  ===========================
+
+The ten hold misses at func FF (-6.7 ps in all) are u_est_skid's
+registers: nine of spare_data_q, each behind its s_axis_est_tdata port
+through a hold buffer, an input buffer and a second hold buffer, and
+out_valid_q. The top's own timing holds them (+8.7 ps at FF); flat timing
+takes the ports' budgets from the mean clock arrival over every
+flip-flop, the partitions' included (the weakness listed in 5.1). The
+solver pins over budget are on the hold side: ctl_user[0] to [2],
+lag_index[0] and lag_valid in func, and lag_index[1] too in shift, driven
+by u_strip2.first_field and u_strip_centre's solver registers up to 1.9
+ps (func) and 2.5 ps (shift) before the mean.
+
+The second build's detailed route (``make gds-recon`` from 06:05, twelve
+threads; a CI run shared the machine at low priority until 06:46) gave
+these counts, against the first build's, with the markers in the first
+build's spot (x = 100 to 160 um, y = 340 to 360 um) counted apart:
+
+=========  =====================  =====================  ==========
+Iteration  Second build (spot)    First build (spot)     Ended
+=========  =====================  =====================  ==========
+0          29,302 (n/r)           32,029 (n/r)           n/r
+1          9,993 (2,043)          12,218 (4,399)         07:26
+2          8,973 (2,057)          11,053 (4,100)         08:06
+3          1,695 (652)            2,577 (1,822)          08:32
+=========  =====================  =====================  ==========
+
+The route was stopped at 08:40, in its fifth iteration, before it ended;
+no routed database was written. Its
+markers fell faster than the first build's at every iteration, and in the
+first build's spot they fell to about half after iteration 1 and to a
+third after iteration 3.
 
 6. Not yet run
 ==============
 
-The top's detailed route, its change order of threshold-voltage swaps,
-its final database and sign-off; flat timing, the target check and the
-scan flush on the final netlists; and the change orders of every level.
-The build folder keeps every stage's stamp, so the top resumes from its
-global route.
+The top's detailed route to its end, its change order of threshold-voltage
+swaps, its final database and sign-off; flat timing, the target check and
+the scan flush on the final netlists; and the change orders of every
+level. The build folder keeps every stage's stamp up to the second
+build's global route, so the top resumes from its detailed route.

@@ -91,6 +91,7 @@ signoff_2           srs_solver  sign-off      +16.3     0          +4.1   0     
 signoff_2           srs_recon   global route  -53.3     -343.0     +8.5   0         n/m     n/m        signoff_2.rst (42)
 signoff_2           srs_recon   routing       n/m       n/m        n/m    n/m       1,579   n/m        signoff_2.rst (43)
 signoff_2           srs_recon   global route  -6.8      -19.5      +8.7   0         n/m     n/m        signoff_2.rst (44)
+signoff_2           srs_recon   routing       n/m       n/m        n/m    n/m       1,695   n/m        signoff_2.rst (45)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -253,6 +254,9 @@ is the router's marker count after iteration 4, not the sign-off deck's.
 (44) The top's second build, with u_strip0's and u_strip_centre's beat
 registers kept apart (design review D13); figures from the global-route
 stage's reports.
+
+(45) The second build's detailed route, stopped in its fifth iteration;
+DRC is the router's marker count after iteration 3.
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get
