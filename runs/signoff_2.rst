@@ -41,6 +41,10 @@ bede46a        The solver's mends back in its change order; the solver
 dd04ce7        u_strip0's and u_strip_centre's beat registers kept apart
                (design review D13). The top's second build, from its
                synthesis (section 5.2).
+43fd90d        Pulled before the second build's detailed route was run
+               again from its global route (documents and pictures
+               only). The lane's and the solver's sign-offs again
+               (section 6).
 =============  ========================================================
 
 The top's second build ran in a copy of the build folder, which kept every
@@ -434,31 +438,86 @@ lag_index[0] and lag_valid in func, and lag_index[1] too in shift, driven
 by u_strip2.first_field and u_strip_centre's solver registers up to 1.9
 ps (func) and 2.5 ps (shift) before the mean.
 
-The second build's detailed route (``make gds-recon`` from 06:05, twelve
-threads; a CI run shared the machine at low priority until 06:46) gave
-these counts, against the first build's, with the markers in the first
-build's spot (x = 100 to 160 um, y = 340 to 360 um) counted apart:
+The second build's detailed route (``make gds-recon``, twelve threads)
+ran twice from the same global route. The first attempt started at 06:05,
+with a CI run at low priority beside it until 06:46, and was stopped at
+08:40 in its fifth iteration; it wrote no routed database. The second
+attempt started at 10:22, with the lane's and then the solver's sign-off
+on three cores beside it at nice 10 (section 6). It gave the same marker
+counts as the first attempt at every iteration that both reached, since
+the router repeats at a fixed thread count. The counts, against the first
+build's, with the markers in the first build's spot (x = 100 to 160 um,
+y = 340 to 360 um) counted apart for the first attempt:
 
-=========  =====================  =====================  ==========
-Iteration  Second build (spot)    First build (spot)     Ended
-=========  =====================  =====================  ==========
+=========  =====================  =====================  ==================
+Iteration  Second build (spot)    First build (spot)     Ended (2nd attempt)
+=========  =====================  =====================  ==================
 0          29,302 (n/r)           32,029 (n/r)           n/r
-1          9,993 (2,043)          12,218 (4,399)         07:26
-2          8,973 (2,057)          11,053 (4,100)         08:06
-3          1,695 (652)            2,577 (1,822)          08:32
-=========  =====================  =====================  ==========
+1          9,993 (2,043)          12,218 (4,399)         11:40
+2          8,973 (2,057)          11,053 (4,100)         12:11
+3          1,695 (652)            2,577 (1,822)          12:31
+4          703                    1,579                  12:46
+5          412                    n/r                    13:00
+6          302                    n/r                    13:12
+7          276                    n/r                    13:25
+8          233                    n/r                    13:35
+9          136                    n/r                    13:43
+10         85                     n/r                    13:50
+11         66                     n/r                    14:02
+12         53                     n/r                    14:10
+13         53                     n/r                    14:19
+14         7                      n/r                    14:36
+15         7                      n/r                    14:39
+16         5                      n/r                    14:54
+=========  =====================  =====================  ==================
 
-The route was stopped at 08:40, in its fifth iteration, before it ended;
-no routed database was written. Its
-markers fell faster than the first build's at every iteration, and in the
-first build's spot they fell to about half after iteration 1 and to a
-third after iteration 3.
+The router writes no count after iteration 0 to a report (n/r); its log
+is buffered and had not been written out. The count was five after
+iterations 16 to 18 and three from iteration 19 to iteration 34, the last that ended. The three
+last markers lie in one spot of the strip on M3 (x = 120.2 to 120.3 um,
+y = 346.4 to 349.1 um): a spacing marker between VDD and the clock net
+clknet_0_u_strip0.chain_clk_leaf2, a short between VDD and net27804, and
+a spacing marker between VSS and net32614. The router's end iteration is
+its default (64). At 15:54, after iteration 34, the route was stopped
+before that end, and wrote no routed database. Since the count did not
+fall in the last 16 iterations, the top's route needs a fixed end
+iteration and a change order on the routed database that mends the last
+markers; neither is in the flow yet.
 
-6. Not yet run
+6. Partitions signed off again
+==============================
+
+Design review D13 touches only the top's RTL files, none of the files
+that the lane's or the solver's design lists, and their synthesis on it
+wrote byte-identical netlists, so no stage of either level ran again. The
+sign-off stamps of both levels count every committed RTL, bench and
+sign-off file, so ``make signoff-lane`` and ``make signoff-solver`` ran
+the sign-off command again on commit 43fd90d, on three cores each
+(SIGNOFF_PART_JOBS=3), one after the other, beside the top's detailed
+route:
+
+==========  ===========================  ======================================
+Level       Result                       Figures
+==========  ===========================  ======================================
+srs_lane    SIGNOFF PASS (28 checks)     setup +11.1 ps, hold +3.4 ps, 68.1 mW,
+                                         7,329 um2 of cells; its last check
+                                         (mutants) ended 4,995 s into the run
+srs_solver  SIGNOFF PASS (28 checks)     setup +16.3 ps, hold +4.1 ps, 16.45 mW,
+                                         4,707 um2 of cells; its last check
+                                         (mutants) ended 1,837 s into the run
+==========  ===========================  ======================================
+
+The command wrote their figures to runs/signoff.csv again (--record), and
+they equal the figures of their earlier sign-off runs in this run, so
+the file did not change. Among the lane's notes, its bench runs took 61 s
+against the 40 s over which the command calls gatesim and mutants slow.
+
+7. Not yet run
 ==============
 
-The top's detailed route to its end, its change order of threshold-voltage
-swaps, its final database and sign-off; flat timing, the target check and
-the scan flush on the final netlists; and the change orders of every
-level. The build folder keeps every stage's stamp up to the second
-build's global route, so the top resumes from its detailed route.
+The end of the top's detailed route, its change order of
+threshold-voltage swaps, its final database, GDS and sign-off; flat timing,
+the target check and the scan flush on the final netlists; and the change
+orders of every level. The build folder keeps every stage's stamp up to
+the second build's global route, and the lane's and the solver's sign-off
+stamps on commit 43fd90d.

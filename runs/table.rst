@@ -92,6 +92,9 @@ signoff_2           srs_recon   global route  -53.3     -343.0     +8.5   0     
 signoff_2           srs_recon   routing       n/m       n/m        n/m    n/m       1,579   n/m        signoff_2.rst (43)
 signoff_2           srs_recon   global route  -6.8      -19.5      +8.7   0         n/m     n/m        signoff_2.rst (44)
 signoff_2           srs_recon   routing       n/m       n/m        n/m    n/m       1,695   n/m        signoff_2.rst (45)
+signoff_2           srs_lane    sign-off      +11.1     0          +3.4   0         0       7,329      signoff_2.rst (46)
+signoff_2           srs_solver  sign-off      +16.3     0          +4.1   0         0       4,707      signoff_2.rst (46)
+signoff_2           srs_recon   routing       n/m       n/m        n/m    n/m       3       n/m        signoff_2.rst (47)
 ==================  ==========  ============  ========  =========  =====  ========  ======  =========  ================================
 
 (1) The synthesis report's chip area, which includes the level's SRAM macros
@@ -257,6 +260,13 @@ stage's reports.
 
 (45) The second build's detailed route, stopped in its fifth iteration;
 DRC is the router's marker count after iteration 3.
+
+(46) The sign-off command run again on commit 43fd90d, after design
+review D13; its figures equal those of the levels' earlier sign-off runs
+in signoff_2.
+
+(47) The second build's detailed route run again from its global route,
+stopped after iteration 34 at three markers; DRC is the router's marker count after iteration 34.
 
 The placed lane's worst paths start at scan_en, which the implementation
 flow leaves free with the functional port budget so that shift paths get

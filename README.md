@@ -73,7 +73,7 @@ are at the SS corner with ideal clocks, before the clock tree and routing.
 | Change order, lane (second stepping) | as for the solver | not built: 378 buffers added and 16 cells resized (1.05%), none moved, hold +2.0 ps at FF on its global route; its detailed route was stopped in its first iteration (signoff/pending) | lane_eco_5 |
 | Top tree finished on the global route | clock spread within 50 ps at SS, clock-pin slew within 60 ps at TT, partitions clocked within 30 ps of the top, flat timing in every mode and corner | fine passes on a fixed target; clock drivers over 65 ps at SS made larger; partition feeds trimmed by delay buffers and aligned again on the last global route (lanes within -3.9 to +7.8 ps of their lead); the partitions' view arcs derated by 0.92 for early paths (design review D9). Build 9 on its global route: setup -24.5 ps at SS (u_framing into u_status.drop_count), hold +8.1 ps at SS and +8.3 ps at FF, ungated clk registers within 35.3 ps and the worst gate's within 27.7 ps, no clock pin over 60 ps at TT (worst 58.6 ps), hold buffers 3.58%; flat timing func SS setup -19.3 ps on the top's own paths, hold +4.7 ps, no partition pin over budget; func FF hold -1.8 ps on input ports into u_est_skid, where flat timing takes the port budgets' mean over the partitions' flip-flops too, and 3 solver pins over budget; not yet routed | recon_route_10 |
 | Complete make signoff of a clean checkout | SIGNOFF PASS at every level, then flat timing, targets and scan flush | in progress in one build folder (signoff_1): lane SIGNOFF PASS (27 checks) on its new floorplan, routed clean in 2 h 19 min (8 iterations, against 4 h 43 min): setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver SIGNOFF PASS (27 checks) and its change order SIGNOFF PASS (28 checks, 14 buffers added, 0.05%); their rows in runs/signoff.csv written by the sign-off command; the top reached its global route on the new views (setup -26.0 ps, hold +8.7 ps at FF) and its detailed route was stopped at 4,408 markers, three quarters of them in one dense spot of the strip; the top's route and sign-off, the flat timing, the target check, the scan flush and the lane's and top's change orders are still to run | signoff_1 |
-| Layout on the repaired RTL | SIGNOFF PASS at every level, then flat timing, targets and scan flush | lane SIGNOFF PASS (28 checks), its layout identical to signoff_1's: setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver on its held outline (60.00 x 198.72 um) SIGNOFF PASS (28 checks), its row in runs/signoff.csv written by the sign-off command: setup +16.3 ps, hold +4.1 ps, port skew 42.6 ps, clock slew 38.6 ps, IR 0.339%, 16.45 mW, 57.5% final utilisation (its first build, on an outline derived from the grown synthesis, failed on setup by 8.1 ps and on the die-area goal); top's first build to its global route on these views: setup -53.3 ps at SS (u_framing.beat_count into u_status.drop_count), hold +8.5 ps at FF, no overflow, 122 nets over 110 ps; its detailed route stopped at 1,579 router markers after four iterations; the top's second build, with two strips' beat registers kept apart (design review D13), on its global route: setup -6.8 ps at SS, hold +8.7 ps at FF, no overflow, 84 nets over 110 ps, 23 clock pins over 60 ps at SS; flat timing there (estimate) func SS setup +0.8 ps and hold +6.5 ps, func FF hold -1.8 ps on ten u_est_skid registers behind the input ports, 5 and 6 solver pins over their hold budgets at FF in func and shift; its detailed route stopped at 1,695 router markers after three iterations (first build 2,577), unfinished; the top's sign-off, flat timing on final netlists, targets and scan flush not yet run | signoff_2 |
+| Layout on the repaired RTL | SIGNOFF PASS at every level, then flat timing, targets and scan flush | lane SIGNOFF PASS (28 checks), its layout identical to signoff_1's: setup +11.1 ps, hold +3.4 ps, 68.1 mW, IR 0.468%; solver on its held outline (60.00 x 198.72 um) SIGNOFF PASS (28 checks), its row in runs/signoff.csv written by the sign-off command: setup +16.3 ps, hold +4.1 ps, port skew 42.6 ps, clock slew 38.6 ps, IR 0.339%, 16.45 mW, 57.5% final utilisation (its first build, on an outline derived from the grown synthesis, failed on setup by 8.1 ps and on the die-area goal); top's first build to its global route on these views: setup -53.3 ps at SS (u_framing.beat_count into u_status.drop_count), hold +8.5 ps at FF, no overflow, 122 nets over 110 ps; its detailed route stopped at 1,579 router markers after four iterations; the top's second build, with two strips' beat registers kept apart (design review D13), on its global route: setup -6.8 ps at SS, hold +8.7 ps at FF, no overflow, 84 nets over 110 ps, 23 clock pins over 60 ps at SS; flat timing there (estimate) func SS setup +0.8 ps and hold +6.5 ps, func FF hold -1.8 ps on ten u_est_skid registers behind the input ports, 5 and 6 solver pins over their hold budgets at FF in func and shift; its detailed route reached three router markers after iteration 19 and held them through iteration 34, where it was stopped, unfinished, with no routed database; the lane's and the solver's sign-offs run again on commit 43fd90d with the same figures; the top's sign-off, flat timing on final netlists, targets and scan flush not yet run | signoff_2 |
 
 ## State of the layout
 
@@ -108,7 +108,9 @@ runs/signoff.csv written by the sign-off command): setup +16.3 ps, hold
 mutants 86.7% on the design's own bench. Their sign-off runs were on
 commit bede46a; the later change of design review D13 touches only the
 top's RTL files, none of the files that the lane's or the solver's design
-lists, and their synthesis on it wrote byte-identical netlists. The top's
+lists, and their synthesis on it wrote byte-identical netlists. Both
+sign-offs ran again on commit 43fd90d and again end with SIGNOFF PASS (28
+checks each), with the same figures. The top's
 first build reached its global route on these views (setup -53.3 ps at
 SS, hold +8.5 ps at FF, no overflow), and its detailed route was stopped
 at 1,579 markers after four iterations: the early iterations piled up
@@ -116,9 +118,13 @@ markers where the merged beat registers' 512 nets crossed the strip. With
 those registers kept apart, the top's second build reaches its global
 route at setup -6.8 ps at SS and hold +8.7 ps at FF, with no overflow and
 84 nets over 110 ps, and flat timing there (an estimate) holds setup at
-SS (+0.8 ps). Its detailed route was stopped after three iterations, at
-1,695 router markers against the first build's 2,577, before it ended;
-the top resumes from its global route.
+SS (+0.8 ps). Its detailed route, run from that global route on twelve
+threads, fell to three router markers after iteration 19 (the first
+build had 2,577 after iteration 3) and held three through iteration 34,
+all in one spot of the strip on M3 beside the supply nets. It was
+stopped there, before the router's end iteration (64), and wrote no
+routed database; the top's route is not finished and the top is not
+signed off.
 
 `make signoff` builds the lane and the solver side by side, signs them off
 while the top builds, and records every level's sign-off in
